@@ -6,7 +6,7 @@ This note gives everything that is seen at the ports and registers of ``gae``. I
 Clocks and resets
 -----------------
 
-The core runs on ``clk`` (1.125 GHz, 889 ps). The APB slave runs on ``apb_pclk`` (100 MHz), which is asynchronous to ``clk``. Each reset is active low, asserted and released at any time, and is sampled by a two-flop synchronizer in its own domain. Every flip-flop behind a synchronizer is reset synchronously, so the clock of a domain must run while its reset is asserted.
+The core runs on ``clk`` (1.125 GHz, 889 ps). The APB slave runs on ``apb_pclk`` (100 MHz), which is asynchronous to ``clk``. Each reset is active low, asserted and released at any time, and is sampled by a two-flop synchronizer in its own domain. Every flip-flop that has a reset is reset synchronously, so the clock of a domain must run while its reset is asserted. Data registers that are always loaded before they are used (the pair word, the map record, the APB request and read data, the frame results) have no reset.
 
 .. list-table::
    :header-rows: 1
@@ -21,7 +21,7 @@ The core runs on ``clk`` (1.125 GHz, 889 ps). The APB slave runs on ``apb_pclk``
      - 4 ``apb_pclk`` periods and 8 ``clk`` periods, whichever is longer
      - the APB slave and its side of the handshake only. The core keeps running.
 
-The minimum lengths cover the two-flop synchronizer in the reset's own domain and the core's reset state reaching the APB side through a second synchronizer, which it must do so that an APB access in flight is ended (see APB and the core reset). While ``rst_n`` is low, and until the synchronized reset has been released, ``pair_tready`` and ``map_tready`` are low and ``res_tvalid`` is low. The first pair or map beat can be accepted 3 ``clk`` cycles after ``rst_n`` rises. The first APB access after ``apb_presetn`` rises can start in the next ``apb_pclk`` cycle.
+The minimum lengths cover the two-flop synchronizer in the reset's own domain and the core's reset state reaching the APB side through a second synchronizer, which it must do so that an APB access in flight is ended (see APB and the core reset). From the third rising edge of ``clk`` after ``rst_n`` falls until the synchronized reset has been released, ``pair_tready``, ``map_tready`` and ``res_tvalid`` are low. A source must therefore not rely on a transfer in the first three cycles after ``rst_n`` falls. The first map beat can be accepted at the fourth rising edge of ``clk`` after ``rst_n`` rises. The first APB access after ``apb_presetn`` rises can start in the next ``apb_pclk`` cycle.
 
 Ports
 -----
@@ -247,7 +247,7 @@ A frame reads only the half that CTRL.HALF selected when it started. From the cy
 Frames
 ------
 
-A frame is a run of pairs under one pose. Software writes the shadow pose and CTRL.HALF, then writes CTRL.START, which sets STATUS.PENDING. The frame starts in the first cycle in which PENDING is set and the engine is idle, which means that no frame or drain runs, the pipeline is empty and no frame's sums wait in the accumulators. At the start the engine copies the shadow pose and HALF to the active set, clears the accumulators and the pair count, clears PENDING and sets BUSY. Pairs are then accepted once every II cycles.
+A frame is a run of pairs under one pose. A frame runs from its start until it closes. Software writes the shadow pose and CTRL.HALF, then writes CTRL.START, which sets STATUS.PENDING. The frame starts in the cycle after the first cycle in which PENDING is set and the engine is idle, which means that no frame or drain runs, the pipeline is empty and no frame's sums wait in the accumulators. At the start the engine copies the shadow pose and HALF to the active set, clears the accumulators and the pair count, clears PENDING and sets BUSY. Pairs are then accepted once every II cycles.
 
 The frame closes at the first of these:
 
@@ -292,6 +292,14 @@ Outcomes of colliding requests
      - the frame's sums are copied and DONE is set in the next cycle
    * - ``map_tlast`` on the wrong beat
      - the record is dropped and ERR_MAP is set, as stated under Map stream
+   * - DRAIN while a closed frame's pairs are still in the pipeline
+     - DRAINING is set at once, and the drain takes its first pair after the frame has ended
+   * - DRAIN in the cycle in which a pending frame would start
+     - the drain starts and the frame stays pending
+   * - a write of 1 to ERR_MAP or ERR_LENGTH in the cycle in which the error sets it
+     - the bit stays set
+   * - an access in the first cycles after both resets rise together
+     - it may complete with PSLVERR and no effect, because the APB side still sees the core in reset for 2 to 3 ``apb_pclk`` cycles
 
 Registers
 ---------
@@ -334,15 +342,15 @@ All registers live in the core domain and are reached over APB3 through a handsh
    * - 0x100 to 0x1D8
      - SUM0 to SUM27, two words each
      - R
-     - 0
+     - none
      - frame result k at 0x100 + 8k (bits [31:0]) and 0x104 + 8k (bits [63:32])
    * - 0x1E0
      - PAIRS
      - R
-     - 0
+     - none
      - [16:0] pairs accepted in the last frame with copied results
 
-The 28 sums are the 21 terms of H in row order of its upper triangle (H00, H01 to H05, H11 to H15, H22 to H25, H33 to H35, H44, H45, H55), then g0 to g5, then the sum of d². Each is a 64-bit two's complement integer whose scale is given in the specification under Accumulation. A result word reads the frame results, never the accumulators.
+The 28 sums are the 21 terms of H in row order of its upper triangle (H00, H01 to H05, H11 to H15, H22 to H25, H33 to H35, H44, H45, H55), then g0 to g5, then the sum of d². Each is a 64-bit two's complement integer whose scale is given in the specification under Accumulation. A result word reads the frame results, never the accumulators. The frame results have no reset and hold no defined value until the first frame's results are copied.
 
 APB and the core reset
 ~~~~~~~~~~~~~~~~~~~~~~
