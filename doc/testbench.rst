@@ -1,0 +1,147 @@
+Testbench
+=========
+
+The testbench ``gae_tb`` (``tb/gae_tb.sv``) stands ``gae`` once, as ``dut``, and checks it only at its ports. It was written from the interface note and the Arithmetic section of the specification, and every expected value comes from the reference model through the case files in ``tests/cases``. It sets no parameter of the design and reads nothing inside it. The sign-off command builds it with Verilator and runs it once for each run below, with ``+period_ns`` of ``clk`` added.
+
+Structure
+---------
+
+``clk`` runs at ``+period_ns`` and ``apb_pclk`` at 10 ns, each from a random phase, so the two clocks drift against each other through a run. Everything on the ``clk`` side happens at the falling edge of ``clk``: the outputs are read as the next rising edge samples them, and the inputs for that edge are set. The parts are:
+
+- a pair source, which presents the pairs of each frame in order with random idle cycles where the run allows them and never withdraws a pair that it has presented;
+- a map source, which sends records as three beats, with random bits in the ignored part of beat 2, and can send malformed records;
+- a model of the map loader's beat sequence, which predicts ERR_MAP and knows when a held beat is allowed;
+- a monitor, which checks every residual, the issue grid, the ready outputs and the outputs during and after each reset;
+- an APB3 master in one process, which the test sequence hands one access at a time, and which reports OKAY, PSLVERR, an access ended by an APB reset, or a hang;
+- a test sequence for each run, which acts as the software.
+
+A run reads L, II and N from the ID register after the first reset. A case set is read with ``$readmemh`` after its line counts have been checked against its count file, so that a missing or short file fails the run.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 62 20
+
+   * - run
+     - what it checks
+     - ``clk`` cycles
+   * - ``test=workload``
+     - One frame of 2,048 pairs presented back to back, while the other half of the map is loaded again. Measures the pair interval, compares II and L with the specification's schedule table and gives the activity for power.
+     - 25,700
+   * - ``test=frames``
+     - Six back-to-back frames on alternating halves. The next pose and START are written while a frame runs, and the results of the frame before are read while the next one runs. Measures the overhead between frames.
+     - 37,800
+   * - ``test=map``
+     - ``map_tlast`` on beat 0, on beat 1 and missing on beat 2, each aimed at a record that a frame reads later, then realignment and ERR_MAP with its clear. A frame then proves the store content. Records for the other half load at full rate during a frame, and a record for the frame's own half is held (MAP_HELD) until the frame's reads are done.
+     - 14,700
+   * - ``test=corner``
+     - The saturation and non-positive-definite cases.
+     - 16,500
+   * - ``test=short``
+     - Frames closed by END after their last pair, each followed by a drain of the lines that the source still holds. DRAIN during a frame, and START, END and DRAIN during a drain.
+     - 13,500
+   * - ``test=readout``
+     - A frame closed by END with no pair, END and START in one write, then one-pair frames that end while DONE is set. The sums wait, a pending START does not run, every result word is read twice during the wait, and a START written twice runs one frame.
+     - 56,500
+   * - ``test=long``
+     - Two frames of 65,536 pairs, the first with ``pair_tlast`` on its last pair, the second without, which closes on its length and sets ERR_LENGTH.
+     - 1,057,000
+   * - ``test=registers``
+     - Reset values, read and write of every register, sign extension of the pose, address bits [1:0], the read-only registers, W1C of DONE and ERR_MAP, and unmapped addresses, some of which alias a register if an address bit were ignored.
+     - 27,000
+   * - ``test=reset_core``
+     - A core reset in a frame with map and register traffic, then a drain of the frame's remaining pairs and a frame that proves the engine. Accesses during a long core reset. A core reset asserted at every ``clk`` cycle of a read and of a write.
+     - 160,500
+   * - ``test=reset_apb``
+     - APB resets during a frame, which must run on to its checked sums. An APB reset asserted at every ``clk`` cycle of a read and of a write, with map traffic running in the core.
+     - 93,200
+   * - ``test=reset_both``
+     - Both resets together in a frame, and both asserted at every ``clk`` cycle of a read and of a write.
+     - 152,700
+   * - ``test=reset_random +seed=1``
+     - Six rounds from a random state: a random frame with random gaps, map traffic and register traffic, cut at a random time by a core, APB or combined reset of the minimum length or up to 300 ns longer. A final frame proves the engine.
+     - 28,900
+
+The twelve runs take about 23 s of processor time together on the RTL, of which the long run takes 14 s.
+
+Checks
+------
+
+On the ``clk`` side, in every cycle after the first reset:
+
+- Each residual word equals the case file's word for its pair, bit for bit, and comes exactly L cycles after the pair was accepted. A drained pair gives its tag, DISCARD and zero.
+- ``res_tdata`` is zero whenever ``res_tvalid`` is low.
+- ``pair_tready`` is high only on one grid of II cycles, in every issue cycle of an open frame or drain, and never when no frame or drain can run, including while a frame's sums wait for DONE.
+- ``map_tready`` is low only during a reset or while beat 2 of a record for a half that a frame or drain may read is next. No record is written into the half that an open frame reads.
+- In the workload frame every pair interval is exactly II.
+
+Over APB:
+
+- Every access takes at least 4 cycles of ``apb_pclk`` and has a completion, unless an APB reset ends it.
+- STATUS is read at points where its value is known and compared as a whole word.
+- After each frame, all 28 sums and PAIRS equal the case file.
+
+Resets
+------
+
+The bench counts the rising edges of ``clk`` after ``rst_n`` changes, following the two-flop synchronizer and the flop behind it:
+
+- From the fourth edge after ``rst_n`` falls until it rises, ``pair_tready``, ``map_tready`` and ``res_tvalid`` are low. Up to the third edge a residual that is due may still come out, and then it must be correct. After the reset no residual comes out until a new pair has been accepted.
+- At the first and second edges after ``rst_n`` rises the ready outputs are low, and at the fourth ``map_tready`` is high, so the first map beat is taken at the third or fourth edge.
+
+Every reset is held for its minimum length (40 ns), except where a run names a longer one, and moves only at least 30 ps away from a rising edge of either clock. After each reset the next access starts in the first ``apb_pclk`` cycle. After an APB reset alone it must complete OKAY with the right data. After a core reset it may end with PSLVERR only if it started within 40 ns of ``rst_n`` rising, and it is repeated until it completes OKAY.
+
+In the sweeps the reset is asserted at each ``clk`` cycle from 12 cycles before the setup phase of an access to one ``apb_pclk`` cycle after its usual completion. The outcomes that we accept are these:
+
+- core reset: a read completes OKAY with the data from before the reset, or with PSLVERR. A write completes OKAY or with PSLVERR, and the register reads 0 after the reset and again 200 ns later, so a write carried out after the reset, or twice, is caught.
+- APB reset: the access completes OKAY with the right data before the reset takes hold, or is ended. A written register then holds the old or the new value, and the first read after the reset returns another register's value, not stale read data.
+- both resets: as for the core reset, and the access may also be ended.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run
+     - value at N = 16
+   * - ``pair_interval_cycles``
+     - workload, from the first and last acceptance of the frame
+     - 8
+   * - ``multipliers``
+     - workload, from ID
+     - 16
+   * - ``latency_cycles``
+     - workload, from ID
+     - 77
+   * - ``frame_overhead_cycles``
+     - frames, from the last acceptance of a frame to the first of the next, less II
+     - 80
+   * - ``cycles``
+     - every run
+     - as in the table of runs
+
+The frame overhead is L plus the end-to-start overhead k of the specification's Frame overhead section, so k = 3 cycles at N = 16. The run fails if a frame starts before the last residual of the frame before.
+
+Latency at both ends of the sizing
+----------------------------------
+
+``scripts/latency_check.sh`` builds the RTL at 12 and at 22 multipliers, from a copy of ``rtl/gae.sv`` under ``build/latency/`` with another default, and runs the workload there. The run fails unless every residual comes exactly L cycles after its pair, L is at most 128, and II and L equal the schedule table at that size.
+
+Pass rule
+---------
+
+A run passes when its last line is ``BENCH PASS``, which it prints only if it made at least one check and found no error. Otherwise it prints ``BENCH FAIL`` with the error count, after the first 40 errors, each with its time and the expected and seen values. Each run has a watchdog that fails it if it has no verdict in its time (500 us of simulated time, 2 ms for the reset sweeps and the long run), and every wait inside a run has a time-out of its own. ``make bench`` builds the bench under ``build/bench/`` and runs every run named in ``design.json``.
+
+Not checked
+-----------
+
+- Scan. ``scan_en``, ``scan_mode`` and ``scan_in`` are held low, and ``scan_out`` is not read. The scan shift simulation covers the chains.
+- The exact cycle at which a frame starts and ends, and the release of the half lock to the cycle. The bench allows up to L cycles after the last pair for the release, and reads DONE and BUSY by polling.
+- STATUS in the cycles where it changes, since an APB read samples it at an unknown ``clk`` cycle.
+- The half lock from the START write to the frame's start, and the half of a drain that follows a core reset, where the bench allows either half to be held.
+- ``apb_pready`` and ``apb_prdata`` outside a transfer.
+- Timing. The bench runs without delays, so it says nothing about the port budgets.
