@@ -29,3 +29,13 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flip-flops after the floorplan and stitches the chains after global placement"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "gae_schedule_pkg"
+reason = "generated constant tables and the functions that look them up, all evaluated at elaboration"
+
+[[coverage.exclude]]
+module = "gae_datapath"
+text = ["return value_time(N"]
+reason = "a constant function that looks up copy delays in the schedule at elaboration"
