@@ -1,0 +1,228 @@
+# SCAN STITCHING
+# Chains stay inside one clock domain: eight in clk and one in apb_pclk, on scan_in[N] and scan_out[N] in that
+# order. Each chain runs north through the west half of its strip of flops and back south through the east half,
+# so that it starts and ends near the scan pins on the south edge.
+set block [ord::get_db_block]
+
+proc driver_of {net} {
+  if {$net eq "NULL"} { return "" }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  foreach bterm [$net getBTerms] { return $bterm }
+  return ""
+}
+
+# The clock port behind a flop, through clock gates and buffers.
+proc clock_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq ""} { return "" }
+    if {[string match "*dbBTerm*" $driver]} { return [$driver getName] }
+    set cell [$driver getInst]
+    set input [expr {[string match ICG* [[$cell getMaster] getName]] ? "CLK" : "A"}]
+    set next [$cell findITerm $input]
+    if {$next eq "NULL"} { return "" }
+    set net [$next getNet]
+  }
+  return ""
+}
+
+# A synchronizer's first stage samples a reset port or a register of the other domain, possibly through buffers.
+proc samples_other_domain {inst domain_of} {
+  set net [[$inst findITerm D] getNet]
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq ""} { return 0 }
+    if {[string match "*dbBTerm*" $driver]} { return [expr {[$driver getName] in {rst_n apb_presetn}}] }
+    set cell [$driver getInst]
+    if {[dict exists $domain_of [$cell getName]]} {
+      return [expr {[dict get $domain_of [$cell getName]] ne [dict get $domain_of [$inst getName]]}]
+    }
+    set input [$cell findITerm A]
+    if {$input eq "NULL"} { return 0 }
+    set net [$input getNet]
+  }
+  return 0
+}
+
+proc location {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Orders one group of flops into a chain: north through the west half, south through the east half.
+proc by_x {flops} {
+  return [lmap entry [lsort -integer -index 0 [lmap flop $flops { list {*}[location $flop] $flop }]] { lindex $entry 2 }]
+}
+proc by_y {flops} {
+  return [lmap entry [lsort -integer -index 1 [lmap flop $flops { list {*}[location $flop] $flop }]] { lindex $entry 2 }]
+}
+proc chain_order {flops} {
+  set sorted [by_x $flops]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [by_y [lrange $sorted 0 $half-1]] [lreverse [by_y [lrange $sorted $half end]]]]
+}
+
+proc net_of {block iterm name} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# DOMAINS
+set domain_of {}
+set members {clk {} apb_pclk {}}
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  set root [clock_root $inst]
+  if {$root ni {clk apb_pclk}} {
+    utl::error FLW 20 "scan flop [$inst getName] is clocked from '$root', not from clk or apb_pclk"
+  }
+  dict set domain_of [$inst getName] $root
+  dict lappend members $root $inst
+}
+
+# CHAIN GROUPS
+# The core's flops are cut into eight strips of equal count from west to east.
+set core_flops [by_x [dict get $members clk]]
+set chains {}
+set count [llength $core_flops]
+for {set chain 0} {$chain < 8} {incr chain} {
+  set first [expr {$chain * $count / 8}]
+  set last [expr {($chain + 1) * $count / 8 - 1}]
+  lappend chains [list clk [chain_order [lrange $core_flops $first $last]]]
+}
+lappend chains [list apb_pclk [chain_order [dict get $members apb_pclk]]]
+
+# STITCHING
+set ordered {}
+# Each stage goes QN to SI. The Liberty function of SDFH gives QN = SI in shift, so a chain does not invert;
+# the kit's Verilog model gives QN = !SI, one inversion for each flop.
+set report [open $build_dir/reports/scan_chains.txt w]
+puts $report "# QN to SI: no inversion by the Liberty function, one per flop by the kit's Verilog model"
+puts $report "chain clock flops first last"
+set chain 0
+foreach entry $chains {
+  lassign $entry clock flops
+  if {[llength $flops] < 2} { utl::error FLW 21 "scan chain $chain in $clock has [llength $flops] flops" }
+
+  # A chain must not end on a synchronizer's first stage, so the last flop that is not one moves to the end.
+  set last [llength $flops]
+  while {$last > 0 && [samples_other_domain [lindex $flops $last-1] $domain_of]} { incr last -1 }
+  if {$last == 0} { utl::error FLW 22 "every flop of scan chain $chain is a synchronizer's first stage" }
+  if {$last < [llength $flops]} {
+    set flops [concat [lreplace $flops $last-1 $last-1] [list [lindex $flops $last-1]]]
+  }
+
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set previous [$scan_in getNet]
+  if {$previous eq "NULL"} {
+    set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $scan_in connect $previous
+  }
+  foreach flop $flops {
+    [$flop findITerm SI] connect $previous
+    set previous [net_of $block [$flop findITerm QN] "[$flop getName]_scan_q"]
+  }
+
+  # scan_out is tied low in the RTL. Its tie cell, and the port buffer if there is one, move to the chain's end.
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set port_net [$scan_out getNet]
+  set port_driver [driver_of $port_net]
+  if {$port_driver ne "" && ![string match "*dbBTerm*" $port_driver] && [string match BUF* [[[$port_driver getInst] getMaster] getName]]} {
+    set tie_net [[[$port_driver getInst] findITerm A] getNet]
+    [[$port_driver getInst] findITerm A] connect $previous
+  } else {
+    set tie_net $port_net
+    $scan_out connect $previous
+  }
+  if {$tie_net ne "NULL"} {
+    foreach iterm [$tie_net getITerms] {
+      set cell [$iterm getInst]
+      if {[string match TIE* [[$cell getMaster] getName]]} {
+        $iterm disconnect
+        odb::dbInst_destroy $cell
+      }
+    }
+    if {![llength [$tie_net getITerms]] && ![llength [$tie_net getBTerms]]} { odb::dbNet_destroy $tie_net }
+  }
+
+  puts $report "$chain $clock [llength $flops] [[lindex $flops 0] getName] [[lindex $flops end] getName]"
+  lappend ordered $flops
+  incr chain
+}
+close $report
+
+# SCAN PORT BUFFERS
+# Every port that switches gets a buffer. The scan inputs had no load before stitching, so theirs are added now,
+# placed just inside the core next to the pin, and detailed placement legalizes them.
+proc port_buffer {block bterm name} {
+  set core [$block getCoreArea]
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {max([$core xMin], min([$core xMax] - 1000, ([$pin xMin] + [$pin xMax]) / 2))}]
+  set y [expr {max([$core yMin], min([$core yMax] - 1000, ([$pin yMin] + [$pin yMax]) / 2))}]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set inner [$bterm getNet]
+  if {$inner eq "NULL"} { set inner [odb::dbNet_create $block ${name}_inner] }
+  set outer [odb::dbNet_create $block ${name}_net]
+  $bterm connect $outer
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $outer
+    [$buffer findITerm Y] connect $inner
+  } else {
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $outer
+  }
+}
+
+for {set chain 0} {$chain < 9} {incr chain} {
+  foreach kind {scan_in scan_out} {
+    set bterm [$block findBTerm "${kind}\[$chain\]"]
+    set iterms [[$bterm getNet] getITerms]
+    set buffered [expr {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]}]
+    if {!$buffered} { port_buffer $block $bterm ${kind}_${chain}_port_buffer }
+  }
+}
+
+# SCAN-ENABLE TREE
+# Every run of 20 flops along a chain shares one leaf buffer at its centre, and repair_design builds the trunk
+# from scan_en to the leaves.
+set scan_en [$block findBTerm scan_en]
+set iterms [[$scan_en getNet] getITerms]
+if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+  set trunk [[[[lindex $iterms 0] getInst] findITerm Y] getNet]
+} else {
+  port_buffer $block $scan_en scan_en_port_buffer
+  set trunk [[[$block findInst scan_en_port_buffer] findITerm Y] getNet]
+}
+set leaf_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set leaves 0
+foreach flops $ordered {
+  for {set first 0} {$first < [llength $flops]} {incr first 20} {
+    set group [lrange $flops $first [expr {$first + 19}]]
+    set x 0
+    set y 0
+    foreach flop $group {
+      lassign [location $flop] flop_x flop_y
+      incr x $flop_x
+      incr y $flop_y
+    }
+    set leaf [odb::dbInst_create $block $leaf_master scan_enable_leaf_$leaves]
+    $leaf setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    $leaf setPlacementStatus PLACED
+    set net [odb::dbNet_create $block scan_enable_$leaves]
+    [$leaf findITerm A] connect $trunk
+    [$leaf findITerm Y] connect $net
+    foreach flop $group { [$flop findITerm SE] connect $net }
+    incr leaves
+  }
+}
+utl::info FLW 23 "scan enable reaches the flops through $leaves leaf buffers"
+global_connect

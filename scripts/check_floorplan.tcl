@@ -1,0 +1,238 @@
+set utilization_target 0.53
+set aspect_target 1.3
+set top_signal_layer M7
+set supply_pin_layer M9
+set halo 2.0
+set pin_edges {pair_* west res_* west map_* north apb_* south clk south rst_n south scan_* south}
+set chain_clocks {clk clk clk clk clk clk clk clk apb_pclk}
+
+set failures {}
+proc fail {message} { lappend ::failures $message }
+
+# FLOW SETTINGS
+foreach {variable target} [list GAE_UTILIZATION $utilization_target GAE_ASPECT $aspect_target GAE_MAX_SIGNAL_LAYER $top_signal_layer] {
+  if {![info exists ::env($variable)]} {
+    fail "flow setting $variable is not set; run this check through make"
+  } elseif {$::env($variable) ne $target} {
+    fail "flow setting $variable is $::env($variable), the target is $target"
+  }
+}
+if {![info exists ::env(GAE_BUILD_DIR)]} {
+  puts "FAIL: GAE_BUILD_DIR is not set; run this check through make"
+  exit 1
+}
+set build_dir $::env(GAE_BUILD_DIR)
+
+# STARTING UTILIZATION
+# The floorplan's database holds the scan netlist before placement adds buffers.
+set floorplan_db [odb::dbDatabase_create]
+odb::read_db $floorplan_db $build_dir/2_floorplan.odb
+set floorplan [[$floorplan_db getChip] getBlock]
+set dbu [$floorplan getDefUnits]
+set area 0
+foreach inst [$floorplan getInsts] {
+  set master [$inst getMaster]
+  if {[string match TAPCELL* [$master getName]]} continue
+  set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+}
+set core [$floorplan getCoreArea]
+set utilization [expr {$area / (double([$core dx]) * [$core dy])}]
+if {abs($utilization - $utilization_target) > 0.005} {
+  fail [format "starting utilization is %.4f, the target is %.2f" $utilization $utilization_target]
+}
+puts [format "starting utilization %.4f (scan netlist and macros over the core)" $utilization]
+
+# OUTLINE
+read_db $build_dir/3_place.odb
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+foreach {name box} [list core $core die $die] {
+  set aspect [expr {double([$box dx]) / [$box dy]}]
+  puts [format "%s %.3f x %.3f um, aspect %.4f" $name [expr {[$box dx] / double($dbu)}] [expr {[$box dy] / double($dbu)}] $aspect]
+  if {abs($aspect - $aspect_target) > 0.01} { fail [format "%s aspect is %.4f, the target is %.1f" $name $aspect $aspect_target] }
+}
+
+# MACROS
+# Every SRAM stands in the row along the north edge (a 256x34 macro may stack under another), with clock, address and controls at its south end (MX or
+# R180), and its pin edge faces a channel at least 10 um wide.
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+}
+if {[llength $macros] != 8} { fail "expected 8 SRAM macros, found [llength $macros]" }
+set row_height [expr {round(0.27 * $dbu)}]
+foreach macro $macros {
+  set box [$macro getBBox]
+  set orient [$macro getOrient]
+  if {$orient ni {MX R180}} { fail "[$macro getName] is $orient, not MX or R180" }
+  set stacked 0
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if {[$other_box yMin] == [$box yMax] && [$other_box xMin] == [$box xMin] && [$core yMax] - [$other_box yMax] < $row_height} {
+      set stacked 1
+    }
+  }
+  if {[$core yMax] - [$box yMax] >= $row_height && !$stacked} {
+    fail "[$macro getName] is neither at the north edge of the core nor stacked under a macro that is"
+  }
+  set pin_x [expr {$orient eq "MX" ? [$box xMin] : [$box xMax]}]
+  foreach other $macros {
+    if {$other eq $macro} continue
+    set other_box [$other getBBox]
+    if {[$other_box yMax] <= [$box yMin] || [$other_box yMin] >= [$box yMax]} continue
+    set distance [expr {$orient eq "MX" ? $pin_x - [$other_box xMax] : [$other_box xMin] - $pin_x}]
+    if {$distance >= 0 && $distance < 10 * $dbu} {
+      fail "[$macro getName] faces [$other getName] across [expr {$distance / double($dbu)}] um"
+    }
+  }
+}
+
+# KEEP-OUTS
+set halo_dbu [expr {round($halo * $dbu)}]
+set crowded 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  foreach macro $macros {
+    set keepout [$macro getBBox]
+    if {[$box xMax] > [$keepout xMin] - $halo_dbu && [$box xMin] < [$keepout xMax] + $halo_dbu &&
+        [$box yMax] > [$keepout yMin] - $halo_dbu && [$box yMin] < [$keepout yMax] + $halo_dbu} {
+      incr crowded
+      if {$crowded <= 3} { fail "[$inst getName] lies within $halo um of [$macro getName]" }
+    }
+  }
+}
+if {$crowded > 3} { fail "$crowded cells lie within $halo um of a macro" }
+set soft 0
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} { incr soft }
+}
+if {$soft < 4} { fail "expected soft blockages over the two side channels and the loader gap's pin edges, found $soft" }
+
+# PINS
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set bpins [$bterm getBPins]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    foreach bpin $bpins {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] ne $supply_pin_layer} { fail "supply pin $name has a shape on [[$box getTechLayer] getName]" }
+      }
+    }
+    if {![llength $bpins]} { fail "supply net $name has no block pin" }
+    continue
+  }
+  set edge ""
+  foreach {pattern side} $pin_edges {
+    if {[string match $pattern $name]} { set edge $side; break }
+  }
+  if {$edge eq ""} { fail "port $name belongs to no interface"; continue }
+  if {[llength $bpins] != 1} { fail "port $name has [llength $bpins] pins"; continue }
+  set box [[lindex $bpins 0] getBBox]
+  set on_edge [dict get [dict create west [expr {[$box xMin] == [$die xMin]}] east [expr {[$box xMax] == [$die xMax]}] \
+    north [expr {[$box yMax] == [$die yMax]}] south [expr {[$box yMin] == [$die yMin]}]] $edge]
+  if {!$on_edge} { fail "port $name is not on the $edge edge" }
+  set layer [[lindex [[lindex $bpins 0] getBoxes] 0] getTechLayer]
+  if {[$layer getRoutingLevel] > [[[[ord::get_db] getTech] findLayer $top_signal_layer] getRoutingLevel]} {
+    fail "port $name is on [$layer getName], above $top_signal_layer"
+  }
+}
+
+# SCAN CHAINS
+# Each chain is traced from scan_in[N] through buffers to one SI pin, then from that flop's QN to the next SI pin,
+# until it reaches scan_out[N].
+proc loads_through_buffers {net} {
+  set found {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    foreach bterm [$current getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} { lappend found $bterm }
+    }
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set cell [$iterm getInst]
+      set master [[$cell getMaster] getName]
+      if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend found $iterm
+      } elseif {[regexp {^(BUF|HB)} $master]} {
+        set output [$cell findITerm Y]
+        if {[$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+      }
+    }
+  }
+  return $found
+}
+proc clock_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach bterm [$net getBTerms] { set driver $bterm }
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+    if {$driver eq ""} { return "" }
+    if {[string match "*dbBTerm*" $driver]} { return [$driver getName] }
+    set cell [$driver getInst]
+    set input [expr {[string match ICG* [[$cell getMaster] getName]] ? "CLK" : "A"}]
+    if {[$cell findITerm $input] eq "NULL"} { return "" }
+    set net [[$cell findITerm $input] getNet]
+  }
+  return ""
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} { incr scan_flops }
+}
+set stitched 0
+set seen {}
+for {set chain 0} {$chain < [llength $chain_clocks]} {incr chain} {
+  set clock [lindex $chain_clocks $chain]
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  if {$scan_in eq "NULL" || [$scan_in getNet] eq "NULL"} { fail "scan_in\[$chain\] is missing or unconnected"; continue }
+  set net [$scan_in getNet]
+  set length 0
+  set clocks {}
+  while 1 {
+    set loads [loads_through_buffers $net]
+    if {[llength $loads] != 1} {
+      fail "chain $chain: [llength $loads] scan loads after $length flops"
+      break
+    }
+    set load [lindex $loads 0]
+    if {[string match "*dbBTerm*" $load]} {
+      if {[$load getName] ne "scan_out\[$chain\]"} { fail "chain $chain ends on [$load getName]" }
+      break
+    }
+    set flop [$load getInst]
+    if {[dict exists $seen [$flop getName]]} { fail "chain $chain loops back to [$flop getName]"; break }
+    dict set seen [$flop getName] $chain
+    dict set clocks [clock_root $flop] 1
+    incr length
+    set net [[$flop findITerm QN] getNet]
+    if {$net eq "NULL"} { fail "chain $chain stops at [$flop getName], whose QN is unconnected"; break }
+  }
+  if {[dict keys $clocks] ne [list $clock]} { fail "chain $chain should be clocked by $clock alone, found [dict keys $clocks]" }
+  puts "scan chain $chain: $length flops on $clock"
+  incr stitched $length
+}
+if {$stitched != $scan_flops} { fail "$stitched of $scan_flops scan flops are on the chains" }
+
+# ROUTING LAYERS
+foreach net [$block getNets] {
+  if {![$net isSpecial]} continue
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] in {M8 M9} && [$net getSigType] ni {POWER GROUND}} {
+        fail "signal net [$net getName] has a special wire on [[$box getTechLayer] getName]"
+      }
+    }
+  }
+}
+
+foreach failure $failures { puts "FAIL: $failure" }
+if {[llength $failures]} {
+  puts "floorplan check: [llength $failures] failures"
+  exit 1
+}
+puts "floorplan check: utilization, aspect, keep-outs, pin edges, macros, scan chains and layers match the targets"
