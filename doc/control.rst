@@ -23,7 +23,7 @@ The control logic surrounds the datapath. It takes the APB accesses across into 
      - frame and drain state, ``pair_tready``, pair count and the half lock
    * - ``gae_pair_input``
      - ``clk``
-     - pair input register, ``pair_valid`` and ``pair_discard``
+     - acceptance, pair input register, ``pair_valid``, ``pair_discard`` and ``pair_last``
    * - ``gae_map_loader``
      - ``clk``
      - beat sequence, ``map_tready``, ``MAP_HELD`` and the record register
@@ -39,7 +39,7 @@ APB handshake
 The two sides exchange a four-phase handshake on two levels, ``request`` and ``ack``, each crossing on its own two-flop synchronizer.
 
 #. The slave samples an access phase with ``apb_psel`` and ``apb_penable`` high. If it sees the core running and its synchronized ``ack`` is low, it loads the word address, the write data and the direction into its request register and raises ``request``.
-#. The core sees ``request`` two or three ``clk`` edges later. In the next cycle it copies the request register into its own access register, and in the cycle after that it carries out the access, loads the read data on a read and raises ``ack``.
+#. The core sees ``request`` two or three ``clk`` edges later. In the next cycle it copies the request register into its own access register, and in the cycle after that it carries out the access. It also registers a one-hot select of the result word in that cycle. In the following cycle the core loads the read data on a read and raises ``ack``.
 #. The slave sees ``ack``, loads ``apb_prdata`` from the core's read data on a read, raises ``apb_pready`` for one cycle and drops ``request``.
 #. The core drops ``ack`` once it sees ``request`` low, and the slave takes no new request until its synchronized ``ack`` is low again.
 
@@ -91,6 +91,8 @@ Registers that load only under a qualifier that is itself reset carry no reset:
      - a reset of the APB side alone must not change the data under a request that the core may still take
    * - core access register and read data
      - the read data must survive a core reset that follows the access
+   * - result word select
+     - loaded in every access cycle and used only in the cycle after it
    * - pair word, ``map_record``, loader beat registers
      - data behind ``pair_valid``, the bank select and the beat sequence
    * - frame results
@@ -174,7 +176,7 @@ The frame state is held in one-hot flops, and the drain in a flop of its own. ``
    * - open
      - ``frame_open``
      - issue cycles
-     - closed, on the pair with ``pair_tlast``, the 65,536th pair or an END write
+     - closed, in the cycle after the pair with ``pair_tlast`` or the 65,536th pair is accepted, or on an END write
    * - closed
      - ``frame_closed``
      - low
@@ -186,7 +188,7 @@ The frame state is held in one-hot flops, and the drain in a flop of its own. ``
    * - drain
      - ``draining``
      - issue cycles, once no frame is closed
-     - ends on the accepted pair with ``pair_tlast``
+     - ends in the cycle after the pair with ``pair_tlast`` is accepted
 
 The engine is idle when no frame is in any state but idle, no drain runs, and neither ``pair_valid`` nor the datapath's ``inflight`` is high. The start cycle drives ``pose_load`` and ``sums_clear``, clears ``PENDING`` and the pair count, and copies ``HALF`` to the active half at its end. A START write while ``PENDING`` is set, including in the start cycle, has no further effect. The copy loads the sums and the pair count into the frame results and sets ``DONE`` at the same edge.
 
@@ -194,14 +196,53 @@ A DRAIN written while a closed frame still has pairs in the pipeline sets ``DRAI
 
 ``pair_tready`` is a flop loaded from the datapath's ``slot_next`` and the next state above, so it is high only in an issue cycle of an open frame or a drain.
 
+Accepted pairs
+~~~~~~~~~~~~~~
+
+The pair ports reach only ``gae_pair_input``, which is placed at the west pins. It forms the acceptance from ``pair_tvalid`` and the ``pair_tready`` flop and registers it as ``pair_valid``, together with ``pair_discard`` and ``pair_last``. The frame controller takes every decision about a pair from these flops, in the cycle after acceptance:
+
+- the close on ``pair_tlast`` or on the 65,536th pair;
+- the pair count and ``ERR_LENGTH``;
+- the end of a drain.
+
+The next issue cycle comes II cycles after an acceptance, and II is at least 6 at every sizing, so a close seen one cycle late still keeps ``pair_tready`` low after the closing pair. A pair accepted in the cycle of an END write reaches the controller after the frame has closed. It is still counted, because the count follows ``pair_valid`` and ``pair_discard`` rather than the open state.
+
 Map store and half lock
 -----------------------
 
 A pair accepted at edge k reads its bank in the cycle after acceptance, with the address from the pair word and the bank from ``{active half, index[8]}``. The macro outputs the record after edge k + 1, and ``map_record`` loads it at edge k + 2 through a one-hot bank select registered at edge k + 1, so only an AND-OR follows the macro outputs. Only the addressed bank is enabled, and only the enabled bank's data passes the select. A record whose beat 2 is accepted at edge j is written to both macros of its bank at edge j + 1, from the loader's beat registers.
 
-A read and a write meet in one bank only if beat 2 and a pair of the same half are accepted at the same edge. The lock prevents this. It runs from the start cycle of a frame, or from a drain, to the read cycle of the last accepted pair, and it holds beat 2 of any record for the locked half, so every pair reads the record as it stood at the start. ``map_tready`` and ``MAP_HELD`` are flops, so the hold is decided one cycle ahead on the next state of the beat sequence, the frame and the drain, and on the pair accepted at the current edge.
+A read and a write meet in one bank only if beat 2 and a pair of the same half are accepted at the same edge. The lock prevents this. It runs from the start cycle of a frame, or from a drain, to the read cycle of the last accepted pair, and it holds beat 2 of any record for the locked half, so every pair reads the record as it stood at the start. ``map_tready`` and ``MAP_HELD`` are flops, so the hold is decided one cycle ahead on the next state of the beat sequence, the frame and the drain.
 
-The loader counts beats 0 to 2. ``map_tlast`` on beat 0 or 1 drops the record and restarts at beat 0, and a beat 2 without ``map_tlast`` drops the record and every beat up to and including the next ``map_tlast``. Both set ``ERR_MAP``.
+The open state and the drain both last into the cycle after the closing pair is accepted, so they cover its read cycle. The exception is an END write in an issue cycle, which closes the frame before a pair accepted in that cycle is seen. The lock therefore also takes in the cycle after every issue cycle, from the ``pair_tready`` flop, because the pair ports must not reach the loader under the north edge. After an END write in an issue cycle with no pair accepted, beat 2 for the locked half is held one cycle longer than needed.
+
+The loader keeps the beat in three one-hot flops. ``map_tlast`` on beat 0 or 1 drops the record and restarts at beat 0, and a beat 2 without ``map_tlast`` drops the record and every beat up to and including the next ``map_tlast``. Both set ``ERR_MAP``.
+
+Input ports
+-----------
+
+Each input port of the core clock reaches a flop or a clock gate through a few gates, with no compare or counter behind it, because the specification places 445 ps of the 889 ps period outside the macro for the pair inputs and 355 ps for the map inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - endpoints
+     - logic before the endpoint
+   * - ``pair_tdata``
+     - pair word
+     - none
+   * - ``pair_tvalid``, ``pair_tlast``
+     - ``pair_valid``, ``pair_discard``, ``pair_last``, pair word clock gate
+     - the acceptance AND, and one AND with ``draining`` or ``pair_tlast``
+   * - ``map_tdata``
+     - beat registers
+     - none
+   * - ``map_tvalid``, ``map_tlast``
+     - beat and drop flops, ``map_tready``, ``MAP_HELD``, ``ERR_MAP``, ``write_enable``, beat clock gates
+     - the acceptance AND, the next-beat multiplexer and one AND with the lock
+
+The lock term of the hold is kept as a net of its own, so that synthesis cannot fold the frame logic in behind ``map_tlast``, which arrives late.
 
 Assumptions on the datapath
 ---------------------------

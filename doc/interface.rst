@@ -242,7 +242,7 @@ A map record takes three beats, each accepted at a rising edge of ``clk`` with `
 Half lock
 ~~~~~~~~~
 
-A frame reads only the half that CTRL.HALF selected when it started. From the cycle the frame starts until its last pair has read the map store, beat 2 of a record addressed to that half is not accepted. ``map_tready`` is low in that case, and STATUS.MAP_HELD is high while it is. A bank therefore never sees a read and a write in one cycle, and every pair of a frame reads the record as it stood when the frame started. Records for the other half load at full rate while the frame runs. The stream is in order, so a held record also holds every record behind it, and the map source must send only the other half's records while a frame runs. A drain reads the half of the frame that it follows and holds it in the same way.
+A frame reads only the half that CTRL.HALF selected when it started. From the cycle the frame starts until its last pair has read the map store, beat 2 of a record addressed to that half is not accepted. ``map_tready`` is low in that case, and STATUS.MAP_HELD is high while it is. If END closes the frame in an issue cycle, the hold also covers the next cycle, whether or not a pair was accepted in the issue cycle. A bank therefore never sees a read and a write in one cycle, and every pair of a frame reads the record as it stood when the frame started. Records for the other half load at full rate while the frame runs. The stream is in order, so a held record also holds every record behind it, and the map source must send only the other half's records while a frame runs. A drain reads the half of the frame that it follows and holds it in the same way.
 
 Frames
 ------

@@ -40,7 +40,12 @@ Schedule
 Frame overhead
 ~~~~~~~~~~~~~~
 
-Within a frame the pair interval is exactly II. Between frames the pipeline drains, because the active pose and the sums belong to one frame. A frame of P pairs therefore takes P x II cycles plus about L cycles for the last pair and a few cycles for the end and the next start. At N = 16 (II = 8) the rate of back-to-back frames stays at or above 140 M pairs/s for frames of P >= 28.8 (L + k) pairs, where k is the measured end-to-start overhead given in the testbench note. For the largest frame of 65,536 pairs the overhead is 0.02%.
+Within a frame the pair interval is exactly II. Between frames the pipeline drains, because the active pose and the sums belong to one frame. A frame of P pairs therefore takes P x II cycles plus the drain of about L cycles and a few cycles k for the end and the next start, which the testbench measures (k = 3). Back-to-back frames run at a share P x II / (P x II + L + k) of the in-frame rate.
+
+- At N = 14 (II = 9, L = 83) the in-frame rate is 125.0 M pairs/s, and back-to-back frames stay within 1% of it for P >= 946 pairs.
+- At N = 16 (II = 8, L = 77) the in-frame rate is 140.6 M pairs/s, and back-to-back frames hold 140 M pairs/s for P >= 2,305 pairs.
+
+For the largest frame of 65,536 pairs the overhead is under 0.02%.
 
 Map store
 ---------
@@ -145,34 +150,6 @@ Every port is driven by a BUFx4 and loaded with 10 fF. SLVT cells are used only 
 Size
 ----
 
-.. list-table::
-   :header-rows: 1
+The plan set 50,000 placed cells at N = 16, repair buffers included, with N to be chosen from the cell counts of the first synthesis and a trial placement with repair, among the proportional sizes 14, 16, 18 and 21. The first synthesis at N = 16 gave 84,260 cells, and its placement 83,620 cells plus taps. The main differences from the plan's estimate are the multipliers (about 1,800 cells each, with their Booth rows, operand selects and accumulate, against 1,000), the values held across rounds (about 3,300 flip-flops) and the nine group normalizations.
 
-   * - part
-     - planned cells at N = 16
-   * - 16 multipliers with operand registers
-     - 16,000
-   * - operand selects
-     - 3,000
-   * - accumulate, rounding and saturation
-     - 4,000
-   * - pipeline and value registers
-     - 4,000
-   * - normalization, seed table, Newton step
-     - 1,500
-   * - 28 sums with alignment
-     - 6,000
-   * - frame results and read select
-     - 4,000
-   * - registers, APB slave, handshake
-     - 2,000
-   * - map loader and read select
-     - 2,000
-   * - pair input and residual output
-     - 1,000
-   * - buffers from repair
-     - 6,500
-   * - total
-     - 50,000
-
-The 50,000 are placed cells, repair buffers included. N is set from the cell counts of the first synthesis and a trial placement with repair, to come nearest 50,000 among the proportional sizes 14, 16, 18 and 21. Each multiplier adds about 1,440 cells.
+At N = 14 the count comes nearest 50,000, but it stays far above it, so we set ``MULTIPLIERS`` to 14 and correct the planned size to the measured one. At N = 14 the interval is 9 cycles and the rate 125 M pairs/s, in proportion to N (14 x 9 = 126 slots). The planned size is therefore about 80,000 placed cells, and the sign-off ceiling of 100,000 cells still holds. The measured counts are given in the README with the run that made them.

@@ -1,6 +1,6 @@
 // Gormanite-GAE generalized-ICP correspondence engine.
 module gae #(
-  parameter int MULTIPLIERS = 16
+  parameter int MULTIPLIERS = 14
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -69,8 +69,6 @@ module gae #(
   logic          err_map;
   logic          err_length;
 
-  logic          accept;
-  logic          discard;
   logic          frame_start;
   logic          copy;
   logic [16:0]   pair_count;
@@ -83,6 +81,7 @@ module gae #(
   logic [1791:0] sums;
   logic          pair_valid;
   logic          pair_discard;
+  logic          pair_last;
   logic [161:0]  pair_record;
   logic [8:0]    pair_index;
   logic [20:0]   pair_tag;
@@ -178,13 +177,11 @@ module gae #(
     .err_length_clear(err_length_clear),
     .half(half),
     .half_next(half_next),
-    .pair_tvalid(pair_tvalid),
-    .pair_tlast(pair_tlast),
     .pair_tready(pair_tready),
-    .accept(accept),
-    .discard(discard),
-    .slot_next(slot_next),
     .pair_valid(pair_valid),
+    .pair_discard(pair_discard),
+    .pair_last(pair_last),
+    .slot_next(slot_next),
     .inflight(inflight),
     .frame_start(frame_start),
     .copy(copy),
@@ -203,11 +200,14 @@ module gae #(
     .clk(clk),
     .rst(core_reset),
     .scan_en(scan_en),
+    .pair_tvalid(pair_tvalid),
     .pair_tdata(pair_tdata),
-    .accept(accept),
-    .discard(discard),
+    .pair_tlast(pair_tlast),
+    .pair_tready(pair_tready),
+    .draining(draining),
     .pair_valid(pair_valid),
     .pair_discard(pair_discard),
+    .pair_last(pair_last),
     .pair_record(pair_record),
     .pair_index(pair_index),
     .pair_tag(pair_tag)

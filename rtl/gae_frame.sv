@@ -13,15 +13,13 @@ module gae_frame (
   input  logic        half_next,
 
   // PAIR STREAM
-  input  logic        pair_tvalid,
-  input  logic        pair_tlast,
   output logic        pair_tready,
-  output logic        accept,
-  output logic        discard,          // with accept: the pair is taken by a drain
+  input  logic        pair_valid,       // flop: a pair was accepted at the last edge
+  input  logic        pair_discard,     // flop: with pair_valid, the pair was taken by a drain
+  input  logic        pair_last,        // flop: with pair_valid, the pair carried pair_tlast
 
   // DATAPATH
   input  logic        slot_next,
-  input  logic        pair_valid,
   input  logic        inflight,
   output logic        frame_start,      // flop: copies the pose and clears the sums in this cycle
   output logic        copy,             // load the frame results at the next edge
@@ -46,7 +44,8 @@ module gae_frame (
   logic frame_closed;
   logic sums_waiting;
   logic running;
-  logic frame_accept;
+  logic frame_pair;
+  logic length_limit;
   logic close;
   logic pipeline_empty;
   logic sums_final;
@@ -57,15 +56,17 @@ module gae_frame (
   logic draining_next;
   logic active_half_next;
 
-  // PAIR ACCEPTANCE
-  assign accept = pair_tvalid && pair_tready;
-  assign discard = draining;
-  assign frame_accept = accept && frame_open;
+  // ACCEPTED PAIR
+  // A pair is seen here in the cycle after its acceptance. The next issue cycle is at least II - 1 cycles away,
+  // so a close decided one cycle late still keeps pair_tready low after the closing pair. frame_pair does not
+  // look at the open state, so a pair accepted in the cycle of an END write is still counted after the close.
+  assign frame_pair = pair_valid && !pair_discard;
+  assign length_limit = pair_count == LAST_PAIR;
 
   // FRAME STATE
   // pair_valid covers the cycle before inflight can rise for a pair accepted at the last edge.
   assign running = frame_start || frame_open;
-  assign close = running && (end_write || (frame_accept && (pair_tlast || pair_count == LAST_PAIR)));
+  assign close = (running && end_write) || (frame_pair && (pair_last || length_limit));
   assign pipeline_empty = !pair_valid && !inflight;
   assign sums_final = (frame_closed && pipeline_empty) || sums_waiting;
   assign copy = sums_final && !done;
@@ -76,7 +77,7 @@ module gae_frame (
   assign frame_closed_next = (frame_closed && !pipeline_empty) || close;
 
   // A drain written during the tail of a frame waits for the tail to leave the pipeline before it takes pairs.
-  assign draining_next = draining ? !(accept && pair_tlast) : drain_write && !running;
+  assign draining_next = draining ? !(pair_discard && pair_last) : drain_write && !running;
   assign active_half_next = frame_start ? half : active_half;
 
   always_ff @(posedge clk) begin
@@ -100,11 +101,11 @@ module gae_frame (
       draining <= draining_next;
       pending <= pending ? !frame_start : start_write;
       done <= copy || (done && !done_clear);
-      err_length <= (frame_accept && pair_count == LAST_PAIR && !pair_tlast) || (err_length && !err_length_clear);
+      err_length <= (frame_pair && length_limit && !pair_last) || (err_length && !err_length_clear);
       active_half <= active_half_next;
       if (frame_start) begin
         pair_count <= '0;
-      end else if (frame_accept) begin
+      end else if (frame_pair) begin
         pair_count <= pair_count + 17'd1;
       end
       pair_tready <= slot_next && (frame_open_next || (draining_next && !frame_closed_next));
@@ -114,8 +115,10 @@ module gae_frame (
   assign busy = frame_open || frame_closed || sums_waiting;
 
   // HALF LOCK
-  // The lock runs from the start cycle to the map read of the last accepted pair, which is the cycle after acceptance.
-  assign lock_next = frame_start_next || frame_open_next || draining_next || accept;
+  // The lock runs from the start cycle to the map read of the last accepted pair, in the cycle after acceptance.
+  // An END write in an issue cycle closes the frame before a pair accepted there is seen, so the lock also
+  // covers the cycle after every issue cycle, whether or not a pair was accepted.
+  assign lock_next = frame_start_next || frame_open_next || draining_next || pair_tready;
   assign lock_half_next = frame_start_next ? half_next : active_half_next;
 
 endmodule

@@ -25,14 +25,16 @@ module gae_map_loader (
   output logic [161:0] write_record
 );
 
-  logic [1:0] beat;
-  logic       dropping;
-  logic       map_accept;
-  logic       beat_error;
-  logic [1:0] beat_next;
-  logic       dropping_next;
-  logic       hold_next;
-  logic [2:0] beat_clk;
+  logic [2:0]  beat;                   // one-hot, beat 0 while dropping
+  logic        dropping;
+  logic        map_accept;
+  logic        beat_error;
+  logic [2:0]  beat_next;
+  logic        dropping_next;
+  (* keep *)
+  logic        lock_match;
+  logic        hold_next;
+  logic [2:0]  beat_clk;
   logic [53:0] beat0_bits;
   logic [63:0] beat1_bits;
   logic [43:0] beat2_bits;
@@ -41,29 +43,27 @@ module gae_map_loader (
 
   // BEAT SEQUENCE
   // map_tlast on beat 0 or 1 restarts at beat 0, and a beat 2 without it drops every beat up to the next map_tlast.
-  assign beat_error = !dropping && (beat == 2'd2 ? !map_tlast : map_tlast);
+  assign beat_error = !dropping && (beat[2] ? !map_tlast : map_tlast);
 
   always_comb begin
     beat_next = beat;
     dropping_next = dropping;
     if (map_accept) begin
-      if (dropping) begin
-        dropping_next = !map_tlast;
-      end else if (map_tlast || beat == 2'd2) begin
-        beat_next = 2'd0;
-        dropping_next = beat == 2'd2 && !map_tlast;
-      end else begin
-        beat_next = beat + 2'd1;
-      end
+      beat_next[0] = dropping || map_tlast || beat[2];
+      beat_next[1] = !dropping && !map_tlast && beat[0];
+      beat_next[2] = !map_tlast && beat[1];
+      dropping_next = !map_tlast && (dropping || beat[2]);
     end
   end
 
-  // map_tready is a flop, so the hold is decided on the next state of the beat sequence and of the lock.
-  assign hold_next = lock_next && lock_half_next == write_address[9] && beat_next == 2'd2 && !dropping_next;
+  // map_tready is a flop, so the hold is decided on the next beat and on the lock of the next cycle. The keep on
+  // lock_match stops synthesis from moving the deep lock logic in behind map_tlast, which arrives late.
+  assign lock_match = lock_next && lock_half_next == write_address[9];
+  assign hold_next = lock_match && beat_next[2];
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      beat <= 2'd0;
+      beat <= 3'b001;
       dropping <= 1'b0;
       map_tready <= 1'b0;
       map_held <= 1'b0;
@@ -75,7 +75,7 @@ module gae_map_loader (
       map_tready <= !hold_next;
       map_held <= hold_next;
       err_map <= (map_accept && beat_error) || (err_map && !err_map_clear);
-      write_enable <= map_accept && !dropping && beat == 2'd2 && map_tlast;
+      write_enable <= map_accept && beat[2] && map_tlast;
     end
   end
 
@@ -83,7 +83,7 @@ module gae_map_loader (
   for (genvar i = 0; i < 3; i++) begin : g_beat_gate
     gae_clock_gate u_beat_gate (
       .clk(clk),
-      .enable(map_accept && !dropping && beat == 2'(i)),
+      .enable(map_accept && !dropping && beat[i]),
       .test_enable(scan_en),
       .clk_gated(beat_clk[i])
     );

@@ -48,12 +48,13 @@ module gae_regs #(
   localparam logic [9:0] ADDRESS_CTRL = 10'h001;
   localparam logic [9:0] ADDRESS_STATUS = 10'h002;
   localparam logic [9:0] ADDRESS_POSE = 10'h010;     // R00 to R22, then TX, TY, TZ
-  localparam logic [9:0] ADDRESS_PAIRS = 10'h078;
+  localparam logic [9:0] ADDRESS_RESULTS = 10'h040;  // SUM0 to SUM27, then PAIRS
 
   logic        request_seen;
   logic        armed;
   logic        take;
   logic        access;
+  logic        finish;
   logic [9:0]  address;
   logic [17:0] wdata;
   logic        write;
@@ -65,7 +66,9 @@ module gae_regs #(
   logic        results_clk;
   logic [1791:0] results;
   logic [16:0] result_pairs;
-  logic [31:0] result_word [56];
+  logic [31:0] result_word [57];
+  logic [56:0] result_select;         // one-hot, registered in the access cycle
+  logic [31:0] result_data;
 
   // HANDSHAKE
   gae_sync u_request_sync (
@@ -75,17 +78,19 @@ module gae_regs #(
   );
 
   // After a reset the core waits to see the request low, so that a request straddling the reset is never taken twice.
-  assign take = request_seen && armed && !access && !ack;
+  assign take = request_seen && armed && !access && !finish && !ack;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       armed <= 1'b0;
       access <= 1'b0;
+      finish <= 1'b0;
       ack <= 1'b0;
     end else begin
       armed <= armed || !request_seen;
       access <= take;
-      ack <= access || (ack && request_seen);
+      finish <= access;
+      ack <= finish || (ack && request_seen);
     end
   end
 
@@ -156,15 +161,31 @@ module gae_regs #(
     assign result_word[k] = results[32*k +: 32];
   end
 
+  assign result_word[56] = 32'(result_pairs);
+
   // READ SELECT
+  // A read takes two cycles. The access cycle registers a one-hot select of the result word, so that the
+  // result multiplexer in the next cycle is an AND-OR behind short select nets rather than a tree behind the
+  // address bits, which fan out to every result bit.
+  for (genvar k = 0; k < 57; k++) begin : g_result_select
+    always_ff @(posedge clk) begin
+      if (access) begin
+        result_select[k] <= address == ADDRESS_RESULTS + 10'(k);
+      end
+    end
+  end
+
+  always_comb begin
+    result_data = '0;
+    for (int k = 0; k < 57; k++) begin
+      result_data = result_data | ({32{result_select[k]}} & result_word[k]);
+    end
+  end
+
   always_comb begin
     read_word = '0;
     if (address[9:6] == 4'd1 && results_valid) begin
-      if (address[5:0] < 6'd56) begin
-        read_word = result_word[address[5:0]];
-      end else if (address == ADDRESS_PAIRS) begin
-        read_word = 32'(result_pairs);
-      end
+      read_word = result_data;
     end else if (address[9:4] == 6'd1) begin
       if (address[3:0] < 4'd12) begin
         read_word = 32'(signed'(pose[address[3:0]]));
@@ -186,7 +207,7 @@ module gae_regs #(
 
   // The read data has no reset, so that a read carried out just before a core reset still returns its data.
   always_ff @(posedge clk) begin
-    if (access && !write) begin
+    if (finish && !write) begin
       rdata <= read_word;
     end
   end
