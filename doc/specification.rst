@@ -40,10 +40,10 @@ Schedule
 Frame overhead
 ~~~~~~~~~~~~~~
 
-Within a frame the pair interval is exactly II. Between frames the pipeline drains, because the active pose and the sums belong to one frame. A frame of P pairs therefore takes P x II cycles plus the drain of about L cycles and a few cycles k for the end and the next start, which the testbench measures (k = 3). Back-to-back frames run at a share P x II / (P x II + L + k) of the in-frame rate.
+Within a frame the pair interval is exactly II. Between frames the pipeline drains, because the active pose and the sums belong to one frame. A frame of P pairs therefore takes P x II cycles plus the drain of about L cycles and a few cycles k for the end and the next start, which the testbench measures (k = 7 at N = 14). Back-to-back frames run at a share P x II / (P x II + L + k) of the in-frame rate.
 
-- At N = 14 (II = 9, L = 83) the in-frame rate is 125.0 M pairs/s, and back-to-back frames stay within 1% of it for P >= 946 pairs.
-- At N = 16 (II = 8, L = 77) the in-frame rate is 140.6 M pairs/s, and back-to-back frames hold 140 M pairs/s for P >= 2,305 pairs.
+- At N = 14 (II = 9, L = 83) the in-frame rate is 125.0 M pairs/s, and back-to-back frames stay within 1% of it for P >= 990 pairs.
+- At N = 16 (II = 8, L = 77) the in-frame rate is 140.6 M pairs/s, and back-to-back frames hold 140 M pairs/s for P >= 2,421 pairs, taking the same k.
 
 For the largest frame of 65,536 pairs the overhead is under 0.02%.
 

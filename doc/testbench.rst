@@ -31,14 +31,14 @@ Runs
      - One frame of 2,048 pairs presented back to back, while the other half of the map is loaded again. Measures the pair interval, compares II and L with the specification's schedule table and gives the activity for power.
      - 25,700
    * - ``test=frames``
-     - Six back-to-back frames on alternating halves. The next pose and START are written while a frame runs, and the results of the frame before are read while the next one runs. Measures the overhead between frames.
-     - 37,800
+     - Six back-to-back frames on alternating halves. The next pose and START are written while a frame runs, and the results of the frame before are read while the next one runs. Measures the overhead between frames. DRAIN is written as soon as the last frame closes on ``pair_tlast``, while its pairs are still in the pipeline, and the drain takes three pairs after the frame has ended.
+     - 38,300
    * - ``test=map``
      - ``map_tlast`` on beat 0, on beat 1 and missing on beat 2, each aimed at a record that a frame reads later, then realignment and ERR_MAP with its clear. A frame then proves the store content. Records for the other half load at full rate during a frame, and a record for the frame's own half is held (MAP_HELD) until the frame's reads are done.
      - 14,700
    * - ``test=corner``
-     - The saturation and non-positive-definite cases.
-     - 16,500
+     - The saturation and non-positive-definite cases, the rounding ties of un and the terms that clip alone.
+     - 17,700
    * - ``test=short``
      - Frames closed by END after their last pair, each followed by a drain of the lines that the source still holds. DRAIN during a frame, and START, END and DRAIN during a drain.
      - 13,500
@@ -64,7 +64,7 @@ Runs
      - Six rounds from a random state: a random frame with random gaps, map traffic and register traffic, cut at a random time by a core, APB or combined reset of the minimum length or up to 300 ns longer. A final frame proves the engine.
      - 28,900
 
-The twelve runs take about 23 s of processor time together on the RTL, of which the long run takes 14 s.
+The twelve runs take about 24 s of processor time together on the RTL, of which the long run takes 13 s.
 
 Checks
 ------
@@ -74,6 +74,7 @@ On the ``clk`` side, in every cycle after the first reset:
 - Each residual word equals the case file's word for its pair, bit for bit, and comes exactly L cycles after the pair was accepted. A drained pair gives its tag, DISCARD and zero.
 - ``res_tdata`` is zero whenever ``res_tvalid`` is low.
 - ``pair_tready`` is high only on one grid of II cycles, in every issue cycle of an open frame or drain, and never when no frame or drain can run, including while a frame's sums wait for DONE.
+- A frame or drain takes its first pair only after the last residual of the frame before has come out.
 - ``map_tready`` is low only during a reset or while beat 2 of a record for a half that a frame or drain may read is next. No record is written into the half that an open frame reads.
 - In the workload frame every pair interval is exactly II.
 
@@ -145,3 +146,17 @@ Not checked
 - The half lock from the START write to the frame's start, and the half of a drain that follows a core reset, where the bench allows either half to be held.
 - ``apb_pready`` and ``apb_prdata`` outside a transfer.
 - Timing. The bench runs without delays, so it says nothing about the port budgets.
+
+Mutants
+-------
+
+The sign-off mutant check draws its mutants from the RTL and counts those that some run catches. Three survivors of an earlier draw are now caught:
+
+- the SAT flag of one alignment lane's 48-bit clip, by the ``corner`` pairs whose only saturation is a single term (H02, H33, H44 or H55);
+- a sticky bit of the u normalization that takes in too many bits, by the ``corner`` pairs whose u_raw_i ties between two mantissas;
+- ``pair_tready`` rising for a drain while a closed frame's pairs are still in the pipeline, by the drain written at once after the last frame of the ``frames`` run.
+
+With these the draw gives 30 of 30 caught over all modules and 18 of 20 in control logic. We know of two survivors that no test can catch, because no input sequence makes an output differ:
+
+- The clock-gate enable of the Sn01 operand copies stuck at 1, so the copies load in every cycle. Their source is the S normalization register, which loads only in the cycle before the copies' own load edge and then holds. The first copy therefore loads the same value in every cycle, and the schedule reads the second copy only in the first cycle after its load edge, when it still holds the same value. During a reset the gate is open in both cases.
+- The reset term of the clock gate of the c22 sign register stuck at 0, so the register is not loaded during a reset. The register has no reset and only carries the sign of each pair's own cofactor, which is loaded in every round before the pair reads it. The value that it holds after a reset reaches only the status of slots with no accepted pair, and neither the residual stream (``res_tdata`` is zero while ``res_tvalid`` is low) nor the sums (loaded only for an accepted pair) use that status. The first pair after a core reset can be accepted only after an APB write, many rounds after the register has been loaded again.

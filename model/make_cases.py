@@ -277,6 +277,86 @@ def normalization_carry():
     raise ValueError("no rounding carry for this Mn00")
 
 
+def rounding_ties(rng):
+    # For each un_n and each eU from 1 to 15, pairs whose u_raw_n lies exactly halfway between two mantissas and
+    # rounds down to the even one. The search goes on until every bit from 0 to 29 of u_raw_n is set in some tie,
+    # so that a sticky bit which takes in the guard bit or any bit above it changes a result.
+    found = []
+    needed = {(n, k) for n in range(3) for k in range(1, 16)}
+    unseen = {(n, i) for n in range(3) for i in range(30)}
+    origin = Record((0, 0, 0), (0,) * 6)
+    while needed or unseen:
+        cm = covariance(rng, 5, 100)
+        mn = model.full(model.pair(IDENTITY, origin, Record((0, 0, 0), cm)).values["Mn"])
+        row = max(sum(abs(v) for v in line) for line in mn)
+        for _ in range(200000):
+            k = rng.choice(sorted(needed))[1] if needed else rng.randrange(1, 16)
+            reach = max(1, (1 << (k + 17)) // row)
+            r = [rng.randint(-reach, reach) for _ in range(3)]
+            u_raw = [sum(mn[i][j] * r[j] for j in range(3)) for i in range(3)]
+            mask = 0
+            for value in u_raw:
+                mask |= model.ones(value)
+            if model.bits(mask) != k + 17:
+                continue
+            for n in range(3):
+                if u_raw[n] % (1 << (k + 1)) != 1 << (k - 1):
+                    continue
+                shown = {(n, i) for i in range(k - 1, min(k + 15, 30)) if u_raw[n] >> i & 1}
+                if (n, k) not in needed and not shown & unseen:
+                    break
+                # the tie must reach the sums, so its g term is neither rounded away nor clipped
+                values = model.pair(IDENTITY, origin, Record(tuple(r), cm)).values
+                if values["pd"] and values["E"] + k + 8 >= 0 and f"term{24 + n}" not in values["saturated"]:
+                    needed.discard((n, k))
+                    unseen -= shown
+                    found.append((tuple(r), cm))
+                break
+            if not needed and not unseen:
+                break
+    return found
+
+
+def lone_h02(rng):
+    # H02 is the only term that clips. The 0-2 block of Q is held near rank one (q1 small, q0 close to -q2, S01 and
+    # S12 zero), so the rounding of Bn can lift Q_02 above Q_00 and Q_22. q2 is then bisected to where a_02
+    # crosses 2^47.
+    zero = (0,) * 6
+
+    def probe(q, cm):
+        return model.pair(IDENTITY, Record(q, zero), Record(q, cm))
+
+    while True:
+        shift = rng.randrange(9, 13)
+        a = rng.randrange(30000, 90000)
+        c = rng.randrange(a + 1000, 131000)
+        b = rng.randrange(a, math.isqrt(a * c))
+        cm = tuple(v >> shift for v in (a, 0, b, rng.randrange(1000, 20000), 0, c))
+        q1 = rng.randrange(50, 500)
+        offset = rng.choice((-1, -1, -2, 1))
+
+        def aligned(q2):
+            values = probe((offset - q2, q1, q2), cm).values
+            return values["Q"][2] << (values["E"] + values["eB"]) if values["pd"] else None
+
+        low, high = 1000, LIMIT - 500
+        bottom, top = aligned(low), aligned(high)
+        if bottom is None or top is None or not bottom < 1 << 47 <= top:
+            continue
+        while high - low > 1:
+            middle = (low + high) // 2
+            value = aligned(middle)
+            if value is None:
+                break
+            if value >= 1 << 47:
+                high = middle
+            else:
+                low = middle
+        q = (offset - high, q1, high)
+        if probe(q, cm).values["saturated"] == ["term2"]:
+            return q, cm
+
+
 def near_singular(rng, ratio):
     axes = rotation(rng)
     variance = [rng.uniform(60000, 120000), rng.uniform(30000, 120000), 0]
@@ -323,6 +403,19 @@ def corner():
     add((3000, 4000, 5000), zero, (3005, 3995, 5002), carry_matrix(rng))
     p, pm, cm = normalization_carry()
     add(p, zero, pm, cm)
+    # ROUNDING AND ALIGNMENT
+    for r, cm in rounding_ties(rng):
+        add((0, 0, 0), zero, r, cm)
+    for _ in range(2):
+        q, cm = lone_h02(rng)
+        add(q, zero, q, cm)
+    # det(S) = 1 with eC = 0 gives E = 16, so one diagonal term of M is the only value that clips
+    for target, other in ((0, 1), (1, 0), (2, 1)):
+        s = [[1 if i == j else 0 for j in range(3)] for i in range(3)]
+        s[other][other] = 65537
+        s[other][target] = s[target][other] = 256
+        add((0, 0, 0), zero, (0, 0, 0), tuple(s[i][j] for i, j in model.SYMMETRIC))
+
     seeds = [0] * 128
     while min(seeds) < 3:
         cm = covariance(rng, 2, 400)
@@ -379,6 +472,12 @@ def coverage(case, seeds):
         ("Bn saturated", named("Bn")),
         ("d2 clipped at 2^40 - 1", sum("d2" in names for names in saturated)),
         ("term clipped at 48 bits", named("term")),
+        ("H02 the only saturation", sum(names == {"term2"} for names in saturated)),
+        ("H33, H44 and H55 each the only saturation",
+         int(all(any(names == {f"term{k}"} for names in saturated) for k in (15, 18, 20)))),
+        ("un ties to even, every term at eU 1 to 15", int(all(
+            any(v.get("eU") == k and v["u_raw"][n] % (1 << (k + 1)) == 1 << (k - 1) for v in values)
+            for n in range(3) for k in range(1, 16)))),
     ]
     print("corner coverage:")
     for label, hits in checks:

@@ -379,6 +379,7 @@ module gae_tb;
   longint lock_release_edge [$];
   int     lock_release_half [$];
   longint last_close_edge = 0;
+  longint frame_tail_edge = 0;    // residual edge of the last frame pair accepted
 
   // MAP SOURCE
   logic [64:0] map_beats [$];
@@ -466,6 +467,7 @@ module gae_tb;
     lock_release_half.delete();
     lock_count[0] = 0;
     lock_count[1] = 0;
+    frame_tail_edge = 0;
   endfunction
 
   function automatic void core_cycle();
@@ -598,6 +600,9 @@ module gae_tb;
                          start_blocked ? " (sums wait for DONE to clear)" : ""));
         else
           runs_pending--;
+        if (next <= frame_tail_edge)
+          fail($sformatf("pair_tready high at edge %0d before the frame before has ended (its last residual is due at edge %0d)",
+                         next, frame_tail_edge));
         engine_open = 1'b1;
         run_accepts = 0;
         run_is_frame = 1'b1;
@@ -639,6 +644,7 @@ module gae_tb;
           frame_first_edge[frame] = next;
         frame_last_edge[frame] = next;
         frame_accepts[frame]++;
+        frame_tail_edge = next + latency;
       end
       closing = pair_tlast || (!head.discard && run_accepts == FRAME_LIMIT);
       if (closing) begin
@@ -1387,6 +1393,7 @@ module gae_tb;
     int     best;
     bit     measured;
     bit     done_cleared_in_time [MAX_FRAMES];
+    realtime deadline;
     load_cases("frames");
     load_map();
     map_gap_percent = 30;
@@ -1413,13 +1420,29 @@ module gae_tb;
           status_expect(status_word(1, 1, f > 0, 0, 0, 0, 0), 32'hffff_ffff, "with the next frame written during a frame");
       end
 
-      // results of the frame before
-      if (f > 0) begin
+      // results of the frame before, for the last frame only after its drain is written
+      if (f > 0 && f + 1 < frame_count) begin
         check_results(f - 1, "frames");
         clear_done();
       end
       done_cleared_in_time[f] = frame_close_edge[f] == 0;
       pair_hold = 1'b0;
+
+      // The last frame is followed by a drain written while its pairs are still in the pipeline.
+      if (f == frame_count - 1) begin
+        deadline = $realtime + 20000.0;
+        while (frame_close_edge[f] == 0 && $realtime < deadline)
+          @(negedge clk);
+        checks++;
+        if (frame_close_edge[f] == 0)
+          fail("the last frame did not close in 20000 ns");
+        push_frame_pairs(0, 0, 3, 1'b1, 1'b1);
+        start_drain(1 << frame_half(f));
+        if (f > 0) begin
+          check_results(f - 1, "frames");
+          clear_done();
+        end
+      end
 
       while (frame_close_edge[f] == 0 && frame_accepts[f] < frame_pairs(f))
         #(50.0);
@@ -1428,7 +1451,8 @@ module gae_tb;
     check_results(frame_count - 1, "frames");
     clear_done();
     wait_source_idle(10000.0, "frames");
-    status_expect(32'd0, 32'hffff_ffff, "after the last frame");
+    status_expect(32'd0, 32'hffff_ffff, "after the last frame and its drain");
+    expect_word(64'(drain_accepts), 64'd3, "pairs drained after the last frame");
 
     // overhead between frames presented back to back
     for (int f = frame_count / 2; f + 1 < frame_count; f++)
