@@ -108,24 +108,24 @@ Figures
 
    * - figure
      - run
-     - value at N = 16
+     - value at N = 14 (sign-off bench run on commit 8b8d807)
    * - ``pair_interval_cycles``
      - workload, from the first and last acceptance of the frame
-     - 8
+     - 9
    * - ``multipliers``
      - workload, from ID
-     - 16
+     - 14
    * - ``latency_cycles``
      - workload, from ID
-     - 77
+     - 83
    * - ``frame_overhead_cycles``
      - frames, from the last acceptance of a frame to the first of the next, less II
-     - 80
+     - 90
    * - ``cycles``
      - every run
      - as in the table of runs
 
-The frame overhead is L plus the end-to-start overhead k of the specification's Frame overhead section, so k = 3 cycles at N = 16. The run fails if a frame starts before the last residual of the frame before.
+The frame overhead is L plus the end-to-start overhead k of the specification's Frame overhead section, so k = 7 cycles at N = 14. The run fails if a frame starts before the last residual of the frame before.
 
 Latency at both ends of the sizing
 ----------------------------------
