@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 SIGNOFF_CONFIG = signoff/gae.toml
 
-.PHONY: all ci cases model-test latency signoff-bench signoff-early
+.PHONY: all ci cases model-test latency signoff-bench signoff-early signoff
 
 all: place
 
@@ -25,6 +25,19 @@ latency:
 # CONSTRAINTS AND TAPS ON THE PLACED DATABASE
 signoff-early: $(GAE_BUILD_DIR)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(GAE_BUILD_DIR)/3_place.odb
+
+# SIGN-OFF
+# From a clean build folder: the whole flow to GDS and the views, then the sign-off command and our own checks on the
+# final layout. The target fails when either fails.
+signoff:
+	@case "$(GAE_BUILD_DIR)" in */build/*) ;; *) echo "signoff: GAE_BUILD_DIR must lie in a build folder"; exit 1;; esac
+	rm -rf $(GAE_BUILD_DIR) $(GAE_VIEWS_DIR)
+	$(MAKE) views
+	@mkdir -p $(GAE_BUILD_DIR)/logs; status=0; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(GAE_BUILD_DIR) 2>&1 | tee $(GAE_BUILD_DIR)/logs/signoff.log; \
+	test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
 
 # CI
 # The function checks, then the flow through global placement with its own checks, then the early sign-off run.

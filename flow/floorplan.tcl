@@ -99,8 +99,12 @@ proc put_macro {inst x y orientation} {
   $inst setPlacementStatus FIRM
   return [expr {[[$inst getBBox] xMax] / double([[ord::get_db_block] getDefUnits])}]
 }
+# The lower macro of a stack has rd_out[0] 48 nm from its top edge, so abutting stacks leave that pin's wire too
+# close to the upper macro (two M4 spacing markers that the router could not clear). The lower one stands 1.08 um
+# (four rows) further down.
+set stack_gap 1.08
 put_macro [lindex $narrow 0] $x [expr {$row_bottom + $narrow_height}] R180
-set x [put_macro [lindex $narrow 1] $x $row_bottom R180]
+set x [put_macro [lindex $narrow 1] $x [expr {$row_bottom - $stack_gap}] R180]
 set west_channel [list $x [expr {$x + $channel}]]
 set x [put_macro [lindex $wide 0] [lindex $west_channel 1] $row_bottom MX]
 set x [put_macro [lindex $wide 1] $x $row_bottom R180]
@@ -109,7 +113,7 @@ set x [put_macro [lindex $wide 2] [lindex $gap 1] $row_bottom MX]
 set x [put_macro [lindex $wide 3] $x $row_bottom R180]
 set east_channel [list $x [expr {$x + $channel}]]
 put_macro [lindex $narrow 2] [lindex $east_channel 1] [expr {$row_bottom + $narrow_height}] MX
-put_macro [lindex $narrow 3] [lindex $east_channel 1] $row_bottom MX
+put_macro [lindex $narrow 3] [lindex $east_channel 1] [expr {$row_bottom - $stack_gap}] MX
 
 # CHANNEL BLOCKAGES
 # The placer packs the mouths of pin channels with logic. Soft blockages keep global placement out of the side

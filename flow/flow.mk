@@ -4,8 +4,9 @@ SHELL := /bin/bash
 GAE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 FLOW_HOME ?= /opt/orfs/flow
 GAE_BUILD_DIR ?= $(GAE_ROOT)/build/gae
+GAE_VIEWS_DIR ?= $(abspath $(GAE_BUILD_DIR)/../views)
 DESIGN_JSON ?= $(GAE_ROOT)/design.json
-FLOW_THREADS ?= 4
+FLOW_THREADS ?= 8
 PYTHON ?= python3
 OPENROAD ?= openroad
 
@@ -26,16 +27,22 @@ ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
 	WORK_HOME=$(ORFS_WORK) FLOW_VARIANT=base NUM_CORES=$(FLOW_THREADS) GAE_ROOT=$(GAE_ROOT) \
 	GAE_RTL_FILES="$(RTL_PATHS)" GAE_RTL_INCLUDES="$(abspath $(GAE_RTL_INCLUDES))" DONT_USE_CELLS="$(SYNTH_DONT_USE)"
 
-export GAE_ROOT GAE_BUILD_DIR FLOW_HOME
+export GAE_ROOT GAE_BUILD_DIR GAE_VIEWS_DIR FLOW_HOME
 export GAE_DONT_USE = $(PLACE_DONT_USE)
 export GAE_MAX_SIGNAL_LAYER = M7
 export GAE_MIN_SIGNAL_LAYER = M2
+export GAE_MIN_CLOCK_LAYER = M4
 export GAE_UTILIZATION = 0.53
 export GAE_ASPECT = 1.3
 
 FLOOR_SCRIPTS = $(addprefix $(GAE_ROOT)/flow/,setup.tcl floorplan.tcl pdn.tcl scan_swap.tcl)
 PLACE_SCRIPTS = $(addprefix $(GAE_ROOT)/flow/,setup.tcl place.tcl scan_stitch.tcl)
+CTS_SCRIPTS = $(addprefix $(GAE_ROOT)/flow/,setup.tcl cts.tcl)
+GRT_SCRIPTS = $(addprefix $(GAE_ROOT)/flow/,setup.tcl global_route.tcl)
+ROUTE_SCRIPTS = $(addprefix $(GAE_ROOT)/flow/,setup.tcl route.tcl)
+FINAL_SCRIPTS = $(addprefix $(GAE_ROOT)/flow/,setup.tcl final.tcl)
 SDC_FILES = $(GAE_ROOT)/constraints/func.sdc
+LAYER_SETTINGS = $(GAE_DONT_USE) $(GAE_MIN_SIGNAL_LAYER) $(GAE_MIN_CLOCK_LAYER) $(GAE_MAX_SIGNAL_LAYER)
 
 RUN_OPENROAD = $(OPENROAD) -no_init -no_splash -exit -threads $(FLOW_THREADS)
 
@@ -47,7 +54,7 @@ define inputs_list
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
-.PHONY: synth floorplan place ci-flow flow-checks check-floorplan FORCE
+.PHONY: synth floorplan place cts global-route route final gds views own-checks ci-flow flow-checks check-floorplan FORCE
 FORCE:
 .DELETE_ON_ERROR:
 
@@ -85,6 +92,104 @@ $(GAE_BUILD_DIR)/3_place.odb: $(GAE_BUILD_DIR)/stamps/place.inputs
 	set -o pipefail; $(RUN_OPENROAD) $(GAE_ROOT)/flow/place.tcl 2>&1 | tee $(GAE_BUILD_DIR)/logs/3_place.log
 
 place: $(GAE_BUILD_DIR)/3_place.odb
+
+# CLOCK TREE, REPAIR AT SS AND FF
+$(GAE_BUILD_DIR)/stamps/cts.inputs: $(GAE_BUILD_DIR)/3_place.odb FORCE
+	$(call inputs_list,$(GAE_BUILD_DIR)/3_place.odb $(CTS_SCRIPTS) $(SDC_FILES),$(LAYER_SETTINGS))
+
+$(GAE_BUILD_DIR)/4_cts.odb: $(GAE_BUILD_DIR)/stamps/cts.inputs
+	@mkdir -p $(GAE_BUILD_DIR)/logs $(GAE_BUILD_DIR)/reports
+	set -o pipefail; $(RUN_OPENROAD) $(GAE_ROOT)/flow/cts.tcl 2>&1 | tee $(GAE_BUILD_DIR)/logs/4_cts.log
+
+cts: $(GAE_BUILD_DIR)/4_cts.odb
+
+# GLOBAL ROUTE AND INCREMENTAL REPAIR
+$(GAE_BUILD_DIR)/stamps/grt.inputs: $(GAE_BUILD_DIR)/4_cts.odb FORCE
+	$(call inputs_list,$(GAE_BUILD_DIR)/4_cts.odb $(GRT_SCRIPTS) $(SDC_FILES),$(LAYER_SETTINGS))
+
+$(GAE_BUILD_DIR)/5_1_grt.odb: $(GAE_BUILD_DIR)/stamps/grt.inputs
+	@mkdir -p $(GAE_BUILD_DIR)/logs $(GAE_BUILD_DIR)/reports
+	set -o pipefail; $(RUN_OPENROAD) $(GAE_ROOT)/flow/global_route.tcl 2>&1 | tee $(GAE_BUILD_DIR)/logs/5_1_grt.log
+
+global-route: $(GAE_BUILD_DIR)/5_1_grt.odb
+
+# DETAILED ROUTE
+$(GAE_BUILD_DIR)/stamps/route.inputs: $(GAE_BUILD_DIR)/5_1_grt.odb FORCE
+	$(call inputs_list,$(GAE_BUILD_DIR)/5_1_grt.odb $(ROUTE_SCRIPTS),$(LAYER_SETTINGS) $(FLOW_THREADS))
+
+$(GAE_BUILD_DIR)/5_route.odb: $(GAE_BUILD_DIR)/stamps/route.inputs
+	@mkdir -p $(GAE_BUILD_DIR)/logs $(GAE_BUILD_DIR)/reports
+	set -o pipefail; $(RUN_OPENROAD) $(GAE_ROOT)/flow/route.tcl 2>&1 | tee $(GAE_BUILD_DIR)/logs/5_2_route.log
+
+route: $(GAE_BUILD_DIR)/5_route.odb
+
+# FILL, FINAL DATABASE, EXTRACTION AND FINAL TIMING
+$(GAE_BUILD_DIR)/stamps/final.inputs: $(GAE_BUILD_DIR)/5_route.odb FORCE
+	$(call inputs_list,$(GAE_BUILD_DIR)/5_route.odb $(FINAL_SCRIPTS) $(SDC_FILES),$(FLOW_HOME))
+
+$(GAE_BUILD_DIR)/6_final.odb: $(GAE_BUILD_DIR)/stamps/final.inputs
+	@mkdir -p $(GAE_BUILD_DIR)/logs $(GAE_BUILD_DIR)/reports
+	set -o pipefail; $(RUN_OPENROAD) $(GAE_ROOT)/flow/final.tcl 2>&1 | tee $(GAE_BUILD_DIR)/logs/6_final.log
+
+# GDS
+# KLayout streams the DEF with the platform's layer map and the kit's cell layouts, keeping the cells as instances.
+# The technology file is a run-time copy whose LEF paths count from the DEF's folder. The SRAMs have no layout.
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+	$(PLATFORM_DIR)/lef/fakeram7_256x34.lef
+GDS_CELLS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+PYTHON_EXE ?= python3
+
+$(GAE_BUILD_DIR)/6_final.gds: $(GAE_BUILD_DIR)/6_final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(GAE_BUILD_DIR)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(GAE_BUILD_DIR)
+	set -o pipefail; GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=gae -rd in_def=$(GAE_BUILD_DIR)/6_final.def \
+	  -rd in_files="$(GDS_CELLS)" -rd seal_file="" -rd out_file=$(GAE_BUILD_DIR)/6_final.new.gds -rd tech_file=$(GAE_BUILD_DIR)/klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(GAE_BUILD_DIR)/logs/6_gds.log
+	mv $(GAE_BUILD_DIR)/6_final.new.gds $@
+
+final: $(GAE_BUILD_DIR)/6_final.odb
+gds: $(GAE_BUILD_DIR)/6_final.gds
+
+# HAND-OFF VIEWS
+# The abstract, each corner's timing model and each mode's SDC are written in sessions of their own. The platform
+# has one set of extraction rules, so the SPEF of both corners is the same extraction.
+VIEW_SESSIONS = lef ss ff func shift
+
+$(GAE_BUILD_DIR)/stamps/view_%.done: $(GAE_BUILD_DIR)/6_final.odb $(GAE_ROOT)/flow/views.tcl $(GAE_ROOT)/constraints/func.sdc $(GAE_ROOT)/constraints/shift.sdc
+	@mkdir -p $(GAE_VIEWS_DIR) $(GAE_BUILD_DIR)/logs
+	set -o pipefail; GAE_VIEW=$* $(RUN_OPENROAD) $(GAE_ROOT)/flow/views.tcl 2>&1 | tee $(GAE_BUILD_DIR)/logs/7_view_$*.log
+	touch $@
+
+views: $(GAE_BUILD_DIR)/6_final.gds $(foreach session,$(VIEW_SESSIONS),$(GAE_BUILD_DIR)/stamps/view_$(session).done)
+	cp $(GAE_BUILD_DIR)/6_final.gds $(GAE_VIEWS_DIR)/gae.gds
+	cp $(GAE_BUILD_DIR)/6_final.v $(GAE_VIEWS_DIR)/gae.v
+	cp $(GAE_BUILD_DIR)/6_final.spef $(GAE_VIEWS_DIR)/gae_ss.spef
+	cp $(GAE_BUILD_DIR)/6_final.spef $(GAE_VIEWS_DIR)/gae_ff.spef
+
+# OWN CHECKS ON THE FINAL LAYOUT
+# Each check runs even when one before it fails, and the target fails when any does.
+CLOCK_CHECKS = func:ss func:ff shift:ss shift:ff
+OWN_CHECKS = clock_tree vt_share fanout floorplan
+
+own-checks: views
+	@mkdir -p $(GAE_BUILD_DIR)/logs; failed=""; \
+	for check in $(CLOCK_CHECKS); do \
+	  mode=$${check%:*}; corner=$${check#*:}; \
+	  CLOCK_MODE=$$mode CLOCK_CORNER=$$corner $(RUN_OPENROAD) $(GAE_ROOT)/scripts/check_clock_tree.tcl \
+	    > $(GAE_BUILD_DIR)/logs/check_clock_tree_$${mode}_$$corner.log 2>&1 || failed="$$failed clock_tree:$$check"; \
+	  tail -n 8 $(GAE_BUILD_DIR)/logs/check_clock_tree_$${mode}_$$corner.log; \
+	done; \
+	for check in vt_share fanout; do \
+	  $(RUN_OPENROAD) $(GAE_ROOT)/scripts/check_$$check.tcl > $(GAE_BUILD_DIR)/logs/check_$$check.log 2>&1 || failed="$$failed $$check"; \
+	  tail -n 5 $(GAE_BUILD_DIR)/logs/check_$$check.log; \
+	done; \
+	CHECK_LAYOUT=final $(RUN_OPENROAD) $(GAE_ROOT)/scripts/check_floorplan.tcl > $(GAE_BUILD_DIR)/logs/check_floorplan_final.log 2>&1 \
+	  || failed="$$failed floorplan"; \
+	tail -n 5 $(GAE_BUILD_DIR)/logs/check_floorplan_final.log; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks passed: $(OWN_CHECKS)"
 
 # CI: SYNTHESIS THROUGH PLACEMENT, THEN THE FLOW AND FLOORPLAN CHECKS
 flow-checks: $(GAE_BUILD_DIR)/3_place.odb

@@ -38,6 +38,18 @@ repair_tie_fanout [get_lib_pins */TIELOx1_ASAP7_75t_L/L]
 repair_tie_fanout [get_lib_pins */TIEHIx1_ASAP7_75t_L/H]
 global_connect
 
+# LEGALIZATION AND TIMING BEFORE REPAIR
+detailed_placement
+set reports $build_dir/reports
+estimate_parasitics -placement
+report_tns > $reports/3_place_before_repair.rpt
+report_wns >> $reports/3_place_before_repair.rpt
+puts [read [open $reports/3_place_before_repair.rpt]]
+
+# SETUP REPAIR AT SS
+# The margin covers what legalization and the clock tree take back.
+repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose
+
 # DETAILED PLACEMENT
 detailed_placement
 improve_placement
@@ -47,7 +59,6 @@ write_db $build_dir/3_place.odb
 
 # PLACED TIMING AT SS
 estimate_parasitics -placement
-set reports $build_dir/reports
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew capacitance fanout} \
   > $reports/3_place_setup.rpt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $reports/3_place_hold.rpt

@@ -169,10 +169,15 @@ proc port_buffer {block bterm name} {
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] $name]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  set inner [$bterm getNet]
-  if {$inner eq "NULL"} { set inner [odb::dbNet_create $block ${name}_inner] }
-  set outer [odb::dbNet_create $block ${name}_net]
-  $bterm connect $outer
+  # The port keeps its net, and the cells on it move to a new inner net. A net named like the port but cut off from
+  # it breaks the written netlist, where the port and the buffer then drive one wire.
+  set outer [$bterm getNet]
+  if {$outer eq "NULL"} {
+    set outer [odb::dbNet_create $block [$bterm getName]]
+    $bterm connect $outer
+  }
+  set inner [odb::dbNet_create $block ${name}_net]
+  foreach iterm [$outer getITerms] { $iterm connect $inner }
   if {[$bterm getIoType] eq "INPUT"} {
     [$buffer findITerm A] connect $outer
     [$buffer findITerm Y] connect $inner

@@ -45,7 +45,24 @@ Changes
    * - an own buffer for each SRAM, one SRAM for each feed net
      - 240 to 302
 
-On the 14-multiplier design, after the tree and before timing repair, insertion at SS runs from 237.6 ps (``g_multiplier[3].u_multiplier.operand_a[15]``) to 307.3 ps (``g_multiplier[3].u_multiplier.operand_b[5]``), so the skew is 69.8 ps. These are placement estimates. The routed figures at SS and FF in both modes come from ``scripts/check_clock_tree.tcl``.
+On the 14-multiplier design, after the tree and before timing repair, insertion at SS runs from 237.6 ps (``g_multiplier[3].u_multiplier.operand_a[15]``) to 307.3 ps (``g_multiplier[3].u_multiplier.operand_b[5]``), so the skew is 69.8 ps. These are placement estimates.
+
+Routed and extracted, ``scripts/check_clock_tree.tcl`` gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner (func and shift alike)
+     - insertion (ps)
+     - skew (ps)
+   * - SS
+     - 220.3 to 308.1
+     - 87.8, over the 80 ps limit
+   * - FF
+     - 146.0 to 218.3
+     - 72.3
+
+The earliest register, ``operand_a[15]``, hangs on a net above the leaves, where the builder left it. The stage now trims such cases once after the tree: where a net reaches a register more than 50 ps before the latest one, its registers that are more than 30 ps early move behind a buffer of their own. On the same placed database this took the estimate to 258.1 to 303.5 ps (45 ps of skew, 12 buffers). On the second layout (stack gap and denser M5 straps) the tree came out at 235.3 to 328.5 ps before the trim. The latest registers were ``u_pair_input`` registers behind copies of the pair gate at the west edge, whose leaf buffer (``clkbuf_leaf_53_clk``) took 78 ps behind a long branch. The trim counts from that one late group, so it delayed 1,146 groups, and the estimate after repair was 251.2 to 330.7 ps, 79.5 ps of skew. The trim must count from a percentile and the late branch must be shortened; neither is done yet. The routed figures of the second layout are not in yet.
 
 Side effects
 ------------

@@ -4,3 +4,14 @@ trial_n16,3624429,placement,-422.1,-6414,18.7,,,83620,,no timing repair in place
 place_n14,b2ee3cf,synthesis,,,,,,77461,17500,N = 14 with the control timing fix (area includes the macros)
 place_n14,b2ee3cf,placement,-103.5,-11063,,,,77384,,before setup repair
 place_n14,b2ee3cf,placement,-20.2,-220,19.9,,,77384,,after setup repair at SS; SLVT 4.8%; utilization 53.8%
+flow_n14,b2ee3cf,cts,-293.8,-16454,-55.3,,,,,after the tree with split clock gates and before repair; gating check on the pose gate's enable
+flow_n14,b2ee3cf,cts,11.4,0,8.3,,,85346,19718,after setup repair at SS and hold repair at FF (5918 hold buffers); insertion 237.6 to 307.3 ps at SS (placement estimate)
+flow_n14,b2ee3cf,global_route,-26.1,-1239,-0.8,0,,,,before incremental repair; M2 40.9% used; repair_design then left ICG enable slews over 320 ps
+flow_n14,b2ee3cf,global_route,-3.0,-9,-5.2,0,,,19758,after repair_design with a 10% slew margin and setup and hold repair; 0 overflow after 3 extra iterations
+flow_n14,b2ee3cf,route,,,,0,2,,,52 min on 8 threads; 2 M4 spacing markers at the abutted 256x34 stacks
+flow_n14,b2ee3cf,final,-44.1,-609,-4.9,0,2,85800,19758,extracted at SS and FF; 7 pins over the 320 ps slew limit; sign-off run agrees to the picosecond
+flow_n14_b,b2ee3cf,placement,-158.0,-14428,,,,77296,,second layout: stack gap of 1.08 um and M5 straps every 2.7 um; before setup repair
+flow_n14_b,b2ee3cf,placement,-4.5,-4,19.7,,,77296,18826,after setup repair at SS; SLVT 4.7%
+flow_n14_b,b2ee3cf,cts,-171.5,-24809,-61.8,,,,,after the tree and the skew trim (1146 groups behind a buffer) and before repair
+flow_n14_b,b2ee3cf,cts,16.0,0,5.9,,,,19968,after repair with a 30 ps setup margin (6484 hold buffers); insertion 251.2 to 330.7 ps at SS (placement estimate)
+flow_n14_b,b2ee3cf,global_route,-8.3,-18,-9.3,0,,,,before repair; 0 overflow after 3 extra iterations; repair_design at 25% slew margin added 84 buffers on 42 nets

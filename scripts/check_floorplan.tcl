@@ -43,7 +43,15 @@ if {abs($utilization - $utilization_target) > 0.005} {
 puts [format "starting utilization %.4f (scan netlist and macros over the core)" $utilization]
 
 # OUTLINE
-read_db $build_dir/3_place.odb
+# CI checks the placed database. With CHECK_LAYOUT=final the same checks run on the final layout, with the routed
+# wires too.
+set final [expr {[info exists ::env(CHECK_LAYOUT)] && $::env(CHECK_LAYOUT) eq "final"}]
+set layout [expr {$final ? "$build_dir/6_final.odb" : "$build_dir/3_place.odb"}]
+if {![file exists $layout]} {
+  puts "FAIL: $layout is missing"
+  exit 1
+}
+read_db $layout
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set die [$block getDieArea]
@@ -54,8 +62,9 @@ foreach {name box} [list core $core die $die] {
 }
 
 # MACROS
-# Every SRAM stands in the row along the north edge (a 256x34 macro may stack under another), with clock, address and controls at its south end (MX or
-# R180), and its pin edge faces a channel at least 10 um wide.
+# Every SRAM stands in the row along the north edge (a 256x34 macro may stack under another, at most eight rows
+# below it), with clock, address and controls at its south end (MX or R180), and its pin edge faces a channel at
+# least 10 um wide.
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { lappend macros $inst }
@@ -69,7 +78,8 @@ foreach macro $macros {
   set stacked 0
   foreach other $macros {
     set other_box [$other getBBox]
-    if {[$other_box yMin] == [$box yMax] && [$other_box xMin] == [$box xMin] && [$core yMax] - [$other_box yMax] < $row_height} {
+    set stack_gap [expr {[$other_box yMin] - [$box yMax]}]
+    if {$stack_gap >= 0 && $stack_gap <= 8 * $row_height && [$other_box xMin] == [$box xMin] && [$core yMax] - [$other_box yMax] < $row_height} {
       set stacked 1
     }
   }
@@ -227,6 +237,40 @@ foreach net [$block getNets] {
         fail "signal net [$net getName] has a special wire on [[$box getTechLayer] getName]"
       }
     }
+  }
+}
+
+# ROUTED WIRES
+# The final DEF is read for regular wiring of signal and clock nets above the top signal layer.
+if {$final} {
+  set def_file $build_dir/6_final.def
+  if {![file exists $def_file]} {
+    fail "$def_file is missing"
+  } else {
+    set tech [[ord::get_db] getTech]
+    set top_level [[$tech findLayer $top_signal_layer] getRoutingLevel]
+    set high_layers {}
+    foreach layer [$tech getLayers] {
+      if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_level} { lappend high_layers [$layer getName] }
+    }
+    set def [open $def_file]
+    set in_nets 0
+    set routed 0
+    set high {}
+    while {[gets $def line] >= 0} {
+      if {[regexp {^NETS } $line]} { set in_nets 1; continue }
+      if {$in_nets && [regexp {^END NETS} $line]} break
+      if {!$in_nets} continue
+      if {[regexp {^- (\S+)} $line -> net]} { set current $net }
+      if {[regexp {(?:ROUTED|NEW) (\S+)} $line -> layer]} {
+        incr routed
+        if {$layer in $high_layers} { dict set high $current $layer }
+      }
+    }
+    close $def
+    if {!$routed} { fail "$def_file holds no routed signal wire" }
+    dict for {net layer} $high { fail "signal net $net is routed on $layer, above $top_signal_layer" }
+    puts "routed signal segments: $routed, none above $top_signal_layer: [expr {![dict size $high]}]"
   }
 }
 

@@ -1,11 +1,14 @@
 include = "signoff/gae.limits.toml"
 design = "design.json"
-patience = 4
+patience = 8
+
+[vars]
+build = "build/gae"                 # make signoff passes the build folder of its run
 
 [files]
-synth = "build/gae/1_synth.v"
-odb = "build/gae/6_final.odb"
-gds = "build/gae/6_final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
 
 # MODES
 [[mode]]
@@ -29,6 +32,40 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flip-flops after the floorplan and stitches the chains after global placement"
+
+# CROSSINGS
+# The shift mode only shifts the chains, and sign-off does not search it for crossings. An entry for it would
+# match nothing and fail, so the resets have an entry for func alone.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request", "u_regs.ack", "u_core_reset.u_sync.q"]
+reason = "the request and acknowledge levels of the four-phase handshake, and the core's reset state seen by the APB side, each cross through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.request_address", "u_apb.request_wdata", "u_apb.request_write"]
+reason = "address, write data and direction are held stable while the request is high, and the core loads them only after its synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.rdata"]
+reason = "the read data is held stable while the acknowledge is high, and the APB side loads prdata only after its synchronized acknowledge rises"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n", "apb_presetn"]
+reason = "each reset port is asynchronous and reaches its own domain only through that domain's two-flop reset synchronizer"
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = [
+  "apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]",
+  "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]",
+  "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"
+]
+reason = "registers are addressed by 32-bit word and hold at most 18 writable bits, so the byte offset and the upper write data bits are ignored, as the interface note states"
 
 # COVERAGE
 [[coverage.exclude]]
