@@ -115,6 +115,8 @@ Clock tree
 
 ``clk`` enters at the middle of the south edge. Insertion delay must stay at or below 350 ps, and skew at or below 80 ps, at every flip-flop and SRAM clock pin, across clock gates. The cap exists because other blocks of the SoC share the clock root with unretimed ports. The SRAM clock pins hang on the register tree, because a separate macro tree clocks them far apart from the flip-flops. The SRAMs' 50 ps of hold at every corner is met by delay cells at their inputs and by clocking them early within the skew budget, which also helps the read path.
 
+The clock gates that the RTL places are logical gates, one for each enable. Their registers can be spread over 100 um or more (the frame results gate alone has 1,809 registers), and a tree below each gate would be as deep as the tree above it. The flow therefore splits each gate into copies on the same enable and test enable, each driving a group of at most 16 registers within 16 um directly, and the tree is built to the copies (970 of them at N = 14) and the ungated registers together. The tree uses SLVT buffers, and each SRAM clock pin gets a buffer of its own, fed from the net above the nearest leaf.
+
 Power
 -----
 
