@@ -42,3 +42,12 @@ signoff:
 # CI
 # The function checks, then the flow through global placement with its own checks, then the early sign-off run.
 ci: model-test signoff-bench latency ci-flow signoff-early
+
+# NETLIST SIMULATIONS OF OUR OWN
+.PHONY: scan-shift four-state
+
+scan-shift:
+	scripts/scan_shift.sh $(GAE_BUILD_DIR)/6_final.v
+
+four-state:
+	scripts/four_state.sh $(GAE_BUILD_DIR)/6_final.v

@@ -171,7 +171,7 @@ views: $(GAE_BUILD_DIR)/6_final.gds $(foreach session,$(VIEW_SESSIONS),$(GAE_BUI
 # OWN CHECKS ON THE FINAL LAYOUT
 # Each check runs even when one before it fails, and the target fails when any does.
 CLOCK_CHECKS = func:ss func:ff shift:ss shift:ff
-OWN_CHECKS = clock_tree vt_share fanout floorplan
+OWN_CHECKS = clock_tree vt_share fanout floorplan scan_shift four_state
 
 own-checks: views
 	@mkdir -p $(GAE_BUILD_DIR)/logs; failed=""; \
@@ -188,6 +188,10 @@ own-checks: views
 	CHECK_LAYOUT=final $(RUN_OPENROAD) $(GAE_ROOT)/scripts/check_floorplan.tcl > $(GAE_BUILD_DIR)/logs/check_floorplan_final.log 2>&1 \
 	  || failed="$$failed floorplan"; \
 	tail -n 5 $(GAE_BUILD_DIR)/logs/check_floorplan_final.log; \
+	for check in scan_shift four_state; do \
+	  $(GAE_ROOT)/scripts/$$check.sh $(GAE_BUILD_DIR)/6_final.v > $(GAE_BUILD_DIR)/logs/$$check.log 2>&1 || failed="$$failed $$check"; \
+	  tail -n 12 $(GAE_BUILD_DIR)/logs/$$check.log; \
+	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks passed: $(OWN_CHECKS)"
 
