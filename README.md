@@ -18,9 +18,10 @@ Open:
 - the static IR drop on VSS is 3.66% against 2%;
 - 7 pins are over the 320 ps slew limit;
 - the router leaves 2 M4 spacing markers where the 256x34 macros of a stack abut;
-- the scan stitching left 9 hold buffers with an undriven input and 9 `scan_in` nets with two drivers;
+- the scan stitching left every `scan_in` port driven by its own port buffer in the written netlist (9 undriven hold-buffer inputs and 9 nets with two drivers);
 - clock skew at SS is 87.8 ps against 80 ps (our own check at every flop and SRAM clock pin);
-- the scan shift simulation and the four-state simulation of the final netlist are not written yet, and `make signoff` has not yet run from a clean checkout.
+- our own scan shift and four-state simulations fail on that netlist at the same scan_in port fault (on a copy with the nine connections put right, all nine chains shift and no control output is unknown after reset);
+- `make signoff` has not yet run from a clean checkout.
 
 | target | limit | measured | run |
 |---|---|---|---|
