@@ -239,6 +239,7 @@ repair_timing -setup -setup_margin 30 -repair_tns 100 -verbose
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 10 -verbose
 set_case_analysis 0 [get_ports scan_en]
+global_connect
 
 detailed_placement
 optimize_mirroring

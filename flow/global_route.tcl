@@ -55,6 +55,7 @@ if {$hold_slack < $hold_margin} {
   repair_timing -hold -hold_margin $hold_margin -verbose
   set_case_analysis 0 [get_ports scan_en]
 }
+global_connect
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt

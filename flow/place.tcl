@@ -49,6 +49,7 @@ puts [read [open $reports/3_place_before_repair.rpt]]
 # SETUP REPAIR AT SS
 # The margin covers what legalization and the clock tree take back.
 repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose
+global_connect
 
 # DETAILED PLACEMENT
 detailed_placement
