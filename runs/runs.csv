@@ -15,3 +15,6 @@ flow_n14_b,b2ee3cf,placement,-4.5,-4,19.7,,,77296,18826,after setup repair at SS
 flow_n14_b,b2ee3cf,cts,-171.5,-24809,-61.8,,,,,after the tree and the skew trim (1146 groups behind a buffer) and before repair
 flow_n14_b,b2ee3cf,cts,16.0,0,5.9,,,,19968,after repair with a 30 ps setup margin (6484 hold buffers); insertion 251.2 to 330.7 ps at SS (placement estimate)
 flow_n14_b,b2ee3cf,global_route,-8.3,-18,-9.3,0,,,,before repair; 0 overflow after 3 extra iterations; repair_design at 25% slew margin added 84 buffers on 42 nets
+flow_n14_r2,b9276cc,placement,-4.5,-4,19.7,,,77296,,with the fixes of the first sign-off run; SLVT 4.7%
+flow_n14_r2,b9276cc,cts,16.0,0,5.9,,,,,after setup repair at SS (30 ps margin) and hold repair at FF
+flow_n14_r2,b9276cc,global_route,26.1,0,7.1,0,,,20291,after repair with 45 ps setup and 15 ps hold margins; the run was stopped here
