@@ -8,7 +8,7 @@ The picture shows the placement (run place_n14): the eight SRAMs in a row along 
 
 ## Status
 
-**Not signed off.** The design has been taken from RTL to GDS once, and one whole run of `signoff run signoff/gae.toml` on that layout ended in SIGNOFF FAIL, with 21 checks passed (DRC and LVS passed in a second pass on the GDS) and 8 failed. Every miss is listed in `signoff/pending` with its figure. The figures below come from that run, `flow_n14` (RTL of commit b2ee3cf, flow scripts as recorded in `runs/clock_tree.rst`, `runs/routing.rst` and `runs/signoff_first.rst`). The committed flow carries a fix for each failure, and the run that tests them has not finished. The RTL is not frozen yet.
+**Not signed off.** The design has been taken from RTL to GDS once, and one whole run of `signoff run signoff/gae.toml` on that layout ended in SIGNOFF FAIL, with 21 checks passed (DRC and LVS passed in a second pass on the GDS) and 8 failed. Every miss is listed in `signoff/pending` with its figure. The figures below come from that run, `flow_n14` (RTL of commit b2ee3cf, flow scripts as recorded in `runs/clock_tree.rst`, `runs/routing.rst` and `runs/signoff_first.rst`). The committed flow carries a fix for each failure. A second run with them (`flow_n14_r2`, `runs/second_run.rst`) reached global route with +26 ps of setup and +7 ps of hold slack and no overflow, and was stopped there, so the fixes are not yet confirmed after routing. The RTL is not frozen yet.
 
 Closed in that run: the function checks (bench 12 of 12 runs, coverage 100% of lines and 97.6% of branches, mutants 30 of 30 and 18 of 20, gate-level simulation of the synthesized and the final netlist), equivalence and the RTL check, crossings, constraints and exceptions in both modes, placement, macros, the grid's connectivity, power, DRC and LVS, the clock figures that sign-off checks, the size and the throughput goals. Antenna rules do not exist in the kit, so that check is not applicable. Our own checks passed for the SLVT share (6.9%), fanout (no register-driven net over 24 sinks, 1,234 cloned registers listed) and the floorplan on the final layout.
 
