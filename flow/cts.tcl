@@ -107,16 +107,50 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 15 -repair_clock_nets \
   -clk_nets {clk apb_pclk}
 
-# SRAMS ON THE REGISTER TREE
-# Each SRAM clock pin (25 fF) gets a buffer of its own beside the pin, fed from the net that feeds the nearest leaf
-# buffer of the register tree below clk. The SRAMs are then clocked at the depth of the flops. Each feed net takes
-# one SRAM at most, because the extra wire slows every leaf on it.
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { return $iterm }
   }
   return ""
 }
+
+# GATE-COPY TREE GEOMETRY
+# The builder gives the gate copies a tree of their own (it counts them as macro sinks) and leaves its inner buffers
+# near the middle column of the die: on the first layout a level-5 buffer at x = 99.8 um drove six leaf buffers at
+# x = 9 to 25 um, whose inputs then saw 110 to 130 ps of slew, and the pair-input registers at the west edge came
+# 55 ps after the median. Deepest level first, each inner buffer moves to 0.7 of the way from its driver to the
+# centre of its loads. On that layout the placement estimate went from 235 to 329 ps to 229 to 295 ps.
+set moved 0
+set inner {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clkbuf_(\d+)_\d+_0_clk$} [$inst getName] -> level] && $level > 0} { lappend inner [list $level $inst] }
+}
+foreach entry [lsort -integer -decreasing -index 0 $inner] {
+  set inst [lindex $entry 1]
+  set x 0
+  set y 0
+  set loads 0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    incr x $load_x
+    incr y $load_y
+    incr loads
+  }
+  set driver [net_driver [[$inst findITerm A] getNet]]
+  if {!$loads || $driver eq ""} continue
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  $inst setLocation [expr {round(0.7 * $x / $loads + 0.3 * $driver_x)}] [expr {round(0.7 * $y / $loads + 0.3 * $driver_y)}]
+  $inst setPlacementStatus PLACED
+  incr moved
+}
+if {!$moved} { utl::error FLW 44 "no inner buffer of the gate-copy tree found to move" }
+utl::info FLW 45 "moved $moved inner buffers of the gate-copy tree towards their loads"
+
+# SRAMS ON THE REGISTER TREE
+# Each SRAM clock pin (25 fF) gets a buffer of its own beside the pin, fed from the net that feeds the nearest leaf
+# buffer of the register tree below clk. The SRAMs are then clocked at the depth of the flops. Each feed net takes
+# one SRAM at most, because the extra wire slows every leaf on it.
 proc from_port_through_buffers {net port_net} {
   for {set depth 0} {$depth < 32} {incr depth} {
     if {$net eq $port_net} { return 1 }
@@ -187,9 +221,10 @@ estimate_parasitics -placement
 
 # SKEW TRIM
 # The builder balances the gate copies against the free registers only coarsely, and now and then it hangs a register
-# on a net above the leaves. Where a net reaches a register more than 50 ps before the latest one, its registers that
-# are more than 30 ps early move behind a new buffer, once, which makes them about 20 ps later.
-set skew_window 50.0
+# on a net above the leaves. Arrivals are judged against the median of all clock pins of clk: the latest pin would
+# let one late group set the reference, as it did on the second layout, where 1,146 groups were delayed. Where a
+# net reaches a register more than 30 ps before the median, its registers that are more than 20 ps early move behind
+# a new buffer, once, which makes them about 20 ps later.
 set flops [get_cells -hierarchical -filter "ref_name =~ SDF*"]
 set clock_pins [concat [get_pins -of_objects $flops -filter "name == CLK"] \
   [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeram*"] -filter "name == clk"]]
@@ -199,17 +234,20 @@ foreach pin $clock_pins {
   if {[llength $clocks] != 1 || [get_name [lindex $clocks 0]] ne "clk"} continue
   dict lappend arrivals [get_name [get_nets -of_objects $pin]] [list [get_property $pin arrival_max_rise] $pin]
 }
-set latest [tcl::mathfunc::max {*}[lmap entry [concat {*}[dict values $arrivals]] { lindex $entry 0 }]]
+set sorted [lsort -real [lmap entry [concat {*}[dict values $arrivals]] { lindex $entry 0 }]]
+set median [lindex $sorted [expr {[llength $sorted] / 2}]]
+utl::info FLW 46 [format "clock arrival at %d pins before the trim: %.1f to %.1f ps, median %.1f ps" \
+  [llength $sorted] [lindex $sorted 0] [lindex $sorted end] $median]
 set trimmed 0
 dict for {net entries} $arrivals {
   set earliest [tcl::mathfunc::min {*}[lmap entry $entries { lindex $entry 0 }]]
-  if {$earliest >= $latest - $skew_window} continue
+  if {$earliest >= $median - 30.0} continue
   set early_pins {}
   set x 0
   set y 0
   foreach entry $entries {
     lassign $entry arrival pin
-    if {$arrival >= $latest - 30.0} continue
+    if {$arrival >= $median - 20.0} continue
     lappend early_pins $pin
     lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] pin_x pin_y
     incr x $pin_x
@@ -221,7 +259,7 @@ dict for {net entries} $arrivals {
     -buffer_name skew_trim_$trimmed -net_name skew_trim_net_$trimmed
   incr trimmed
 }
-utl::info FLW 43 [format "latest clock arrival %.1f ps, %d groups of early registers delayed by a buffer" $latest $trimmed]
+utl::info FLW 43 [format "median clock arrival %.1f ps, %d groups of early registers delayed by a buffer" $median $trimmed]
 estimate_parasitics -placement
 report_clock_skew > $reports/4_cts_skew.rpt
 report_clock_latency > $reports/4_cts_latency.rpt
