@@ -17,7 +17,7 @@ model-test:
 
 # FUNCTION
 signoff-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 latency:
 	scripts/latency_check.sh

@@ -1,7 +1,7 @@
 set corners {ss ff}
 set ::clock_tree_built 1
 source $::env(GAE_ROOT)/flow/setup.tcl
-read_db $build_dir/5_route.odb
+read_db $build_dir/5_3_eco.odb
 set block [ord::get_db_block]
 set reports $build_dir/reports
 

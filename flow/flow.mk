@@ -40,6 +40,7 @@ PLACE_SCRIPTS = $(addprefix $(GAE_ROOT)/flow/,setup.tcl place.tcl scan_stitch.tc
 CTS_SCRIPTS = $(addprefix $(GAE_ROOT)/flow/,setup.tcl cts.tcl)
 GRT_SCRIPTS = $(addprefix $(GAE_ROOT)/flow/,setup.tcl global_route.tcl)
 ROUTE_SCRIPTS = $(addprefix $(GAE_ROOT)/flow/,setup.tcl route.tcl)
+ECO_SCRIPTS = $(addprefix $(GAE_ROOT)/flow/,setup.tcl eco.tcl)
 FINAL_SCRIPTS = $(addprefix $(GAE_ROOT)/flow/,setup.tcl final.tcl)
 SDC_FILES = $(GAE_ROOT)/constraints/func.sdc
 LAYER_SETTINGS = $(GAE_DONT_USE) $(GAE_MIN_SIGNAL_LAYER) $(GAE_MIN_CLOCK_LAYER) $(GAE_MAX_SIGNAL_LAYER)
@@ -54,7 +55,7 @@ define inputs_list
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
-.PHONY: synth floorplan place cts global-route route final gds views own-checks ci-flow flow-checks check-floorplan FORCE
+.PHONY: synth floorplan place cts global-route route eco final gds views own-checks ci-flow flow-checks check-floorplan FORCE
 FORCE:
 .DELETE_ON_ERROR:
 
@@ -123,9 +124,20 @@ $(GAE_BUILD_DIR)/5_route.odb: $(GAE_BUILD_DIR)/stamps/route.inputs
 
 route: $(GAE_BUILD_DIR)/5_route.odb
 
+# ECO ON THE ROUTED LAYOUT
+# Extraction, repair of what misses there, and routing of the touched nets only.
+$(GAE_BUILD_DIR)/stamps/eco.inputs: $(GAE_BUILD_DIR)/5_route.odb FORCE
+	$(call inputs_list,$(GAE_BUILD_DIR)/5_route.odb $(ECO_SCRIPTS) $(SDC_FILES),$(LAYER_SETTINGS) $(FLOW_THREADS))
+
+$(GAE_BUILD_DIR)/5_3_eco.odb: $(GAE_BUILD_DIR)/stamps/eco.inputs
+	@mkdir -p $(GAE_BUILD_DIR)/logs $(GAE_BUILD_DIR)/reports
+	set -o pipefail; $(RUN_OPENROAD) $(GAE_ROOT)/flow/eco.tcl 2>&1 | tee $(GAE_BUILD_DIR)/logs/5_3_eco.log
+
+eco: $(GAE_BUILD_DIR)/5_3_eco.odb
+
 # FILL, FINAL DATABASE, EXTRACTION AND FINAL TIMING
-$(GAE_BUILD_DIR)/stamps/final.inputs: $(GAE_BUILD_DIR)/5_route.odb FORCE
-	$(call inputs_list,$(GAE_BUILD_DIR)/5_route.odb $(FINAL_SCRIPTS) $(SDC_FILES),$(FLOW_HOME))
+$(GAE_BUILD_DIR)/stamps/final.inputs: $(GAE_BUILD_DIR)/5_3_eco.odb FORCE
+	$(call inputs_list,$(GAE_BUILD_DIR)/5_3_eco.odb $(FINAL_SCRIPTS) $(SDC_FILES),$(FLOW_HOME))
 
 $(GAE_BUILD_DIR)/6_final.odb: $(GAE_BUILD_DIR)/stamps/final.inputs
 	@mkdir -p $(GAE_BUILD_DIR)/logs $(GAE_BUILD_DIR)/reports

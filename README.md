@@ -69,6 +69,6 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the model's unit tests, `signoff run signoff/gae.toml --only lock,design,bench,mutants`, the latency check at 12 and 22 multipliers, the flow from synthesis through global placement with its checks, and `signoff run --early` on the placed database. It takes about 30 minutes.
+It runs the model's unit tests, `signoff run signoff/gae.toml --only lock,design,bench,coverage,mutants`, the latency check at 12 and 22 multipliers, the flow from synthesis through global placement with its checks, and `signoff run --early` on the placed database. It takes about 30 minutes.
 
 Other targets: `make bench` (our own Verilator runs of the testbench), `make cases` (regenerates the test cases), `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` (each restarts from the database of the stage before, and reruns when its inputs' content changes), `make views` (GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC in `build/views/`) and `make signoff` (everything from a clean build folder, then the sign-off command and our own checks).
