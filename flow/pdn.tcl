@@ -27,9 +27,11 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # SRAM GRID
 # The SRAMs' supply pins are M4 bars across the macro. M5 straps over each macro pick them up and join the core's
-# M6 straps above.
+# M6 straps above. The rows stop 2.16 um below a macro, and with a grid halo of the same size the core's M5 straps
+# ended one VSS rail short, so the last rail under each macro had no via over the macro's width and VSS dropped by
+# 2.3% there. The grid halo is 1.62 um above and below.
 define_pdn_grid -name sram -macro -cells {fakeram_256x128 fakeram7_256x34} -voltage_domains CORE \
-  -halo {2.16 2.16 2.16 2.16} -grid_over_boundary
+  -halo {2.16 1.62} -grid_over_boundary
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
