@@ -94,6 +94,26 @@ Floorplan
 
 The outline is a rectangle 1.3 times as wide as high, at 53% utilization, which counts the standard cells of the synthesized scan netlist plus the macros over the core area. It is fixed at RTL freeze. The macro area is 4 x 16.72 x 84.0 + 4 x 8.93 x 42.0 = 7,118 um². With about 9,000 um² of standard cells the core is (9,000 + 7,118) / 0.53 = 30,400 um², or about 199 x 153 um.
 
+The RTL is frozen at commit b2ee3cf, whose RTL every layout since has been built from; later RTL changes need a reason from a report, a review or a failing test. The outline that the frozen RTL gives, and that is held from now on, is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - width (um)
+     - height (um)
+     - area (um²)
+   * - die
+     - 219.024
+     - 168.480
+     - 36,901
+   * - core
+     - 213.408
+     - 164.160
+     - 35,033
+
+The core comes from the synthesized scan netlist's 11,488 um² of standard cells and the 7,118 um² of macros at 53.1% utilization (floorplan log of run flow_n14_r2), with an aspect of 1.300. This is larger than the estimate above because the design came out at 14 multipliers and about 80,000 placed cells (see Size).
+
 The eight macros stand in a row along the north edge, because the map stream enters there and every macro takes the same write data. They are oriented so that their clock, address and control pins face the logic. Each pair of 256x34 macros stacks two high, the height of one 256x128, beside the 256x128 macros of its banks. The map loader sits under the map pins in the middle of the row, and the read select and its register sit under the row. The pair input register and the transform group of multipliers take the west side, beside the pair pins. The inverse and normal-equation groups follow eastward along the south half, and the accumulators and register file sit in the south-east near the APB pins. The residual register sits at the west edge, with the residual pins.
 
 .. list-table::

@@ -18,3 +18,8 @@ flow_n14_b,b2ee3cf,global_route,-8.3,-18,-9.3,0,,,,before repair; 0 overflow aft
 flow_n14_r2,b9276cc,placement,-4.5,-4,19.7,,,77296,,with the fixes of the first sign-off run; SLVT 4.7%
 flow_n14_r2,b9276cc,cts,16.0,0,5.9,,,,,after setup repair at SS (30 ps margin) and hold repair at FF
 flow_n14_r2,b9276cc,global_route,26.1,0,7.1,0,,,20291,after repair with 45 ps setup and 15 ps hold margins; the run was stopped here
+signoff_clean,3e734c3,placement,-4.5,-4,19.7,,,77296,18826,make signoff from a clean checkout; after setup repair at SS
+signoff_clean,3e734c3,cts,28.7,0,4.4,,,,19719,gate-copy tree buffers moved towards their loads and median trim; 5817 hold buffers; insertion 240.7 to 294.5 ps at SS (placement estimate)
+signoff_clean,3e734c3,global_route,26.2,0,4.4,0,,,20025,after repair with 45 ps setup and 15 ps hold margins; 2555 hold buffers
+signoff_clean,3e734c3,route,,,,,0,,20025,0 violations after the fourth pass
+signoff_clean,3e734c3,final,-0.5,-0.5,1.5,,0,89183,20025,sign-off: 1 setup endpoint at SS; 5 slew pins (328.5 ps); VSS IR drop 2.30%; clock skew 50.8 ps SS and 41.8 ps FF
