@@ -89,7 +89,22 @@ Trials on that tree, each read with the same estimate:
    * - moved half of the way
      - 224.3 to 293.4
 
-The stage now moves the inner buffers 0.7 of the way and then trims against the median arrival instead of the latest one: a net with a register more than 30 ps before the median gets a buffer for its registers that are more than 20 ps early. On the second layout's placed database the full stage gave 229.4 to 295.0 ps before the trim (median 269.6 ps), trimmed one group, and after repair the estimate ran from 240.7 to 294.5 ps, 53.8 ps of skew, against 79.5 ps with the old trim. Setup after repair was +28.7 ps, against +16.0 ps, and hold repair inserted 5,817 buffers. The routed figures come from the run that ``make signoff`` makes.
+The stage now moves the inner buffers 0.7 of the way and then trims against the median arrival instead of the latest one: a net with a register more than 30 ps before the median gets a buffer for its registers that are more than 20 ps early. On the second layout's placed database the full stage gave 229.4 to 295.0 ps before the trim (median 269.6 ps), trimmed one group, and after repair the estimate ran from 240.7 to 294.5 ps, 53.8 ps of skew, against 79.5 ps with the old trim. Setup after repair was +28.7 ps, against +16.0 ps, and hold repair inserted 5,817 buffers. Routed and extracted in run ``signoff_clean`` (``make signoff`` from a clean checkout), ``scripts/check_clock_tree.tcl`` gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner (func and shift alike)
+     - insertion (ps)
+     - skew (ps)
+   * - SS
+     - 231.5 to 282.3
+     - 50.8
+   * - FF
+     - 148.3 to 190.1
+     - 41.8
+
+The routed skew came out 3 ps below the placement estimate after repair (53.8 ps), where on the first layout it came out 18 ps above it.
 
 Side effects
 ------------

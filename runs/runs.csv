@@ -23,3 +23,5 @@ signoff_clean,3e734c3,cts,28.7,0,4.4,,,,19719,gate-copy tree buffers moved towar
 signoff_clean,3e734c3,global_route,26.2,0,4.4,0,,,20025,after repair with 45 ps setup and 15 ps hold margins; 2555 hold buffers
 signoff_clean,3e734c3,route,,,,,0,,20025,0 violations after the fourth pass
 signoff_clean,3e734c3,final,-0.5,-0.5,1.5,,0,89183,20025,sign-off: 1 setup endpoint at SS; 5 slew pins (328.5 ps); VSS IR drop 2.30%; clock skew 50.8 ps SS and 41.8 ps FF
+signoff_clean_eco,bddcb94,eco,-0.5,-0.5,3.7,,,,20026,ECO stage on the routed layout of signoff_clean: 2 buffers for slew and 1 resize; every signal wire routed again (0 violations)
+signoff_clean_eco,bddcb94,final,5.0,0,1.1,,0,89185,20026,sign-off OPEN: 27 passed; VSS IR drop 2.30% open; clock skew 50.6 ps SS and 41.8 ps FF; recorded in runs/signoff.csv

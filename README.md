@@ -2,47 +2,45 @@
 
 Gormanite-GAE is a generalized-ICP correspondence engine for lidar odometry, built as one flat ASAP7 hard macro (`gae`) at 1.125 GHz. For each pair of a scan point and a map point, each with a 3x3 covariance, it transforms the scan point by the frame's pose, inverts the summed covariance, and returns the Mahalanobis distance on a residual stream at a fixed latency. It also sums the pair's share of the 6x6 normal equations and gradient over frames of up to 65,536 pairs, in 28 64-bit sums that are read over APB. A map store of 1,024 records in eight SRAM macros is split in halves, so one half loads while a frame reads the other. The 125 products of a pair run on a pool of 14 shared 18x18 multipliers under a static schedule, one pair every 9 cycles (125 M pairs/s), with a latency of 83 cycles.
 
-![Placed layout](runs/placed.png)
+![Routed layout](runs/routed.png)
 
-The picture shows the placement (run place_n14): the eight SRAMs in a row along the north edge with their pin channels, and the standard cells in blue.
+The picture shows the routed layout of run `signoff_clean_eco`: the eight SRAMs in a row along the north edge, the standard cells below them, and the signal wiring on M2 to M7.
 
 ## Status
 
-**Not signed off.** The design has been taken from RTL to GDS once, and one whole run of `signoff run signoff/gae.toml` on that layout ended in SIGNOFF FAIL, with 21 checks passed (DRC and LVS passed in a second pass on the GDS) and 8 failed. Every miss is listed in `signoff/pending` with its figure. The figures below come from that run, `flow_n14` (RTL of commit b2ee3cf, flow scripts as recorded in `runs/clock_tree.rst`, `runs/routing.rst` and `runs/signoff_first.rst`). The committed flow carries a fix for each failure. A second run with them (`flow_n14_r2`, `runs/second_run.rst`) reached global route with +26 ps of setup and +7 ps of hold slack and no overflow, and was stopped there, so the fixes are not yet confirmed after routing. The RTL is not frozen yet.
+**Not signed off.** One whole run of `make signoff` from a clean checkout (run `signoff_clean`, commit 3e734c3, `runs/signoff_clean.rst`) went from synthesis to GDS, the views, the sign-off command and our own checks in 2 hours 50 minutes. It missed setup by 0.5 ps at one endpoint, five slew pins by up to 8.5 ps and the VSS IR drop by 0.3 points, and all our own checks passed. The ECO stage on the routed layout was added after that run and was then run on the same build folder (run `signoff_clean_eco`, commit bddcb94, whose earlier stages are the same files, `runs/eco_clean.rst`). On that layout `signoff run signoff/gae.toml --record` ended in SIGNOFF OPEN, with 27 checks passed and the VSS IR drop open on the pending list, and our own checks passed. The figures below come from that run unless the table says otherwise.
 
-Closed in that run: the function checks (bench 12 of 12 runs, coverage 100% of lines and 97.6% of branches, mutants 30 of 30 and 18 of 20, gate-level simulation of the synthesized and the final netlist), equivalence and the RTL check, crossings, constraints and exceptions in both modes, placement, macros, the grid's connectivity, power, DRC and LVS, the clock figures that sign-off checks, the size and the throughput goals. Antenna rules do not exist in the kit, so that check is not applicable. Our own checks passed for the SLVT share (6.9%), fanout (no register-driven net over 24 sinks, 1,234 cloned registers listed) and the floorplan on the final layout.
+The RTL is frozen at commit b2ee3cf. The frozen outline is a die of 219.024 x 168.480 um (36,901 um²), with a core of 213.408 x 164.160 um from 53.1% utilization at 1.300:1.
+
+Closed: setup and hold in both modes at SS, TT and FF, slew and load, clocks and port skew, the function checks (bench 12 of 12 runs, coverage 100% of lines and 97.6% of branches, mutants 30 of 30 and 18 of 20, gate-level simulation of the synthesized and the final netlist), equivalence and the RTL check, structure, crossings, constraints and exceptions, placement, macros, the grid's connectivity, routing, power, DRC and LVS, the size and the throughput goals, and the record of the main figures (`runs/signoff.csv`, written by `signoff run --record` on that layout). Antenna rules do not exist in the kit, so that check is not applicable. Our own checks passed: clock insertion and skew at every flop and SRAM clock pin in both modes at SS and FF, the SLVT share, fanout with the list of cloned registers, the floorplan on the final layout, the scan shift through all nine chains and the four-state simulation.
 
 Open:
 
-- setup at SS in `func` misses by 44 ps and hold at FF by 5 ps, after routing;
-- the static IR drop on VSS is 3.66% against 2%;
-- 7 pins are over the 320 ps slew limit;
-- the router leaves 2 M4 spacing markers where the 256x34 macros of a stack abut;
-- the scan stitching left every `scan_in` port driven by its own port buffer in the written netlist (9 undriven hold-buffer inputs and 9 nets with two drivers);
-- clock skew at SS is 87.8 ps against 80 ps (our own check at every flop and SRAM clock pin);
-- our own scan shift and four-state simulations fail on that netlist at the same scan_in port fault (on a copy with the nine connections put right, all nine chains shift and no control output is unknown after reset);
-- `make signoff` has not yet run from a clean checkout.
+- the static IR drop on VSS is 2.30% against 2%. The last VSS rail under the macro row had no via stack across the 256x128 macros, because the core's M5 straps stopped one rail short of the SRAM grid's halo. The committed flow now uses a grid halo of 1.62 um, which gives that rail its via stacks in the floorplan, but no run has yet taken it to sign-off.
+- hold at FF passes by 1.1 ps only, on a path from the `scan_in[7]` port to a scan input, so a layout change can move it either way.
+- the ECO stage routes the whole layout again whenever it repairs anything (55 minutes here), because the detailed router does not reuse the wires of a database that it reads.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, setup | 889 ps, slack >= 0 | −44 ps after routing (−20 ps placed) | flow_n14, place_n14 |
-| hold at FF | slack >= 0 | −4.9 ps | flow_n14 |
-| APB clock | 10 ns, asynchronous | met, setup and hold | flow_n14 |
-| uncertainty | 27 ps setup, 8 ps hold | in both SDC files, held by sign-off's sdc check | flow_n14 |
-| insertion delay | at most 350 ps | 220 to 308 ps at SS, 146 to 218 ps at FF | flow_n14 |
-| clock skew | at most 80 ps | 87.8 ps at SS, 72.3 ps at FF, at every flop and SRAM clock pin | flow_n14 |
-| port budgets | 445, 355, 445 ps, APB 4.5 ns, from the mean arrival | in the SDC; port skew 45 ps | flow_n14 |
-| modes | func and shift, full scan, clock gating | 12,855 scan flip-flops in 9 chains, both modes timed | flow_n14 |
-| outline | 1.3:1, 53% at the start | 213.408 x 164.160 um core (1.300), 53.1% | flow_n14 |
-| pin edges | pairs and residuals west, map north, APB, clock, reset south | held by the floorplan check | flow_n14 |
-| layers | signals on M1 to M7 | M2 to M7 used, none on M8 or M9 | flow_n14 |
-| static IR drop | at most 2% per rail | 3.66% on VSS (25.6 mV) | flow_n14 |
-| SLVT share | at most 28% | 6.9% of cells after routing | flow_n14 |
-| fanout | no register-driven net over 24 sinks after routing | none over 24 | flow_n14 |
+| core clock at SS, setup | 889 ps, slack >= 0 | +5.0 ps after the ECO stage (−0.5 ps before it) | signoff_clean_eco, signoff_clean |
+| hold at FF | slack >= 0 | +1.1 ps (+16.6 ps at SS) | signoff_clean_eco |
+| APB clock | 10 ns, asynchronous | met, setup and hold | signoff_clean_eco |
+| uncertainty | 27 ps setup, 8 ps hold | in both SDC files, held by sign-off's sdc check | signoff_clean_eco |
+| insertion delay | at most 350 ps | 231.7 to 282.3 ps at SS, 148.4 to 190.2 ps at FF | signoff_clean_eco |
+| clock skew | at most 80 ps | 50.6 ps at SS, 41.8 ps at FF, at every flop and SRAM clock pin | signoff_clean_eco |
+| port budgets | 445, 355, 445 ps, APB 4.5 ns, from the mean arrival | in the SDC; port skew 24.8 ps at SS | signoff_clean_eco |
+| modes | func and shift, full scan, clock gating | 12,855 scan flip-flops in 9 chains, both modes timed | signoff_clean_eco |
+| outline | 1.3:1, 53% at the start | die 219.024 x 168.480 um, core 213.408 x 164.160 um (1.300), 53.1%; frozen | signoff_clean |
+| pin edges | pairs and residuals west, map north, APB, clock, reset south | held by the floorplan check | signoff_clean_eco |
+| layers | signals on M1 to M7 | M2 to M7 used, none on M8 or M9 | signoff_clean_eco |
+| static IR drop | at most 2% per rail | VSS 2.30% (16.1 mV), VDD 0.75% (5.2 mV) | signoff_clean_eco |
+| slew | Liberty's 320 ps | none over; worst 288.5 ps (5 pins at up to 328.5 ps before the ECO stage) | signoff_clean_eco, signoff_clean |
+| SLVT share | at most 28% | 7.86% of cells after routing | signoff_clean_eco |
+| fanout | no register-driven net over 24 sinks after routing | none over 24; 1,234 cloned registers, listed in `runs/cloned_registers.txt` | signoff_clean_eco |
 | residual latency | fixed, at most 128 cycles | 83 cycles at N = 14; 75 to 94 over N = 12 to 22 | bench, latency check |
 | throughput | N x II at most 128 | 14 x 9 = 126, 125.0 M pairs/s | bench |
-| size | 50,000 placed cells planned | 85,800 placed cells; the specification's planned size was corrected | flow_n14 |
-| power | | 75.1 mW on the workload at TT | flow_n14 |
+| size | 50,000 placed cells planned | 89,185 placed cells; the specification's planned size was corrected | signoff_clean_eco |
+| power | | 75.6 mW on the workload at TT | signoff_clean_eco |
 
 ## Layout of the repository
 
@@ -69,6 +67,6 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the model's unit tests, `signoff run signoff/gae.toml --only lock,design,bench,coverage,mutants`, the latency check at 12 and 22 multipliers, the flow from synthesis through global placement with its checks, and `signoff run --early` on the placed database. It takes about 30 minutes.
+It runs the model's unit tests, `signoff run signoff/gae.toml --only lock,design,bench,coverage,mutants`, the latency check at 12 and 22 multipliers, the flow from synthesis through global placement with its checks, and `signoff run --early` on the placed database. It takes about 21 minutes.
 
-Other targets: `make bench` (our own Verilator runs of the testbench), `make cases` (regenerates the test cases), `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` (each restarts from the database of the stage before, and reruns when its inputs' content changes), `make views` (GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC in `build/views/`) and `make signoff` (everything from a clean build folder, then the sign-off command and our own checks).
+Other targets: `make bench` (our own Verilator runs of the testbench), `make cases` (regenerates the test cases), `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final` (each restarts from the database of the stage before, and reruns when its inputs' content changes; the routing stages count the thread count `FLOW_THREADS` among their inputs, so later targets must be given the build's count, 8 by default), `make views` (GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC in `build/views/`) and `make own-checks` (our own checks on the final layout) and `make signoff` (everything from a clean build folder, then the sign-off command and our own checks).
