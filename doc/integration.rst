@@ -33,7 +33,7 @@ The SRAM macros inside have typical-only timing views, so every figure of the SR
 Clocks and resets
 -----------------
 
-``clk`` is the core clock at 1.125 GHz. The insertion delay inside the macro is at most 350 ps at every flip-flop and SRAM clock pin, because the search block and the scan streamer share the clock root with unretimed ports. The port budgets (445 ps outside for the pair and residual streams, 355 ps for the map stream) count from the mean clock arrival at the macro's registers, so the SoC must balance its own registers on these streams against that arrival.
+``clk`` is the core clock at 1.125 GHz. The insertion delay inside the macro is at most 350 ps at every flip-flop and SRAM clock pin, because the search block and the scan streamer share the clock root with unretimed ports. The port budgets (445 ps outside for the pair and residual streams, 355 ps for the map stream) count from the mean clock arrival at the macro's registers, so the SoC must balance its own registers on these streams against that arrival. In run ``signoff_clean_eco`` that mean arrival is 239 ps at SS, 185 ps at TT and 156 ps at FF, and the timing models in ``build/views/`` are written from that layout.
 
 ``apb_pclk`` is asynchronous to ``clk``, and every crossing is synchronized inside the macro. Both resets may be asserted and released asynchronously, and both clocks must run while a reset is low. Each reset must be held low for at least 4 ``apb_pclk`` periods and 8 ``clk`` periods.
 
