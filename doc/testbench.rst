@@ -130,7 +130,7 @@ The frame overhead is L plus the end-to-start overhead k of the specification's 
 Latency at both ends of the sizing
 ----------------------------------
 
-``scripts/latency_check.sh`` builds the RTL at 12 and at 22 multipliers, from a copy of ``rtl/gae.sv`` under ``build/latency/`` with another default, and runs the workload there. The run fails unless every residual comes exactly L cycles after its pair, L is at most 128, and II and L equal the schedule table at that size.
+``scripts/latency_check.sh`` builds the RTL at 12 and at 22 multipliers, from a copy of ``rtl/gae.sv`` under ``build/latency/`` with another default, and runs the workload there. The run fails unless every residual comes exactly L cycles after its pair, L is at most 128, and II and L equal the schedule table at that size. Run once on a bad input, a copy of ``gae_regs.sv`` whose ID register reports L + 1 (named in another design description through ``BENCH_DESIGN``), it failed at both sizes with ``L in the ID register against the schedule table: expected 0000000000000055, seen 0000000000000054`` at N = 12 and the same at N = 22.
 
 Pass rule
 ---------
