@@ -69,4 +69,4 @@ The test command, which CI runs, is
 
 It runs the model's unit tests, `signoff run signoff/gae.toml --only lock,design,bench,coverage,mutants`, the latency check at 12 and 22 multipliers, the flow from synthesis through global placement with its checks, and `signoff run --early` on the placed database. It takes about 21 minutes.
 
-Other targets: `make bench` (our own Verilator runs of the testbench), `make cases` (regenerates the test cases), `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final` (each restarts from the database of the stage before, and reruns when its inputs' content changes; the routing stages count the thread count `FLOW_THREADS` among their inputs, so later targets must be given the build's count, 8 by default), `make views` (GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC in `build/views/`) and `make own-checks` (our own checks on the final layout) and `make signoff` (everything from a clean build folder, then the sign-off command and our own checks).
+Other targets: `make bench` (our own Verilator runs of the testbench), `make cases` (regenerates the test cases), `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final` (each restarts from the database of the stage before, and reruns when its inputs' content changes; the routing stages count the thread count `FLOW_THREADS` among their inputs, so later targets must be given the build's count, 8 by default), `make views` (GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC in `build/views/`), `make own-checks` (our own checks on the final layout) and `make signoff` (everything from a clean build folder, then the sign-off command and our own checks). `make signoff` took 2 hours 50 minutes on 8 threads without the ECO stage, and the ECO stage adds about an hour when it has something to repair. Detailed routing peaks at about 34 GB.
