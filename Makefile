@@ -28,13 +28,14 @@ signoff-early: $(GAE_BUILD_DIR)/3_place.odb
 
 # SIGN-OFF
 # From a clean build folder: the whole flow to GDS and the views, then the sign-off command and our own checks on the
-# final layout. The target fails when either fails.
+# final layout. The target fails when either fails. The sign-off command records the run's main figures in
+# runs/signoff.csv, which is committed with the run's record.
 signoff:
 	@case "$(GAE_BUILD_DIR)" in */build/*) ;; *) echo "signoff: GAE_BUILD_DIR must lie in a build folder"; exit 1;; esac
 	rm -rf $(GAE_BUILD_DIR) $(GAE_VIEWS_DIR)
 	$(MAKE) views
 	@mkdir -p $(GAE_BUILD_DIR)/logs; status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D build=$(GAE_BUILD_DIR) 2>&1 | tee $(GAE_BUILD_DIR)/logs/signoff.log; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(GAE_BUILD_DIR) --record 2>&1 | tee $(GAE_BUILD_DIR)/logs/signoff.log; \
 	test $${PIPESTATUS[0]} -eq 0 || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by engineers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported the faults that they could show. A second reading of the plan against the requirements added three cases (rows 11 to 13). The table keeps each finding with the fix that went into the specification and the test or run that covers it. Bench runs are named by their plusargs, and the runs are described in the testbench note.
+The plan was reviewed once before design work by reviewers who had no part in it and were given only the requirements and the plan. Each review worked concrete cases through the design and reported only the faults that it could show, each with its failing case. A second reading of the plan against the requirements added three cases (rows 11 to 13). The table keeps each finding with the fix that went into the specification and the test or run that covers it. Bench runs are named by their plusargs, and the runs are described in the testbench note.
 
 .. list-table::
    :header-rows: 1

@@ -22,8 +22,12 @@ write_spef $build_dir/5_3_eco_before.spef
 read_spef -corner ss $build_dir/5_3_eco_before.spef
 read_spef -corner ff $build_dir/5_3_eco_before.spef
 
+# On the layout of run signoff_clean_eco this session's extraction gave sign-off's setup figure to 0.1 ps, and its
+# hold at FF read 3.6 ps where sign-off read 1.1 ps. The port paths' input delay counts from the clock pin nearest
+# the mean arrival, and that pin differs between sessions: one pin choice read -4.4 ps at the worst port path, the
+# other +1.1 ps (runs/rc_correlation.rst). Hold is therefore repaired to 8 ps here, and setup to 5 ps.
 set setup_margin 5
-set hold_margin 3
+set hold_margin 8
 proc eco_figures {label} {
   set setup [sta::worst_slack -max]
   set hold [sta::worst_slack -min]

@@ -41,24 +41,41 @@ set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 # Extracted wires came out heavier than the global-route estimate: on the first routed layout the worst data paths
 # were 40 ps slower and hold at FF 5 ps short. Setup is repaired to 45 ps (5% of the period) and hold to 15 ps here,
-# so that the routed layout meets both.
+# so that the routed layout meets both. On the layout of run signoff_clean the 100 worst setup endpoints of the
+# extracted layout read a median of 3.5 ps and a tenth of them 24 ps or more below this stage's final estimate, and
+# the 100 worst hold endpoints a median of 1.4 ps and at most 11.8 ps below it (runs/rc_correlation.rst), so the
+# margins stand. What they did not cover was the round itself: repair reached +45.1 ps and +15.0 ps on its own
+# estimate, and after legalization and the incremental route the estimate read +26.2 ps and +4.4 ps. So the figures
+# are read again after each round, and a second round repairs what legalization and routing took.
 set setup_margin 45
 set hold_margin 15
-estimate_parasitics -global_routing
-set setup_slack [sta::worst_slack -max]
-set hold_slack [sta::worst_slack -min]
-if {$setup_slack < $setup_margin} {
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+proc repair_round {round setup_margin hold_margin tns} {
+  global reports
+  estimate_parasitics -global_routing
+  set setup_slack [sta::worst_slack -max]
+  set hold_slack [sta::worst_slack -min]
+  utl::info FLW 61 [format "repair round %d: setup %.1f ps, hold %.1f ps before repair" $round $setup_slack $hold_slack]
+  if {$round > 1} {
+    if {$setup_slack >= $setup_margin && $hold_slack >= $hold_margin} { return 0 }
+    global_route -start_incremental
+  }
+  if {$setup_slack < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns $tns -verbose
+  }
+  if {[sta::worst_slack -min] < $hold_margin} {
+    unset_case_analysis [get_ports scan_en]
+    repair_timing -hold -hold_margin $hold_margin -verbose
+    set_case_analysis 0 [get_ports scan_en]
+  }
+  global_connect
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_$round.rpt
+  return 1
 }
-if {$hold_slack < $hold_margin} {
-  unset_case_analysis [get_ports scan_en]
-  repair_timing -hold -hold_margin $hold_margin -verbose
-  set_case_analysis 0 [get_ports scan_en]
-}
-global_connect
-detailed_placement
-check_placement -verbose
-global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
+# The second round touches few cells, so its own loss is small. Its setup repair takes the worst fifth only.
+repair_round 1 $setup_margin $hold_margin 100
+repair_round 2 $setup_margin $hold_margin 20
 
 # ANTENNAS
 # The ASAP7 technology LEF has no antenna rules and the platform has no diode cell, so there is nothing to repair.

@@ -90,3 +90,10 @@ max = 128
 [[goal]]
 figure = "pair_rate_mps"
 value = "1000 / (period_ns * bench_pair_interval_cycles)"
+
+# OUTLINE
+# Frozen with the RTL: die 219.024 x 168.480 um (1.3:1), from 53% starting utilization.
+[[goal]]
+figure = "die_area_um2"
+min = 36900.0
+max = 36902.0
