@@ -55,7 +55,7 @@ define inputs_list
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
-.PHONY: synth floorplan place cts global-route route eco final gds views own-checks ci-flow flow-checks check-floorplan FORCE
+.PHONY: synth floorplan place cts global-route route eco final gds views views-readback own-checks ci-flow flow-checks check-floorplan FORCE
 FORCE:
 .DELETE_ON_ERROR:
 
@@ -167,7 +167,7 @@ gds: $(GAE_BUILD_DIR)/6_final.gds
 # HAND-OFF VIEWS
 # The abstract, each corner's timing model and each mode's SDC are written in sessions of their own. The platform
 # has one set of extraction rules, so the SPEF of both corners is the same extraction.
-VIEW_SESSIONS = lef ss ff func shift
+VIEW_SESSIONS = lef netlist ss ff func shift
 
 $(GAE_BUILD_DIR)/stamps/view_%.done: $(GAE_BUILD_DIR)/6_final.odb $(GAE_ROOT)/flow/views.tcl $(GAE_ROOT)/constraints/func.sdc $(GAE_ROOT)/constraints/shift.sdc
 	@mkdir -p $(GAE_VIEWS_DIR) $(GAE_BUILD_DIR)/logs
@@ -176,9 +176,13 @@ $(GAE_BUILD_DIR)/stamps/view_%.done: $(GAE_BUILD_DIR)/6_final.odb $(GAE_ROOT)/fl
 
 views: $(GAE_BUILD_DIR)/6_final.gds $(foreach session,$(VIEW_SESSIONS),$(GAE_BUILD_DIR)/stamps/view_$(session).done)
 	cp $(GAE_BUILD_DIR)/6_final.gds $(GAE_VIEWS_DIR)/gae.gds
-	cp $(GAE_BUILD_DIR)/6_final.v $(GAE_VIEWS_DIR)/gae.v
 	cp $(GAE_BUILD_DIR)/6_final.spef $(GAE_VIEWS_DIR)/gae_ss.spef
 	cp $(GAE_BUILD_DIR)/6_final.spef $(GAE_VIEWS_DIR)/gae_ff.spef
+
+# Each view read back by the tool that consumes it, with the Liberty's port arcs against flat timing at SS
+views-readback: views
+	set -o pipefail; READBACK_WORK=$(GAE_BUILD_DIR)/readback $(GAE_ROOT)/scripts/views_readback.sh $(GAE_VIEWS_DIR) \
+	  2>&1 | tee $(GAE_BUILD_DIR)/logs/views_readback.log
 
 # OWN CHECKS ON THE FINAL LAYOUT
 # Each check runs even when one before it fails, and the target fails when any does.

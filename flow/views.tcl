@@ -7,8 +7,32 @@ read_db $build_dir/6_final.odb
 file mkdir $views_dir
 
 # ABSTRACT
+# The grid has its pins on M9 alone and the SoC grid connects on M8 as well, so the M8 straps of VDD and VSS are
+# added as pin shapes, in this session only. write_abstract_lef bloats the obstructions to the bounding box of the
+# block's shapes, which ends short of the east edge, so an M1 obstruction over the die widens that box to the outline.
 if {$view eq "lef"} {
+  set block [ord::get_db_block]
+  foreach name {VDD VSS} {
+    set bterm [$block findBTerm $name]
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M8"} continue
+        set pin [odb::dbBPin_create $bterm]
+        $pin setPlacementStatus FIRM
+        odb::dbBox_create $pin [$wire getTechLayer] [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]
+      }
+    }
+  }
+  set die [$block getDieArea]
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M1] [$die xMin] [$die yMin] [$die xMax] [$die yMax]
   write_abstract_lef -bloat_occupied_layers $views_dir/gae.lef
+  exit
+}
+
+# NETLIST
+# Fill, decap and tap cells have no Liberty, and a timer reading them links each one as a black box with a warning.
+if {$view eq "netlist"} {
+  write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $views_dir/gae.v
   exit
 }
 
@@ -28,11 +52,31 @@ if {$view in {ss ff}} {
   read_sdc $sdc_copy
   read_spef $build_dir/6_final.spef
   write_timing_model -library_name gae_$view $views_dir/gae_$view.lib
+
+  # write_timing_model gives the supplies as plain input pins. They become pg_pin groups under a voltage map, so
+  # that the SoC's tools take them for supplies and not for unconnected inputs.
+  set model [open $views_dir/gae_$view.lib]
+  set text [read $model]
+  close $model
+  regsub {\n( *)nom_voltage *: *([0-9.]+);} $text "&\n\\1voltage_map (VDD, \\2);\n\\1voltage_map (VSS, 0);" text
+  foreach {name type} {VDD primary_power VSS primary_ground} {
+    if {![regsub "pin\\(\"$name\"\\) \{\[^\}\]*\}" $text \
+          "pg_pin(\"$name\") \{\n      pg_type : $type;\n      voltage_name : \"$name\";\n    \}" text]} {
+      utl::error FLW 40 "gae_$view.lib has no pin $name"
+    }
+  }
+  set model [open $views_dir/gae_$view.lib w]
+  puts -nonewline $model $text
+  close $model
   exit
 }
 
 # CONSTRAINTS BY MODE
 # The written SDC holds the port budgets with the reference pins that the tree gives.
 read_sdc $root_dir/constraints/$view.sdc
+# OpenSTA passes only the falling edge through an ICG whose SE is held at 1, so with scan_en held every register
+# behind a clock gate launches nothing and 13,431 endpoints are unconstrained when the view is read on its own. The
+# shift view leaves scan_en free, which times D as well as SI at the shift period.
+if {$view eq "shift"} { unset_case_analysis [get_ports scan_en] }
 read_spef $build_dir/6_final.spef
 write_sdc -no_timestamp $views_dir/gae_$view.sdc
