@@ -43,19 +43,81 @@ puts "register-driven nets: $registers registers, at most $worst sinks"
 
 # CLONED REGISTERS
 # The RTL's copies of the slot rings and the pose carry clone in their names, and so do registers that repair clones.
+# A slot ring rotates within itself, so each of its bits is listed as a copy of that slot position. Any other copy
+# is listed with the register that drives its D input, traced back through at most four gates.
+proc register_output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { return [$iterm getNet] }
+  }
+  return NULL
+}
+proc sink_count {net} {
+  if {$net eq "NULL"} { return 0 }
+  set sinks [llength [$net getBTerms]]
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal]} { incr sinks }
+  }
+  return $sinks
+}
+proc source_register {inst} {
+  set frontier {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] eq "D" && [$iterm getNet] ne "NULL"} { lappend frontier [$iterm getNet] }
+  }
+  for {set depth 0} {$depth < 5 && [llength $frontier]} {incr depth} {
+    set next {}
+    foreach net $frontier {
+      foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} continue
+        set cell [$driver getInst]
+        set master [[$cell getMaster] getName]
+        if {[regexp {^(SDF|DFF)} $master]} { return [$cell getName] }
+        if {[string match TIE* $master]} continue
+        foreach input [$cell getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL" && ![[$input getNet] isSpecial]} {
+            lappend next [$input getNet]
+          }
+        }
+      }
+      if {[llength [$net getBTerms]]} { return "port [[lindex [$net getBTerms] 0] getName]" }
+    }
+    set frontier $next
+  }
+  return ""
+}
+
 set cloned {}
 foreach inst [$block getInsts] {
   if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]] && [string match -nocase *clone* [$inst getName]]} {
-    lappend cloned [$inst getName]
+    lappend cloned $inst
   }
+}
+set rings [dict create]
+foreach inst $cloned {
+  if {[regexp {^(.*u_slot_clone_[a-z_]+)\.position} [$inst getName] -> ring]} { dict set rings $ring 1 }
 }
 file mkdir $::env(GAE_VIEWS_DIR)
 set list_file $::env(GAE_VIEWS_DIR)/gae_cloned_registers.txt
 set list [open $list_file w]
 puts $list "# Cloned registers of the final layout ([llength $cloned]), written by scripts/check_fanout.tcl"
-foreach name [lsort -dictionary $cloned] { puts $list $name }
+puts $list "# register\tcopy of\tsinks"
+set rows {}
+foreach inst $cloned {
+  set name [$inst getName]
+  if {[regexp {u_slot_clone_[a-z_]+\.position\\?\[([0-9]+)\\?\]} $name -> bit]} {
+    set source "slot position $bit (one of [dict size $rings] rings)"
+  } else {
+    set source [source_register $inst]
+    if {$source eq ""} {
+      lappend failures "$name: no register found within four gates of its D input"
+      set source unknown
+    }
+  }
+  lappend rows [list $name $source [sink_count [register_output_net $inst]]]
+}
+foreach row [lsort -dictionary -index 0 $rows] { puts $list [join $row \t] }
 close $list
-puts "[llength $cloned] cloned registers listed in $list_file"
+puts "[llength $cloned] cloned registers from [dict size $rings] slot rings and other copies, listed in $list_file"
 if {![llength $cloned]} { lappend failures "no cloned register found, although the RTL copies the slot rings and the pose" }
 
 foreach failure [lrange $failures 0 19] { puts "FAIL: $failure" }
