@@ -3,39 +3,233 @@ Integration notes
 
 These notes are for the SoC team that places two ``gae`` macros, one per sensor head. They cover what the macro needs from its surroundings and how software drives it. The ports and registers themselves are given in the interface note.
 
-Placement and views
--------------------
+Outline and placement
+---------------------
 
-The macro is a rectangle 1.3 times as wide as high, with the pair and residual pins on the west edge, the map stream on the north edge, and APB, clock, reset and scan pins on the south edge. Signals use M1 to M7. M8 and M9 carry the macro's power grid, and its supply pins (``VDD``, ``VSS``) are on M9, so the SoC grid must connect to them from above and must not route signals over the macro on M8 or M9.
+The macro is 219.024 x 168.480 um (class BLOCK), with the core inset by 2.808 um on the west and east sides and 2.160 um on the south and north sides. The SoC must keep a halo of 5 um of standard-cell blockage round it, so that its own cells leave the pin tracks on M4 and M5 free and do not abut the macro's edge cells. SoC signals may run over the halo on M1 to M7, but not over the macro below M8.
 
-``make views`` writes the hand-off views into ``build/views/``:
+The macro was laid out and checked in R0 only. Its pins lie on the platform's tracks when its origin lies on the SoC's track grid. Mirrored (MX or MY) or rotated copies put the M4 pins or the M5 pins half a pitch (24 nm) off those tracks, so a second instance in a mirrored orientation must be shifted by 24 nm in the mirrored axis, as ``place_macro`` does when it snaps to the tracks. No mirrored copy has been through our own checks.
+
+Pins
+----
+
+Signal pins are 0.336 um apart on their edge. Bus bits run in increasing order from south to north on the west edge and from west to east on the north and south edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - edge
+     - layer
+     - pins
+     - span (um from the south-west corner)
+   * - residual stream (``res_tdata``, ``res_tvalid``)
+     - west
+     - M4
+     - 65
+     - y = 23.916 to 45.420
+   * - pair stream (``pair_tdata``, ``pair_tlast``, ``pair_tready``, ``pair_tvalid``)
+     - west
+     - M4
+     - 195
+     - y = 98.172 to 163.356
+   * - map stream (``map_tdata``, ``map_tlast``, ``map_tready``, ``map_tvalid``)
+     - north
+     - M5
+     - 67
+     - x = 94.812 to 116.988
+   * - scan (``scan_en``, ``scan_in``, ``scan_mode``, ``scan_out``)
+     - south
+     - M5
+     - 20
+     - x = 85.068 to 91.452
+   * - ``clk``, ``rst_n``
+     - south
+     - M5
+     - 2
+     - x = 106.572 and 109.596
+   * - APB (``apb_*``)
+     - south
+     - M5
+     - 83
+     - x = 127.068 to 154.620
+
+Power
+-----
+
+The grid has M1 and M2 rails, straps on M5 to M9, and a macro grid on M5 over the SRAMs. ``VDD`` and ``VSS`` each have ten vertical M9 straps (1.6 um wide, 21.6 um pitch) and eight horizontal M8 straps, all of which are pins in the abstract. The SoC grid connects to them from M9 and above. The block's own static IR drop, with ideal supplies on its M9 straps and the workload's activity at TT, is 0.71% on VDD and 0.74% on VSS (run ``signoff_rc1``). That share is inside the block's budget of 2% per rail, and the SoC's own grid and bumps come on top.
+
+The power at TT on the workload test (14 multipliers, 0.889 ns) is 75.6 mW in run ``signoff_rc1``, of which 30.5 mW is in the SRAMs and 11.4 mW in the clock network.
+
+Views
+-----
+
+``make views`` writes the hand-off views into ``build/views/`` from the final database, and ``make views-readback`` reads each one back with the tool that consumes it.
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - file
+     - contents
    * - layout
      - ``gae.gds``
+     - the SRAM cells are empty, because the platform has no layout for them, and the SoC stream-out must supply it
    * - abstract
      - ``gae.lef``
+     - signal pins, ``VDD`` and ``VSS`` on M8 and M9, obstructions over the whole outline on M1 to M7
    * - timing at SS and FF
      - ``gae_ss.lib``, ``gae_ff.lib``
+     - written in a session per corner from the ``func`` SDC without ``set_driving_cell``, with ``VDD`` and ``VSS`` as pg_pins
    * - netlist
      - ``gae.v``
+     - without fill, decap and tap cells
    * - parasitics
-     - ``gae.spef``
-   * - constraints, one file per mode
+     - ``gae_ss.spef``, ``gae_ff.spef``
+     - one extraction, since the platform has one set of rules
+   * - constraints
      - ``gae_func.sdc``, ``gae_shift.sdc``
+     - written by the tool with the tree built, standing alone
 
-The SRAM macros inside have typical-only timing views, so every figure of the SRAM paths is an estimate with a 10% derate.
+The read-back of run ``signoff_rc1`` loaded the technology LEF, ``gae.lef`` and both Liberty files into OpenROAD and linked a one-instance top, with every LEF pin matched by a Liberty port. It then read each SDC with the netlist and SPEF into OpenSTA at SS and FF. It found 432 signal pins (260 west on M4, 105 south and 67 north on M5), ``VDD`` and ``VSS`` on M8 and M9, obstructions over the whole outline on M1 to M7, and 434 ports in each Liberty file. Flat timing from the views gave +37.9 ps setup at SS and +3.3 ps hold at FF in ``func``, and +4.55 ns and +9.9 ps in ``shift``, with no unconstrained endpoint. The ``func`` hold figure, on a map-stream input, is lower than sign-off's +9.9 ps. The written SDC keeps the reference pin of the port budgets that the SS session chose, and the choice of that pin moved a port's hold by 5.5 ps on the earlier layout (``runs/rc_correlation.rst``). The difference here was not traced further. The GDS has one top cell with the macro's outline, and its SRAM cells are empty.
 
-Clocks and resets
------------------
+The Liberty models hold setup, hold and clock-to-output arcs for every connected port except ``scan_en`` and ``scan_mode``, which the ``func`` mode holds low. The sixteen unconnected inputs (``apb_paddr[1:0]``, ``apb_pwdata[31:18]``) have no arc. ``write_timing_model`` leaves the SDC's 5% derates out of the arcs, so the SoC must derate the instance as it derates its own cells. With that, the clock-to-output arcs come within about 1 ps of flat timing. The setup arcs are checks and are not derated, so they read 16 ps optimistic on the ``clk`` inputs and 5 to 6 ps on the APB inputs against flat timing, and the SoC must keep that margin. No boundary arc passes through an SRAM, so none rests on the SRAMs' typical-only model. Inside the macro, the SRAM paths are timed with that model and a 10% derate, and their figures are estimates.
 
-``clk`` is the core clock at 1.125 GHz. The insertion delay inside the macro is at most 350 ps at every flip-flop and SRAM clock pin, because the search block and the scan streamer share the clock root with unretimed ports. The port budgets (445 ps outside for the pair and residual streams, 355 ps for the map stream) count from the mean clock arrival at the macro's registers, so the SoC must balance its own registers on these streams against that arrival. In run ``signoff_clean_eco`` that mean arrival is 239 ps at SS, 185 ps at TT and 156 ps at FF, and the timing models in ``build/views/`` are written from that layout.
+Port arcs of ``gae_ss.lib`` against flat timing at SS (input slew 0, 10 fF on outputs, run ``signoff_rc1``):
 
-``apb_pclk`` is asynchronous to ``clk``, and every crossing is synchronized inside the macro. Both resets may be asserted and released asynchronously, and both clocks must run while a reset is low. Each reset must be held low for at least 4 ``apb_pclk`` periods and 8 ``clk`` periods.
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - clock
+     - edge
+     - model (ps)
+     - flat (ps)
+     - model less flat (ps)
+     - flat without derates (ps)
+   * - ``pair_tdata[0]`` setup
+     - ``clk``
+     - rise
+     - -87.0
+     - -71.3
+     - -15.7
+     - -87.0
+   * - ``map_tdata[0]`` setup
+     - ``clk``
+     - rise
+     - -56.3
+     - -40.2
+     - -16.1
+     - -56.3
+   * - ``res_tdata[0]`` clock to output
+     - ``clk``
+     - rise
+     - 381.3
+     - 401.1
+     - -19.8
+     - 382.0
+   * - ``pair_tready`` clock to output
+     - ``clk``
+     - rise
+     - 544.6
+     - 573.5
+     - -28.9
+     - 546.2
+   * - ``apb_pwdata[0]`` setup
+     - ``apb_pclk``
+     - rise
+     - 38.9
+     - 44.2
+     - -5.3
+     - 38.9
+   * - ``apb_prdata[0]`` clock to output
+     - ``apb_pclk``
+     - rise
+     - 175.2
+     - 184.6
+     - -9.4
+     - 175.8
+
+Clocks and port timing
+----------------------
+
+``clk`` is the core clock at 1.125 GHz (889 ps) and ``apb_pclk`` the APB clock at 100 MHz, asynchronous to it. Every crossing is synchronized inside the macro. Both trees are built inside the macro from its clock pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (run ``signoff_rc1``)
+     - SS
+     - TT
+     - FF
+   * - ``clk`` insertion delay, least to most, at every flip-flop and SRAM clock pin
+     - 225.9 to 305.5 ps
+     - not measured
+     - 149.3 to 214.6 ps
+   * - ``clk`` mean arrival at the port registers
+     - 239 ps
+     - 184 ps
+     - 155 ps
+   * - ``clk`` skew
+     - 79.5 ps
+     -
+     - 65.4 ps
+
+The port budgets count from the mean arrival at the macro's port registers, so the SoC must balance its own registers on these streams against that arrival. The SDC views give the budgets with the reference pins that the tree gives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - clock
+     - outside the macro, max
+     - outside the macro, min
+   * - pair stream, residual stream, ``rst_n``, core scan ports
+     - ``clk``
+     - 445 ps
+     - 0
+   * - map stream
+     - ``clk``
+     - 355 ps
+     - 0
+   * - APB, APB scan ports
+     - ``apb_pclk``
+     - 4.5 ns
+     - 0
+
+Resets
+------
+
+Both resets are active low and may be asserted and released asynchronously, in either order. Each is held low for at least 4 ``apb_pclk`` periods and 8 ``clk`` periods, whichever is longer, with both clocks running, because every flip-flop behind it is reset synchronously. The interface note gives what each reset clears and when the streams are ready again.
+
+Scan
+----
+
+In the ``shift`` mode both clocks run at 100 MHz with ``scan_en`` and ``scan_mode`` high. Scan is full, with nine chains that stay within one clock domain and need no lockup latches. Each flip-flop's QN drives the next one's SI, as the kit's scan flip-flop has no Q output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flip-flops
+     - input
+     - output
+   * - 0 to 7
+     - ``clk``
+     - 1,598 each
+     - ``scan_in[0]`` to ``scan_in[7]``
+     - ``scan_out[0]`` to ``scan_out[7]``
+   * - 8
+     - ``apb_pclk``
+     - 71
+     - ``scan_in[8]``
+     - ``scan_out[8]``
+
+Registers
+---------
+
+The APB register map, with every field and its reset value, is given in the interface note under Registers.
 
 Software sequence
 -----------------

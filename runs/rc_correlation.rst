@@ -103,8 +103,48 @@ on the same layout and SPEF. The port's input delay counts from the clock pin ne
 session picked another pin (``u_regs.results[1288]`` at 144.9 ps in sign-off, ``u_datapath.g_rotated[4].u_cp.q[10]``
 at 139.4 ps in the one-corner session). The ECO stage therefore repairs hold to 8 ps, up from 3 ps.
 
-What was not measured
----------------------
+After the change
+----------------
 
-The new second round and the ECO stage's hold margin of 8 ps were not run on this layout. Their effect is read from
-the next full run. The second round was run once on ``5_1_grt.odb`` of ``signoff_clean`` to check that it runs.
+The same measurement on the layout of run ``signoff_rc1`` (commit 9002c19), whose global route ran the two rounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - comparison
+     - endpoints
+     - worst before, after
+     - mean
+     - median
+     - 10th percentile
+     - least
+   * - setup, grt to route, worst 100 by route
+     - 100
+     - 44.9, 39.8
+     - -9.0
+     - -8.4
+     - -28.5
+     - -38.9
+   * - setup, grt to route, worst 1000 by route
+     - 1000
+     - 44.9, 39.8
+     - +6.9
+     - +6.5
+     - -6.0
+     - -47.6
+   * - hold at FF, grt to route, worst 100 by route
+     - 100
+     - 11.9, 3.5
+     - -5.2
+     - -5.1
+     - -8.0
+     - -10.2
+   * - hold at FF, grt to route, worst 1000 by route
+     - 1000
+     - 11.9, 3.5
+     - -1.8
+     - -1.2
+     - -4.4
+     - -10.4
+
+The spread is the same as on the first layout, and the largest hold loss (10.2 ps) again lies inside the 15 ps margin. The rounds read +16.1 ps setup and -21.6 ps hold after the first round's legalization and routing, and +44.9 ps and +12.8 ps after the second. The routed layout then read +39.8 ps setup and +4.7 ps hold in the ECO stage, against -0.5 ps and +3.7 ps on the first layout, so the ECO stage had no setup to repair. It added 12 hold buffers for the 13 endpoints under its 8 ps margin, and 4 buffers and one larger cell for 5 slew pins.

@@ -25,3 +25,9 @@ signoff_clean,3e734c3,route,,,,,0,,20025,0 violations after the fourth pass
 signoff_clean,3e734c3,final,-0.5,-0.5,1.5,,0,89183,20025,sign-off: 1 setup endpoint at SS; 5 slew pins (328.5 ps); VSS IR drop 2.30%; clock skew 50.8 ps SS and 41.8 ps FF
 signoff_clean_eco,bddcb94,eco,-0.5,-0.5,3.7,,,,20026,ECO stage on the routed layout of signoff_clean: 2 buffers for slew and 1 resize; every signal wire routed again (0 violations)
 signoff_clean_eco,bddcb94,final,5.0,0,1.1,,0,89185,20026,sign-off OPEN: 27 passed; VSS IR drop 2.30% open; clock skew 50.6 ps SS and 41.8 ps FF; recorded in runs/signoff.csv
+signoff_rc1,9002c19,placement,-9.5,-48.8,19.7,,,77267,18825,make signoff from a clean checkout with the SRAM grid halo of 1.62 um; after setup repair at SS
+signoff_rc1,9002c19,cts,10.4,0,7.2,,,85162,19713,5834 hold buffers
+signoff_rc1,9002c19,global_route,44.9,0,12.8,0,,89903,20077,two repair rounds: round 1 left +16.1 ps and -21.6 ps after legalization and routing; 3558 and 1019 hold buffers
+signoff_rc1,9002c19,route,39.8,,4.7,,0,,20077,0 violations; extracted in the ECO stage; 5 slew pins over 320 ps
+signoff_rc1,9002c19,eco,37.9,0,6.7,,0,89919,20078,12 hold buffers (8 ps margin) and 4 buffers and 1 resize for slew; every signal wire routed again (0 violations)
+signoff_rc1,9002c19,final,37.9,0,9.9,,0,89919,20078,sign-off FAIL on the stale IR pending row alone (VSS 0.74% and VDD 0.71%); clock skew 79.5 ps SS and 65.4 ps FF; port skew 41.4 ps

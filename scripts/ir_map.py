@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Draw the static IR-drop map of one supply net from the sign-off command's voltage table.
 
-usage: ir_map.py VOLTAGE_CSV SUPPLY_VOLTS OUTPUT.png [--title TEXT] [--worst N]
+usage: ir_map.py VOLTAGE_CSV SUPPLY_VOLTS OUTPUT.png [--title TEXT] [--worst N] [--scale-mv MV]
 
 VOLTAGE_CSV is <signoff>/ir/NET.voltage.csv (instance, terminal, layer, x, y, voltage). For VDD the drop is the
 supply minus the voltage, for a ground net (supply 0) the voltage itself. Each 5.4 um bin shows the largest drop of
@@ -27,6 +27,7 @@ def main():
     parser.add_argument("output")
     parser.add_argument("--title", default="")
     parser.add_argument("--worst", type=int, default=5)
+    parser.add_argument("--scale-mv", type=float, default=0, help="top of the colour scale, to draw two runs alike")
     options = parser.parse_args()
 
     points = []
@@ -66,7 +67,7 @@ def main():
 
     figure, axes = plt.subplots(figsize=(9, 7.2), dpi=100)
     image = axes.imshow(grid, origin="lower", cmap="inferno_r", extent=(0, columns * BIN_UM, 0, rows * BIN_UM),
-                        vmin=0, vmax=max(drops.max(), 0.02 * reference * 1000))
+                        vmin=0, vmax=options.scale_mv or max(drops.max(), 0.02 * reference * 1000))
     worst = points[0]
     axes.plot(worst[1], worst[2], marker="x", color="cyan", markersize=10, mew=2)
     axes.set_xlabel("x (um)")

@@ -1,0 +1,16 @@
+Release run
+===========
+
+``signoff run signoff/gae.toml -D build=build/gae --release`` on the build folder of run ``signoff_rc1`` at commit ac65452, after the sign-off run that wrote ``runs/signoff.csv``. The release bars allow nothing open, and the record check compares the run's main figures with that file.
+
+::
+
+    PASS  ir           2 of 2 items passed, 884 s
+    PASS  slack        36 of 36 items passed, 333 s
+    PASS  clocks       16 of 16 items passed, 899 s
+    PASS  drc          3 of 3 items passed, 812 s
+    PASS  lvs          7 of 7 items passed, 286 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS gae: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The report marks the run as a release run (``"release": true``) with no check left out. Frozen, rebuilt, levels and faults have nothing to judge in this configuration, and the kit has no antenna rules. The run took 17 minutes.
