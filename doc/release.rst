@@ -32,7 +32,7 @@ Open
 Nothing is on the pending list. These weaknesses stay with the release:
 
 - hold buffers are 11.6% of the placed cells, two thirds of them on scan hops between clock-tree leaves;
-- clock skew at SS is 79.5 ps against 80 ps, and port skew 41.4 ps against 44.45 ps, and the cause of their rise from the layout before was not found;
+- clock skew at SS is 79.5 ps against 80 ps, and port skew 41.4 ps against 44.45 ps, because the tree built on this placement has a few late leaves that the skew trim does not pull in;
 - the timing models leave out the 5% derates, so their setup arcs are up to 16 ps optimistic against flat timing;
 - the SRAMs have typical-only timing models and empty layouts, so their paths are estimates and the SoC stream-out must supply their cells;
 - the macro was checked in R0 only.

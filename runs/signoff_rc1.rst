@@ -107,7 +107,14 @@ Our own clock check passed with less room than on the first layout:
     clk 12792 225.9 305.5 79.5 u_datapath.g_lane[1].u_lane.shift[3]$_DFF_P_/CLK u_datapath.g_multiplier[3].u_multiplier.operand_a[12]$_DFF_P_/CLK
     clock tree check (func, ss): insertion and skew within 350.0 and 80.0 ps
 
-Skew at SS rose from 50.6 to 79.5 ps against 80 ps, and the sign-off command's port skew at SS from 24.8 to 41.4 ps against 44.45 ps. The tree was built the same way, and its report after the tree matched the first run's within 0.5 ps (latest pin 278.2 against 279.0 ps). Only 16 of the 2,064 clock cells moved in the later stages, by 7.3 um in total, and the clock nets' total wire length is the same. The latest pins are reached through leaves with long delays for their load (``clkbuf_leaf_138_clk_regs``, 73 ps into 8.6 fF on the early path at SS, wire included), which points at the routing of single leaf nets after the ECO stage's full reroute. The cause was not found in this session, and the margin of 0.5 ps is a weakness.
+Skew at SS rose from 50.6 to 79.5 ps against 80 ps, and the sign-off command's port skew at SS from 24.8 to 41.4 ps against 44.45 ps. The rise was already there when the tree was built. The tree stage's own report gave the arrival before its trim as 229.7 to 310.9 ps on this placement, against 229.4 to 295.0 ps on the first layout, with the latest pins on the registers of multiplier 3:
+
+::
+
+    [INFO FLW-0046] clock arrival at 12792 pins before the trim: 229.7 to 310.9 ps, median 268.0 ps
+    [INFO FLW-0043] median clock arrival 268.0 ps, 1 groups of early registers delayed by a buffer
+
+The placement differs from the first layout's because the grid changed, and the tree built on it has a few late leaves (``clkbuf_leaf_138_clk_regs``, 73 ps into 8.6 fF on the early path at SS, wire included). The trim delays early groups only, so it does not pull such leaves in. Only 16 of the 2,064 clock cells moved in the later stages, by 7.3 um in total. A trim that also speeds up late leaves would restore the margin, and it was not tried in this session. The margin of 0.5 ps is a weakness.
 
 Before and after
 ----------------
@@ -163,5 +170,5 @@ What failed or went unchecked
 
 - The run's own sign-off ended in SIGNOFF FAIL on the stale pending row, as above. The verdict that counts here comes from the run at ac65452 on the same build folder, whose layout files are this run's.
 - The scan reorder and the SRAM clock placement were estimated from this layout, not run.
-- The cause of the higher clock skew was not found.
+- The late clock leaves were found, and no fix for them was tried.
 - Run ``signoff_rc2`` (``make signoff`` from a clean clone of ac65452) was still running when this record was written. Its global route read the same figures as this run's before repair (setup -16.2 ps).

@@ -17,7 +17,7 @@ Closed: setup and hold in both modes at SS, TT and FF, slew and load, clocks and
 Open and known weaknesses:
 
 - hold repair leaves 10,423 buffers, 11.6% of the placed cells. Two thirds of them sit on scan hops between different clock-tree leaves, where the 5% derates on the unshared clock path cost about 10 ps. Ordering each chain by tree leaf after the tree is built would remove about three quarters of those, by an estimate from this layout that was not run (`runs/signoff_rc1.rst`).
-- clock skew at SS is 79.5 ps against 80 ps in our own check, and port skew at SS 41.4 ps against sign-off's 44.45 ps, up from 50.6 and 24.8 ps on the layout before. The tree was built as before and its cells did not move, and the cause was not found.
+- clock skew at SS is 79.5 ps against 80 ps in our own check, and port skew at SS 41.4 ps against sign-off's 44.45 ps, up from 50.6 and 24.8 ps on the layout before. The tree built on this placement has a few late leaves (arrival up to 310.9 ps before the trim, against 295.0 ps before), and the trim delays early groups only. No fix was tried.
 - the ECO stage routes the whole layout again whenever it repairs anything (53 minutes here), because the detailed router does not reuse the wires of a database that it reads.
 - the Liberty models leave out the SDC's 5% derates, so their setup arcs read up to 16 ps optimistic against flat timing (integration notes, Views).
 
