@@ -153,4 +153,4 @@ The residual's d² is max(0, min(rne(d_raw, −(E + eU + 8)), 2^40 − 1)), with
 Products
 --------
 
-Every product above has two operands of at most 18 bits, signed, and runs on the shared 18x18 multipliers. The 125 products are 23 dot products of three terms (q, A, C', det, u_raw, d_raw), 24 of two (the cofactors, B_raw, Q, G) and 8 single products (e, y1 and the six of Mn). Additions of t, Cm and the constant 2^33, the normalizations, the seed table and the alignment need no multiplier.
+Every product above has two operands of at most 18 bits, signed, and runs on the pool of 18x18 multipliers. The 125 products are 23 dot products of three terms (q, A, C', det, u_raw, d_raw), 24 of two (the cofactors, B_raw, Q, G) and 8 single products (e, y1 and the six of Mn). Additions of t, Cm and the constant 2^33, the normalizations, the seed table and the alignment need no multiplier.

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed once before design work by reviewers who had no part in it and were given only the requirements and the plan. Each review worked concrete cases through the design and reported only the faults that it could show, each with its failing case. A second reading of the plan against the requirements added three cases (rows 11 to 13). The table keeps each finding with the fix that went into the specification and the test or run that covers it. Bench runs are named by their plusargs, and the runs are described in the testbench note.
+The plan was reviewed once before design work by reviewers who had no part in it and were given only the requirements and the plan. Each review worked concrete cases through the design and recorded a fault only where a case could show it. Rows 11 to 13 came from a second reading of the plan against the requirements. Each row gives the failing case, the fix that went into the specification and the test or run that checks it. Bench runs are named by their plusargs and are described in the testbench note.
 
 .. list-table::
    :header-rows: 1
@@ -11,7 +11,7 @@ The plan was reviewed once before design work by reviewers who had no part in it
      - failing case
      - severity
      - fix, or reason for none
-     - covered by
+     - checked by
    * - 1
      - The transform's 54 products are 18 dot products of three terms. With one accumulate register a multiplier completes at most two of them in a round of 8, so multipliers clustered by unit need 18 multipliers at II = 8.
      - high
@@ -65,7 +65,7 @@ The plan was reviewed once before design work by reviewers who had no part in it
    * - 11
      - With cofactors in one fixed-point format, S = 196 LSB x I gives cofactors of 0.29 LSB, which round to zero, so a well-conditioned pair is rejected and small covariances lose their precision.
      - high
-     - S is normalized by a shared leading-bit count before the cofactors, the cofactors are normalized together before the determinant, and both shifts enter the pair's exponent. The determinant's bound is scaled with them.
+     - S is normalized by a common leading-bit count before the cofactors, the cofactors are normalized together before the determinant, and both shifts enter the pair's exponent. The determinant's bound is scaled with them.
      - The corner case set, which holds Cs = Cm = 98 LSB x I, and the model's unit tests (M times S near I).
    * - 12
      - After END, a length error or a core reset in mid-frame, the source still holds the old frame's remaining pairs, which the next frame would take as its own.

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-These notes are for the SoC team that places two ``gae`` macros, one per sensor head. They cover what the macro needs from its surroundings and how software drives it. The ports and registers themselves are given in the interface note.
+The SoC places two ``gae`` macros, one per sensor head. The ports and registers are given in the interface note.
 
 Outline and placement
 ---------------------

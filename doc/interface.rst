@@ -1,7 +1,7 @@
 Gormanite-GAE interface
 =======================
 
-This note gives everything that is seen at the ports and registers of ``gae``. It is the reference for the testbench and for integration. The arithmetic that turns a pair into a residual and into the frame sums is given in the specification, under Arithmetic, and the reference model implements it bit for bit.
+``gae`` takes pairs and map records on two input streams, returns one residual for each pair on an output stream, and is controlled through registers over APB3. This note is the reference at these ports and registers for the testbench and for integration. The arithmetic that turns a pair into a residual and into the frame sums is given in the specification, under Arithmetic, and the reference model implements it bit for bit.
 
 Clocks and resets
 -----------------
@@ -333,12 +333,12 @@ All registers live in the core domain and are reached over APB3 through a handsh
      - R00, R01, R02, R10, R11, R12, R20, R21, R22
      - R/W
      - 0
-     - [17:0] shadow rotation term, signed with 16 fraction bits; reads sign-extended to 32 bits
+     - [17:0] shadow rotation term, signed with 16 fraction bits, read back sign-extended to 32 bits
    * - 0x064 to 0x06C
      - TX, TY, TZ
      - R/W
      - 0
-     - [17:0] shadow translation, signed, 1 mm; reads sign-extended
+     - [17:0] shadow translation, signed, 1 mm, read back sign-extended
    * - 0x100 to 0x1D8
      - SUM0 to SUM27, two words each
      - R

@@ -19,7 +19,7 @@ Release 1.0 of ``gae`` is the layout of run ``signoff_rc1``, built by ``make sig
      - ``signoff run signoff/gae.toml --release``
      - SIGNOFF PASS, 29 checks passed with the record compared (``runs/release.rst``)
 
-Our own checks passed on the same layout: clock insertion and skew at every flip-flop and SRAM clock pin in both modes at SS and FF, the SLVT share, fanout with the cloned-register list, the floorplan, the scan shift through all nine chains and the four-state simulation. The testbench confirms the fixed latency of 83 cycles on the RTL and on the final netlist (the sign-off command's bench and gate-level runs of ``signoff_rc1``).
+Our own checks passed on the same layout: clock insertion and skew at every flip-flop and SRAM clock pin in both modes at SS and FF, the SLVT share, fanout with the cloned-register list, the floorplan, the scan shift through all nine chains and the four-state simulation. The fixed latency of 83 cycles was checked by the testbench on the RTL and on the final netlist, in the sign-off command's bench and gate-level runs of ``signoff_rc1``.
 
 Views
 -----

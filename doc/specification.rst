@@ -8,7 +8,7 @@ For each pair of a scan point and a map point, each with a symmetric 3x3 covaria
 Data flow
 ---------
 
-A pair arrives on the 192-bit pair stream and is accepted in the issue cycle, which comes once every II cycles. Its record index addresses the map store, and the record is registered two cycles after acceptance. The pair then passes through four units, all of whose products run on one shared pool of multipliers:
+A pair arrives on the 192-bit pair stream and is accepted in the issue cycle, which comes once every II cycles. Its record index addresses the map store, and the record is registered two cycles after acceptance. The pair then passes through four units, all of whose products run on one common pool of multipliers:
 
 - the transform unit rotates and translates the scan point (q = R p + t) and rotates its covariance (C' = R Cs Rᵀ) by the frame's pose;
 - the inverse unit adds the map covariance (S = C' + Cm), normalizes S, forms its cofactors and determinant, tests that S is positive definite, and inverts it with a seed-table reciprocal and one Newton step, giving the inverse M as six 18-bit mantissas with one exponent;
@@ -94,7 +94,7 @@ Floorplan
 
 The outline is a rectangle 1.3 times as wide as high, at 53% utilization, which counts the standard cells of the synthesized scan netlist plus the macros over the core area. It is fixed at RTL freeze. The macro area is 4 x 16.72 x 84.0 + 4 x 8.93 x 42.0 = 7,118 um². With about 9,000 um² of standard cells the core is (9,000 + 7,118) / 0.53 = 30,400 um², or about 199 x 153 um.
 
-The RTL is frozen at commit b2ee3cf, whose RTL every layout since has been built from; later RTL changes need a reason from a report, a review or a failing test. The outline that the frozen RTL gives, and that is held from now on, is:
+The RTL is frozen at commit b2ee3cf, and every layout since has been built from it. Later RTL changes need a reason from a report, a review or a failing test. The outline that the frozen RTL gives, and that is held from now on, is:
 
 .. list-table::
    :header-rows: 1
@@ -172,6 +172,6 @@ Every port is driven by a BUFx4 and loaded with 10 fF. SLVT cells are used only 
 Size
 ----
 
-The plan set 50,000 placed cells at N = 16, repair buffers included, with N to be chosen from the cell counts of the first synthesis and a trial placement with repair, among the proportional sizes 14, 16, 18 and 21. The first synthesis at N = 16 gave 84,260 cells, and its placement 83,620 cells plus taps. The main differences from the plan's estimate are the multipliers (about 1,800 cells each, with their Booth rows, operand selects and accumulate, against 1,000), the values held across rounds (about 3,300 flip-flops) and the nine group normalizations.
+The original target was 50,000 placed cells at N = 16, repair buffers included, with N to be chosen from the cell counts of the first synthesis and a trial placement with repair, among the proportional sizes 14, 16, 18 and 21. The first synthesis at N = 16 gave 84,260 cells, and its placement 83,620 cells plus taps. The main differences from the original estimate are the multipliers (about 1,800 cells each, with their Booth rows, operand selects and accumulate, against 1,000), the values held across rounds (about 3,300 flip-flops) and the nine group normalizations.
 
 At N = 14 the count comes nearest 50,000, but it stays far above it, so we set ``MULTIPLIERS`` to 14 and correct the planned size to the measured one. At N = 14 the interval is 9 cycles and the rate 125 M pairs/s, in proportion to N (14 x 9 = 126 slots). The planned size is therefore about 80,000 placed cells, and the sign-off ceiling of 100,000 cells still holds. The measured counts are given in the README with the run that made them.

@@ -6,7 +6,7 @@ The testbench ``gae_tb`` (``tb/gae_tb.sv``) stands ``gae`` once, as ``dut``, and
 Structure
 ---------
 
-``clk`` runs at ``+period_ns`` and ``apb_pclk`` at 10 ns, each from a random phase, so the two clocks drift against each other through a run. Everything on the ``clk`` side happens at the falling edge of ``clk``: the outputs are read as the next rising edge samples them, and the inputs for that edge are set. The parts are:
+``clk`` runs at ``+period_ns`` and ``apb_pclk`` at 10 ns, each from a random phase, so the two clocks drift against each other through a run. Everything on the ``clk`` side happens at the falling edge of ``clk``. There the outputs are read as the next rising edge samples them, and the inputs for that edge are set. The parts are:
 
 - a pair source, which presents the pairs of each frame in order with random idle cycles where the run allows them and never withdraws a pair that it has presented;
 - a map source, which sends records as three beats, with random bits in the ignored part of beat 2, and can send malformed records;
@@ -34,7 +34,7 @@ Runs
      - Six back-to-back frames on alternating halves. The next pose and START are written while a frame runs, and the results of the frame before are read while the next one runs. Measures the overhead between frames. DRAIN is written as soon as the last frame closes on ``pair_tlast``, while its pairs are still in the pipeline, and the drain takes three pairs after the frame has ended.
      - 38,300
    * - ``test=map``
-     - ``map_tlast`` on beat 0, on beat 1 and missing on beat 2, each aimed at a record that a frame reads later, then realignment and ERR_MAP with its clear. A frame then proves the store content. Records for the other half load at full rate during a frame, and a record for the frame's own half is held (MAP_HELD) until the frame's reads are done.
+     - ``map_tlast`` on beat 0, on beat 1 and missing on beat 2, each aimed at a record that a frame reads later, then realignment and ERR_MAP with its clear. A frame then checks the store content. Records for the other half load at full rate during a frame, and a record for the frame's own half is held (MAP_HELD) until the frame's reads are done.
      - 14,700
    * - ``test=corner``
      - The saturation and non-positive-definite cases, the rounding ties of un and the terms that clip alone.
@@ -52,7 +52,7 @@ Runs
      - Reset values, read and write of every register, sign extension of the pose, address bits [1:0], the read-only registers, W1C of DONE and ERR_MAP, and unmapped addresses, some of which alias a register if an address bit were ignored.
      - 27,000
    * - ``test=reset_core``
-     - A core reset in a frame with map and register traffic, then a drain of the frame's remaining pairs and a frame that proves the engine. Accesses during a long core reset. A core reset asserted at every ``clk`` cycle of a read and of a write.
+     - A core reset in a frame with map and register traffic, then a drain of the frame's remaining pairs and a frame that checks the engine. Accesses during a long core reset. A core reset asserted at every ``clk`` cycle of a read and of a write.
      - 160,500
    * - ``test=reset_apb``
      - APB resets during a frame, which must run on to its checked sums. An APB reset asserted at every ``clk`` cycle of a read and of a write, with map traffic running in the core.
@@ -61,7 +61,7 @@ Runs
      - Both resets together in a frame, and both asserted at every ``clk`` cycle of a read and of a write.
      - 152,700
    * - ``test=reset_random +seed=1``
-     - Six rounds from a random state: a random frame with random gaps, map traffic and register traffic, cut at a random time by a core, APB or combined reset of the minimum length or up to 300 ns longer. A final frame proves the engine.
+     - Six rounds from a random state: a random frame with random gaps, map traffic and register traffic, cut at a random time by a core, APB or combined reset of the minimum length or up to 300 ns longer. A final frame checks the engine.
      - 28,900
 
 The twelve runs take about 24 s of processor time together on the RTL, of which the long run takes 13 s.
@@ -140,7 +140,7 @@ A run passes when its last line is ``BENCH PASS``, which it prints only if it ma
 Not checked
 -----------
 
-- Scan. ``scan_en``, ``scan_mode`` and ``scan_in`` are held low, and ``scan_out`` is not read. The scan shift simulation covers the chains.
+- Scan. ``scan_en``, ``scan_mode`` and ``scan_in`` are held low, and ``scan_out`` is not read. The chains are checked separately by the scan shift simulation.
 - The exact cycle at which a frame starts and ends, and the release of the half lock to the cycle. The bench allows up to L cycles after the last pair for the release, and reads DONE and BUSY by polling.
 - STATUS in the cycles where it changes, since an APB read samples it at an unknown ``clk`` cycle.
 - The half lock from the START write to the frame's start, and the half of a drain that follows a core reset, where the bench allows either half to be held.

@@ -62,12 +62,12 @@ Routed and extracted, ``scripts/check_clock_tree.tcl`` gave:
      - 146.0 to 218.3
      - 72.3
 
-The earliest register, ``operand_a[15]``, hangs on a net above the leaves, where the builder left it. The stage now trims such cases once after the tree: where a net reaches a register more than 50 ps before the latest one, its registers that are more than 30 ps early move behind a buffer of their own. On the same placed database this took the estimate to 258.1 to 303.5 ps (45 ps of skew, 12 buffers). On the second layout (stack gap and denser M5 straps) the tree came out at 235.3 to 328.5 ps before the trim. The latest registers were ``u_pair_input`` registers behind copies of the pair gate at the west edge, whose leaf buffer (``clkbuf_leaf_53_clk``) took 78 ps behind a long branch. The trim counts from that one late group, so it delayed 1,146 groups, and the estimate after repair was 251.2 to 330.7 ps, 79.5 ps of skew. The trim must count from a percentile and the late branch must be shortened.
+The earliest register, ``operand_a[15]``, hangs on a net above the leaves, where the builder left it. The stage now trims such cases once after the tree. Where a net reaches a register more than 50 ps before the latest one, its registers that are more than 30 ps early move behind a buffer of their own. On the same placed database this took the estimate to 258.1 to 303.5 ps (45 ps of skew, 12 buffers). On the second layout (stack gap and denser M5 straps) the tree came out at 235.3 to 328.5 ps before the trim. The latest registers were ``u_pair_input`` registers behind copies of the pair gate at the west edge, whose leaf buffer (``clkbuf_leaf_53_clk``) took 78 ps behind a long branch. The trim counts from that one late group, so it delayed 1,146 groups, and the estimate after repair was 251.2 to 330.7 ps, 79.5 ps of skew. The trim must count from a percentile and the late branch must be shortened.
 
 Gate-copy tree geometry and a median trim
 -----------------------------------------
 
-Read on the second layout's tree before the trim (placement estimate, SS, late arrival at each of 12,792 clock pins of ``clk``): the bulk lay between 258.6 ps (1st percentile) and 302.8 ps (99th), median 272.4 ps, with nine registers at 235 ps and about 200 pair-input registers between 300 and 328.5 ps. The late registers sit behind gate copies whose leaf buffers hang on ``clknet_5_10_0_clk`` and ``clknet_5_11_0_clk``. The builder had left the inner buffers of the gate-copy tree in the middle column: ``clkbuf_5_10_0_clk`` stood at x = 99.8 um and drove six leaf buffers at x = 9 to 25 um, whose inputs saw 109 to 129 ps of slew, and the late leaf buffer took 88 ps where its neighbours took about 40.
+On the second layout's tree before the trim (placement estimate, SS, late arrival at each of 12,792 clock pins of ``clk``), the bulk lay between 258.6 ps (1st percentile) and 302.8 ps (99th), median 272.4 ps, with nine registers at 235 ps and about 200 pair-input registers between 300 and 328.5 ps. The late registers sit behind gate copies whose leaf buffers hang on ``clknet_5_10_0_clk`` and ``clknet_5_11_0_clk``. The builder had left the inner buffers of the gate-copy tree in the middle column. ``clkbuf_5_10_0_clk`` stood at x = 99.8 um and drove six leaf buffers at x = 9 to 25 um, whose inputs saw 109 to 129 ps of slew, and the late leaf buffer took 88 ps where its neighbours took about 40.
 
 Trials on that tree, each read with the same estimate:
 
@@ -89,7 +89,7 @@ Trials on that tree, each read with the same estimate:
    * - moved half of the way
      - 224.3 to 293.4
 
-The stage now moves the inner buffers 0.7 of the way and then trims against the median arrival instead of the latest one: a net with a register more than 30 ps before the median gets a buffer for its registers that are more than 20 ps early. On the second layout's placed database the full stage gave 229.4 to 295.0 ps before the trim (median 269.6 ps), trimmed one group, and after repair the estimate ran from 240.7 to 294.5 ps, 53.8 ps of skew, against 79.5 ps with the old trim. Setup after repair was +28.7 ps, against +16.0 ps, and hold repair inserted 5,817 buffers. Routed and extracted in run ``signoff_clean`` (``make signoff`` from a clean checkout), ``scripts/check_clock_tree.tcl`` gave:
+The stage now moves the inner buffers 0.7 of the way and then trims against the median arrival instead of the latest one. A net with a register more than 30 ps before the median gets a buffer for its registers that are more than 20 ps early. On the second layout's placed database the full stage gave 229.4 to 295.0 ps before the trim (median 269.6 ps), trimmed one group, and after repair the estimate ran from 240.7 to 294.5 ps, 53.8 ps of skew, against 79.5 ps with the old trim. Setup after repair was +28.7 ps, against +16.0 ps, and hold repair inserted 5,817 buffers. Routed and extracted in run ``signoff_clean`` (``make signoff`` from a clean checkout), ``scripts/check_clock_tree.tcl`` gave:
 
 .. list-table::
    :header-rows: 1

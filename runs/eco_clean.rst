@@ -1,7 +1,7 @@
 ECO stage on the layout of make signoff
 =======================================
 
-Run ``signoff_clean_eco``: the build folder of run ``signoff_clean`` was brought to commit bddcb94, which adds the ECO stage between detailed route and final, and ``make views FLOW_THREADS=8`` was run there. The stages up to detailed route did not run again, because their scripts and inputs are the same files (the content stamps matched). The ECO stage, final, GDS and views ran, then ``signoff run signoff/gae.toml --record`` and ``make own-checks``.
+In run ``signoff_clean_eco`` the build folder of run ``signoff_clean`` was brought to commit bddcb94, which adds the ECO stage between detailed route and final, and ``make views FLOW_THREADS=8`` was run there. The stages up to detailed route did not run again, because their scripts and inputs are the same files (the content stamps matched). The ECO stage, final, GDS and views ran, then ``signoff run signoff/gae.toml --record`` and ``make own-checks``.
 
 What the stage did
 ------------------
@@ -13,7 +13,7 @@ What the stage did
     [INFO RSZ-0051] Resized 1 instances: 1 up, 0 up match, 0 down, 0 VT
     [INFO FLW-0072] 3 cells new, resized or moved
 
-The five slew pins lie on two enable nets of clock-gate copies, which got one buffer each. The one setup endpoint was mended by one larger cell, to +10.6 ps with the old wires. Hold was above the stage's 3 ps margin, so it was left alone. Every signal wire was then removed and the layout routed again on the incremental global route: 38,598 violations after the first pass, 7,749 after the second and none after the last, in 54 minutes with a peak of 34 GB on 8 threads.
+The five slew pins lie on two enable nets of clock-gate copies, which got one buffer each. The one setup endpoint was mended by one larger cell, to +10.6 ps with the old wires. Hold was above the stage's 3 ps margin, so it was left alone. Every signal wire was then removed and the layout routed again on the incremental global route. The router left 38,598 violations after the first pass, 7,749 after the second and none after the last, and took 54 minutes with a peak of 34 GB on 8 threads.
 
 Before and after
 ----------------
@@ -43,7 +43,7 @@ Before and after
      - 89,183
      - 89,185
 
-The sign-off run ended in SIGNOFF OPEN: 27 checks passed, and the only miss is the VSS IR drop on the pending list. The record check wrote 20 figures to ``runs/signoff.csv``, which later runs are compared with:
+The sign-off run ended in SIGNOFF OPEN with 27 checks passed, and the only miss is the VSS IR drop on the pending list. The record check wrote 20 figures to ``runs/signoff.csv``, which later runs are compared with:
 
 ::
 

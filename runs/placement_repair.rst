@@ -3,7 +3,7 @@ Setup repair in placement
 
 The first run of the committed RTL with the control fix (commit b2ee3cf, ``MULTIPLIERS`` = 14) was taken through placement with setup repair at SS added after ``repair_design``. The sizing decision and the judgement of the RTL both rest on placed timing, so we wanted the figure after repair rather than the raw one.
 
-The placement stage now legalizes after ``repair_design``, records the timing, runs ``repair_timing -setup`` with a 15 ps margin and legalizes again before the final improvement passes. The control paths behind ``pair_tvalid`` no longer appear: the worst placed paths before repair were multiplier final adds and the 64-bit sums, as in the first trial.
+The placement stage now legalizes after ``repair_design``, records the timing, runs ``repair_timing -setup`` with a 15 ps margin and legalizes again before the final improvement passes. The control paths behind ``pair_tvalid`` no longer appear. The worst placed paths before repair were multiplier final adds and the 64-bit sums, as in the first trial.
 
 ::
 

@@ -1,7 +1,7 @@
 Release run
 ===========
 
-``signoff run signoff/gae.toml -D build=build/gae --release`` on the build folder of run ``signoff_rc1`` at commit ac65452, after the sign-off run that wrote ``runs/signoff.csv``. The release bars allow nothing open, and the record check compares the run's main figures with that file.
+The release run was ``signoff run signoff/gae.toml -D build=build/gae --release`` on the build folder of run ``signoff_rc1`` at commit ac65452, after the sign-off run that wrote ``runs/signoff.csv``. The release bars allow nothing open, and the record check compares the run's main figures with that file.
 
 ::
 

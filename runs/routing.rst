@@ -73,7 +73,7 @@ Turned over, the lower macro has ``rd_out[0]`` 48 nm from its top edge, which th
 Extracted timing
 ----------------
 
-The final stage extracts the layout with the platform's rules and reads the same SPEF at both corners. Setup and hold were worse than the global-route estimate, and the sign-off run gave the same figures to the picosecond:
+The final stage extracts the layout with the platform's rules and reads the same SPEF at both corners. Setup was far worse than the global-route estimate and hold about the same, and the sign-off run gave the same figures to the picosecond:
 
 .. list-table::
    :header-rows: 1

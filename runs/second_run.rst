@@ -1,7 +1,7 @@
 Second run with the first sign-off run's fixes
 ==============================================
 
-This run took the flow of commit b9276cc, which carries a fix for each failure of the first sign-off run, from synthesis towards GDS in a build folder of its own. It was stopped at global route, after the repair and after the database was written, because its global-route script was edited while OpenROAD was still reading it (``invalid command name "rt_design_area"``). Detailed routing, extraction and the sign-off run were not reached in this session.
+This run took the flow of commit b9276cc, which carries a fix for each failure of the first sign-off run, from synthesis towards GDS in a build folder of its own. It was stopped at global route, after the repair and after the database was written, because its global-route script was edited while OpenROAD was still reading it (``invalid command name "rt_design_area"``). Detailed routing, extraction and the sign-off run were not reached in this run.
 
 .. list-table::
    :header-rows: 1

@@ -30,18 +30,18 @@ Passed: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, cross
      - 25% slew and 20% load margin
    * - routing, Metal_Spacing/M4
      - 2 markers
-     - the 256x34 stacks abutted, with ``rd_out[0]`` 48 nm from the shared edge
+     - the 256x34 stacks abutted, with ``rd_out[0]`` 48 nm from the common edge
      - 1.08 um between the macros of a stack
    * - structure, undriven and drivers
      - 9 hold buffers with an undriven input, 9 ``scan_in`` nets with two drivers
-     - the scan stitching moved each ``scan_in`` port to a new net and left its old net, named like the port, inside; the written netlist then joined the two
+     - the scan stitching moved each ``scan_in`` port to a new net and left its old net, named like the port, inside, and the written netlist then joined the two
      - the port keeps its net, and its loads move to a new one
    * - structure, unread_input
      - 16 inputs
      - ``apb_paddr[1:0]`` and ``apb_pwdata[31:18]`` are unused by design
      - listed under ``[[allow]]`` with the interface note's reason
    * - ir, drop/VSS
-     - 3.66% (25.6 mV; limit 2%)
+     - 3.66% (25.6 mV, limit 2%)
      - three top-level clock buffers side by side on one rail segment at (74, 80) um, fed over 18 nm M1 and M2 rails between M5 straps 5.4 um apart
      - M5 straps every 2.7 um
    * - record
@@ -66,7 +66,7 @@ Own checks
    * - SLVT share
      - pass: 5,956 of 85,800 cells (6.9%)
    * - register-driven fanout
-     - pass: at most 24 sinks; 1,234 cloned registers listed
+     - pass: at most 24 sinks, 1,234 cloned registers listed
    * - floorplan on the final layout
      - pass, no signal wire above M7
 

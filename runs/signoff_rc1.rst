@@ -1,7 +1,7 @@
 make signoff with the new grid and the two repair rounds
 ========================================================
 
-Run ``signoff_rc1``: ``make signoff FLOW_THREADS=8`` in a fresh clone of commit 9002c19 (RTL b2ee3cf), with an empty build folder. It ran from synthesis through the ECO stage to GDS and the views, then ``signoff run signoff/gae.toml --record`` and our own checks, in 3 hours 20 minutes. Against run ``signoff_clean_eco`` it has the SRAM grid halo of 1.62 um, the second repair round at global route and the ECO stage's hold margin of 8 ps.
+Run ``signoff_rc1`` was ``make signoff FLOW_THREADS=8`` in a fresh clone of commit 9002c19 (RTL b2ee3cf), with an empty build folder. It ran from synthesis through the ECO stage to GDS and the views, then ``signoff run signoff/gae.toml --record`` and our own checks, in 3 hours 20 minutes. Against run ``signoff_clean_eco`` it has the SRAM grid halo of 1.62 um, the second repair round at global route and the ECO stage's hold margin of 8 ps.
 
 The sign-off command passed every check but one, and that one failed only on its bookkeeping:
 
@@ -95,7 +95,7 @@ The added delay is what each path would miss at FF without its chain, less the r
 - Ports. Every chain starts at an input port (``pair_tdata``, ``map_tdata``, APB, ``scan_in`` and the resets), because the minimum input delay is 0 from the mean arrival.
 - Other. Flip-flop to flip-flop paths between different leaves, by the same mechanism as the scan hops.
 
-None of these was changed in this run. They stand as a known weakness: about 12% of the cells and area are hold buffers, and the scan reorder is the largest single fix.
+None of these was changed in this run. They stand as a known weakness. About 12% of the placed cells are hold buffers, and the scan reorder is the largest single fix.
 
 Clock tree
 ----------
@@ -114,7 +114,7 @@ Skew at SS rose from 50.6 to 79.5 ps against 80 ps, and the sign-off command's p
     [INFO FLW-0046] clock arrival at 12792 pins before the trim: 229.7 to 310.9 ps, median 268.0 ps
     [INFO FLW-0043] median clock arrival 268.0 ps, 1 groups of early registers delayed by a buffer
 
-The placement differs from the first layout's because the grid changed, and the tree built on it has a few late leaves (``clkbuf_leaf_138_clk_regs``, 73 ps into 8.6 fF on the early path at SS, wire included). The trim delays early groups only, so it does not pull such leaves in. Only 16 of the 2,064 clock cells moved in the later stages, by 7.3 um in total. A trim that also speeds up late leaves would restore the margin, and it was not tried in this session. The margin of 0.5 ps is a weakness.
+The placement differs from the first layout's because the grid changed, and the tree built on it has a few late leaves (``clkbuf_leaf_138_clk_regs``, 73 ps into 8.6 fF on the early path at SS, wire included). The trim delays early groups only, so it does not pull such leaves in. Only 16 of the 2,064 clock cells moved in the later stages, by 7.3 um in total. A trim that also speeds up late leaves would restore the margin, and it was not tried in this run. The margin of 0.5 ps is a weakness.
 
 Before and after
 ----------------
@@ -127,7 +127,7 @@ Before and after
      - signoff_rc1
    * - sign-off verdict
      - OPEN, 27 passed, IR drop pending
-     - FAIL on the stale pending row at 9002c19; PASS, 28 passed, at ac65452 on the same layout
+     - FAIL on the stale pending row at 9002c19, and PASS, 28 passed, at ac65452 on the same layout
    * - setup at SS (func)
      - +5.0 ps
      - +37.9 ps

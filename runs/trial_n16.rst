@@ -6,7 +6,7 @@ The first synthesis of the full RTL (commit 3624429, ``MULTIPLIERS`` = 16) was t
 Size
 ----
 
-Synthesis gave 84,260 cells (18,283 um² with the macros), and placement 83,620 cells plus 5,342 taps, of which 13,098 are scan flip-flops and 6,068 buffers. The plan had 50,000 placed cells at N = 16. The datapath is the larger part (about 59,000 cells in a separate mapping of it alone), with about 1,800 cells in each multiplier against the plan's 1,000, 3,300 flip-flops of values held across rounds, and nine group normalizations.
+Synthesis gave 84,260 cells (18,283 um² with the macros), and placement 83,620 cells plus 5,342 taps, of which 13,098 are scan flip-flops and 6,068 buffers. The target was 50,000 placed cells at N = 16. The datapath is the larger part (about 59,000 cells in a separate mapping of it alone), with about 1,800 cells in each multiplier against the 1,000 of the original estimate, 3,300 flip-flops of values held across rounds, and nine group normalizations.
 
 Among the sizes whose throughput is in proportion (14, 16, 18 and 21), 14 comes nearest 50,000 cells, at about 79,000. The count is still far off at the end of the range, so we set ``MULTIPLIERS`` to 14 (II = 9, L = 83, 125 M pairs/s) and corrected the planned size in the specification. No function was cut.
 
@@ -24,7 +24,7 @@ WNS was −422 ps and TNS −6.4 ns. Every one of the worst paths starts at ``pa
                                    1260.96   data arrival time
                                    -422.14   slack (VIOLATED)
 
-The chain of OR3 gates is the 65,536-pair limit compared against a count that the same acceptance increments. The loader sits under the north edge, far from the west pins. The fix is in the RTL: the acceptance is registered by the west pins, and the frame state, the count, the length limit and the half lock follow from it a cycle later.
+The chain of OR3 gates is the 65,536-pair limit compared against a count that the same acceptance increments. The loader sits under the north edge, far from the west pins. The fix is in the RTL. The acceptance is registered by the west pins, and the frame state, the count, the length limit and the half lock follow from it a cycle later.
 
 Inside the datapath the worst endpoints were a multiplier's final add and accumulate (−84 ps), operand selects (−50 ps) and the 64-bit sums (−10 ps), all before gate sizing.
 
