@@ -55,7 +55,7 @@ define inputs_list
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
-.PHONY: synth floorplan place cts global-route route eco final gds views views-readback own-checks ci-flow flow-checks check-floorplan FORCE
+.PHONY: synth floorplan place cts global-route route eco final gds views views-readback run-record own-checks ci-flow flow-checks check-floorplan FORCE
 FORCE:
 .DELETE_ON_ERROR:
 
@@ -183,6 +183,26 @@ views: $(GAE_BUILD_DIR)/6_final.gds $(foreach session,$(VIEW_SESSIONS),$(GAE_BUI
 views-readback: views
 	set -o pipefail; READBACK_WORK=$(GAE_BUILD_DIR)/readback $(GAE_ROOT)/scripts/views_readback.sh $(GAE_VIEWS_DIR) \
 	  2>&1 | tee $(GAE_BUILD_DIR)/logs/views_readback.log
+
+# RUN RECORD
+# The tables and pictures of a run record, from the final layout, its logs and the sign-off command's report. The
+# target builds nothing of the layout, so it can be run on a finished build folder without touching it.
+GAE_SIGNOFF_DIR ?= $(abspath $(GAE_BUILD_DIR)/../signoff/gae)
+GAE_RECORD_DIR ?= $(abspath $(GAE_BUILD_DIR)/../record)
+
+run-record:
+	@for file in $(GAE_BUILD_DIR)/6_final.odb $(GAE_SIGNOFF_DIR)/report.json; do test -f $$file || { echo "missing $$file"; exit 1; }; done
+	@mkdir -p $(GAE_RECORD_DIR)/hold
+	$(PYTHON) $(GAE_ROOT)/scripts/stage_table.py $(GAE_BUILD_DIR) --signoff $(GAE_SIGNOFF_DIR)/report.json > $(GAE_RECORD_DIR)/stages.rst
+	$(PYTHON) $(GAE_ROOT)/scripts/overview_picture.py $(GAE_BUILD_DIR)/6_final.odb $(GAE_RECORD_DIR)/overview.png
+	cd $(GAE_BUILD_DIR) && klayout -zz -r $(GAE_ROOT)/scripts/routed_picture.py -rd def=6_final.def -rd tech=klayout.lyt \
+	  -rd out=$(GAE_RECORD_DIR)/routed.png
+	$(PYTHON) $(GAE_ROOT)/scripts/ir_map.py $(GAE_SIGNOFF_DIR)/ir/VSS.voltage.csv 0 $(GAE_RECORD_DIR)/ir_vss.png --scale-mv 16.2
+	$(PYTHON) $(GAE_ROOT)/scripts/ir_map.py $(GAE_SIGNOFF_DIR)/ir/VDD.voltage.csv 0.7 $(GAE_RECORD_DIR)/ir_vdd.png --scale-mv 16.2
+	HOLD_ODB=$(GAE_BUILD_DIR)/6_final.odb HOLD_SPEF=$(GAE_BUILD_DIR)/6_final.spef HOLD_OUT=$(GAE_RECORD_DIR)/hold/hold_buffers.txt \
+	  GAE_BUILD_DIR=$(GAE_RECORD_DIR)/hold $(RUN_OPENROAD) $(GAE_ROOT)/scripts/hold_buffers.tcl > $(GAE_RECORD_DIR)/hold/run.log 2>&1 \
+	  || { tail -n 5 $(GAE_RECORD_DIR)/hold/run.log; exit 1; }
+	@echo "run record tables and pictures in $(GAE_RECORD_DIR)"
 
 # OWN CHECKS ON THE FINAL LAYOUT
 # Each check runs even when one before it fails, and the target fails when any does.
