@@ -15,6 +15,9 @@ Release 1.0 of ``gae`` is the layout of run ``signoff_rc1``, built by ``make sig
    * - ``signoff_rc1``, at ac65452
      - ``signoff run signoff/gae.toml --record``
      - SIGNOFF PASS, 28 checks passed
+   * - ``signoff_rc2``, at ac65452
+     - ``make signoff`` from a clean clone, with ``signoff run signoff/gae.toml --record``
+     - SIGNOFF PASS, 28 checks passed, every figure equal to ``signoff_rc1``'s
    * - ``signoff_rc1``, at ac65452
      - ``signoff run signoff/gae.toml --release``
      - SIGNOFF PASS, 29 checks passed with the record compared (``runs/release.rst``)

@@ -31,3 +31,4 @@ signoff_rc1,9002c19,global_route,44.9,0,12.8,0,,89903,20077,two repair rounds: r
 signoff_rc1,9002c19,route,39.8,,4.7,,0,,20077,0 violations; extracted in the ECO stage; 5 slew pins over 320 ps
 signoff_rc1,9002c19,eco,37.9,0,6.7,,0,89919,20078,12 hold buffers (8 ps margin) and 4 buffers and 1 resize for slew; every signal wire routed again (0 violations)
 signoff_rc1,9002c19,final,37.9,0,9.9,,0,89919,20078,sign-off FAIL on the stale IR pending row alone (VSS 0.74% and VDD 0.71%); clock skew 79.5 ps SS and 65.4 ps FF; port skew 41.4 ps
+signoff_rc2,ac65452,final,37.9,0,9.9,,0,89919,20078,make signoff from a clean clone of ac65452: SIGNOFF PASS (28 passed); every figure of the report equals signoff_rc1's; runs/signoff.csv written again unchanged

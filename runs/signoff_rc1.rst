@@ -171,4 +171,4 @@ What failed or went unchecked
 - The run's own sign-off ended in SIGNOFF FAIL on the stale pending row, as above. The verdict that counts here comes from the run at ac65452 on the same build folder, whose layout files are this run's.
 - The scan reorder and the SRAM clock placement were estimated from this layout, not run.
 - The late clock leaves were found, and no fix for them was tried.
-- Run ``signoff_rc2`` (``make signoff`` from a clean clone of ac65452) was still running when this record was written. Its global route read the same figures as this run's before repair (setup -16.2 ps).
+- Run ``signoff_rc2`` (``make signoff`` from a clean clone of ac65452, 3 hours 38 minutes) ended in ``SIGNOFF PASS gae: 28 passed``, and its own checks passed. Every figure of its report equals that of signoff_rc1 except the RTL simulation time, and it wrote the same runs/signoff.csv.

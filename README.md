@@ -8,7 +8,7 @@ The picture shows the final layout of run `signoff_rc1`: the eight SRAMs in a ro
 
 ## Status
 
-**Signed off.** `signoff run signoff/gae.toml --record` ended in SIGNOFF PASS (28 checks passed, the rest not applicable) on the layout of run `signoff_rc1`, which is `make signoff FLOW_THREADS=8` from a clean clone of commit 9002c19 (3 hours 20 minutes, `runs/signoff_rc1.rst`). The sign-off ran at commit ac65452, which differs from 9002c19 in the emptied pending list, the hand-off view scripts and our own scripts, and in no file that the flow reads before the views. The run's own sign-off at 9002c19 ended in SIGNOFF FAIL with every check passing except one bookkeeping item: its pending row for the VSS IR drop no longer matched a failure, because the drop had fallen from 2.30% to 0.74%. Our own checks passed in the run, and the fanout check, the only one whose script changed at ac65452, passed again there. A second `make signoff` from a clean clone of ac65452 (run `signoff_rc2`) repeats the whole run on one commit and was still running when these figures were written. The figures below come from `signoff_rc1`, with the sign-off at ac65452.
+**Signed off.** `signoff run signoff/gae.toml --record` ended in SIGNOFF PASS (28 checks passed, the rest not applicable) on the layout of run `signoff_rc1`, which is `make signoff FLOW_THREADS=8` from a clean clone of commit 9002c19 (3 hours 20 minutes, `runs/signoff_rc1.rst`). The sign-off ran at commit ac65452, which differs from 9002c19 in the emptied pending list, the hand-off view scripts and our own scripts, and in no file that the flow reads before the views. The run's own sign-off at 9002c19 ended in SIGNOFF FAIL with every check passing except one bookkeeping item: its pending row for the VSS IR drop no longer matched a failure, because the drop had fallen from 2.30% to 0.74%. Our own checks passed in the run, and the fanout check, the only one whose script changed at ac65452, passed again there. A second `make signoff` from a clean clone of ac65452 (run `signoff_rc2`, 3 hours 38 minutes) repeated the whole run on that one commit and ended in `SIGNOFF PASS gae: 28 passed`, and its own checks passed. Every figure of its report equals that of signoff_rc1 except the RTL simulation time, and it wrote the same runs/signoff.csv. The figures below come from `signoff_rc1`, with the sign-off at ac65452.
 
 The RTL is frozen at commit b2ee3cf. The frozen outline is a die of 219.024 x 168.480 um (36,901 um²), with a core of 213.408 x 164.160 um from 53.1% utilization at 1.300:1, and the specification's limits hold the die area.
 
@@ -45,7 +45,7 @@ Open and known weaknesses:
 
 ## Release 1.0
 
-Release 1.0 is the layout of run `signoff_rc1` (`make signoff` from a clean clone of commit 9002c19, RTL b2ee3cf), signed off at commit ac65452. `signoff run signoff/gae.toml --release` on that build ended in SIGNOFF PASS with 29 checks passed (`runs/release.rst`). `make views` builds the hand-off views from it (GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC for `func` and `shift`), and their read-back found no error. The release note in `doc/` lists what stays open, which is the weaknesses above, the SRAMs' typical-only models and empty layouts, and placement checked in R0 only.
+Release 1.0 is the layout of run `signoff_rc1` (`make signoff` from a clean clone of commit 9002c19, RTL b2ee3cf), signed off at commit ac65452, where `make signoff` from a clean clone (run `signoff_rc2`) built the same layout figures and ended in SIGNOFF PASS. `signoff run signoff/gae.toml --release` on that build ended in SIGNOFF PASS with 29 checks passed (`runs/release.rst`). `make views` builds the hand-off views from it (GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC for `func` and `shift`), and their read-back found no error. The release note in `doc/` lists what stays open, which is the weaknesses above, the SRAMs' typical-only models and empty layouts, and placement checked in R0 only.
 ## Layout of the repository
 
 | folder | contents |
