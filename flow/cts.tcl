@@ -102,9 +102,14 @@ detailed_placement
 # CLOCK TREES
 # SLVT buffers keep the insertion under 350 ps at SS. With only the port nets listed, the builder leaves the gate
 # copies' nets alone and balances the copies against the free registers.
+# The builder clusters the gate copies as macro sinks, by default in fours up to the die height across: on the
+# 1.0 placement one leaf buffer at x = 118 um fed a copy at x = 180 um, which came 33 ps after the median. A
+# copy's registers span at most 16 um, so neighbouring copies stand 8 to 16 um apart, and clusters of 20 um
+# take two to four of them.
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL -buf_list $clock_buffers \
-  -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 15 -repair_clock_nets \
+  -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 15 \
+  -macro_clustering_size 4 -macro_clustering_max_diameter 20 -repair_clock_nets \
   -clk_nets {clk apb_pclk}
 
 proc net_driver {net} {
@@ -114,16 +119,18 @@ proc net_driver {net} {
   return ""
 }
 
-# GATE-COPY TREE GEOMETRY
+# TREE GEOMETRY
 # The builder gives the gate copies a tree of their own (it counts them as macro sinks) and leaves its inner buffers
 # near the middle column of the die: on the first layout a level-5 buffer at x = 99.8 um drove six leaf buffers at
 # x = 9 to 25 um, whose inputs then saw 110 to 130 ps of slew, and the pair-input registers at the west edge came
 # 55 ps after the median. Deepest level first, each inner buffer moves to 0.7 of the way from its driver to the
-# centre of its loads. On that layout the placement estimate went from 235 to 329 ps to 229 to 295 ps.
+# centre of its loads. On that layout the placement estimate went from 235 to 329 ps to 229 to 295 ps. The register
+# tree's inner buffers move the same way: on the 1.0 placement a feed buffer at x = 37 um drove leaf buffers at
+# x = 105 um through 109 ps of slew, and its latest register came at 310.9 ps against a median of 268.0 ps.
 set moved 0
 set inner {}
 foreach inst [$block getInsts] {
-  if {[regexp {^clkbuf_(\d+)_\d+_0_clk$} [$inst getName] -> level] && $level > 0} { lappend inner [list $level $inst] }
+  if {[regexp {^clkbuf_(\d+)_\d+_0_clk(_regs)?$} [$inst getName] -> level] && $level > 0} { lappend inner [list $level $inst] }
 }
 foreach entry [lsort -integer -decreasing -index 0 $inner] {
   set inst [lindex $entry 1]
@@ -144,13 +151,16 @@ foreach entry [lsort -integer -decreasing -index 0 $inner] {
   $inst setPlacementStatus PLACED
   incr moved
 }
-if {!$moved} { utl::error FLW 44 "no inner buffer of the gate-copy tree found to move" }
-utl::info FLW 45 "moved $moved inner buffers of the gate-copy tree towards their loads"
+if {!$moved} { utl::error FLW 44 "no inner buffer of the clock trees found to move" }
+utl::info FLW 45 "moved $moved inner buffers of the clock trees towards their loads"
 
 # SRAMS ON THE REGISTER TREE
-# Each SRAM clock pin (25 fF) gets a buffer of its own beside the pin, fed from the net that feeds the nearest leaf
-# buffer of the register tree below clk. The SRAMs are then clocked at the depth of the flops. Each feed net takes
-# one SRAM at most, because the extra wire slows every leaf on it.
+# Each SRAM clock pin (25 fF) gets a buffer of its own beside the pin, fed from one level above the nets that feed
+# the leaf buffers of the register tree, from the net whose driver stands nearest. The SRAMs are then clocked about
+# 25 ps before the flops, inside the skew budget, which takes that much off the 50 ps hold of their inputs. Clocked
+# at the flops' depth, as in 1.0, they came 10 to 27 ps after the median and carried 1,204 hold buffers. Each net
+# takes two SRAMs at most, because the extra wire slows every buffer on it. There are only eight such nets, and with
+# one each the last SRAM hung 156 um from its driver and came 23 ps after the median.
 proc from_port_through_buffers {net port_net} {
   for {set depth 0} {$depth < 32} {incr depth} {
     if {$net eq $port_net} { return 1 }
@@ -169,9 +179,20 @@ foreach net [$block getNets] {
   foreach iterm [$net getITerms] {
     if {[string match SDF* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} { incr flops }
   }
-  if {$flops && [from_port_through_buffers $net $sram_clock_net]} { lappend leaves [$driver getInst] }
+  if {$flops && [string match clkbuf_leaf_* [[$driver getInst] getName]] && [from_port_through_buffers $net $sram_clock_net]} {
+    lappend leaves [$driver getInst]
+  }
 }
-if {![llength $leaves]} { utl::error FLW 41 "no leaf of the clock tree below [$sram_clock_net getName] drives flops" }
+set uppers {}
+foreach leaf $leaves {
+  set feed_driver [net_driver [[$leaf findITerm A] getNet]]
+  if {$feed_driver eq "" || ![string match BUF* [[[$feed_driver getInst] getMaster] getName]]} continue
+  set upper [[[$feed_driver getInst] findITerm A] getNet]
+  set upper_driver [net_driver $upper]
+  if {$upper_driver eq "" || ![string match BUF* [[[$upper_driver getInst] getMaster] getName]]} continue
+  dict set uppers $upper [$upper_driver getInst]
+}
+if {![dict size $uppers]} { utl::error FLW 41 "no leaf of the clock tree below [$sram_clock_net getName] drives flops" }
 
 set sram_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 set sram_report [open $reports/4_cts_sram_clock.rpt w]
@@ -182,14 +203,13 @@ foreach sram $srams {
   set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
   set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
   set best ""
-  foreach leaf $leaves {
-    if {[[$leaf findITerm A] getNet] in $feeds} continue
-    lassign [$leaf getLocation] x y
+  dict for {upper driver} $uppers {
+    if {[llength [lsearch -all -exact $feeds $upper]] >= 2} continue
+    lassign [$driver getLocation] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $leaf] }
+    if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $upper $driver] }
   }
-  lassign $best distance leaf
-  set feed [[$leaf findITerm A] getNet]
+  lassign $best distance feed driver
   lappend feeds $feed
   set buffer [odb::dbInst_create $block $sram_buffer_master sram_clock_buffer_$index]
   set net [odb::dbNet_create $block sram_clock_$index]
@@ -201,7 +221,7 @@ foreach sram $srams {
   set buffer_x [expr {[$sram getOrient] eq "MX" ? [$macro_box xMin] - 3 * $dbu : [$macro_box xMax] + $dbu}]
   $buffer setLocation $buffer_x $pin_y
   $buffer setPlacementStatus PLACED
-  puts $sram_report [format "%s from %s (feeds %s), %.1f um" [$sram getName] [$feed getName] [$leaf getName] [expr {$distance / double($dbu)}]]
+  puts $sram_report [format "%s from %s (driven by %s), %.1f um" [$sram getName] [$feed getName] [$driver getName] [expr {$distance / double($dbu)}]]
   incr index
 }
 close $sram_report
@@ -260,6 +280,71 @@ dict for {net entries} $arrivals {
   incr trimmed
 }
 utl::info FLW 43 [format "median clock arrival %.1f ps, %d groups of early registers delayed by a buffer" $median $trimmed]
+
+# INPUT PORT REGISTERS
+# The input ports' minimum delay counts from the mean clock arrival, so a capture register clocked after the mean
+# needs as much hold delay on its port path. On the 1.0 layout most pair and map capture registers sat behind
+# gate copies at the west and north edges, 5 to 30 ps after the median, and the ports carried 1,153 hold buffers.
+# A leaf driver (gate copy or leaf buffer) whose registers mostly capture input ports, and which is not early
+# already, moves one level up the tree, which clocks it one buffer delay sooner.
+proc capture_registers {bterm} {
+  set found {}
+  set nets [list [$bterm getNet]]
+  for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+          lappend next [[$inst findITerm Y] getNet]
+        } elseif {[string match SDF* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "D"} {
+          lappend found $inst
+        }
+      }
+    }
+    set nets $next
+  }
+  return $found
+}
+
+set port_registers {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [regexp {^(clk|apb_|scan_)} [$bterm getName]]} continue
+  foreach register [capture_registers $bterm] { dict set port_registers [$register getName] 1 }
+}
+set leaf_of {}
+dict for {name unused} $port_registers {
+  set net [[[$block findInst $name] findITerm CLK] getNet]
+  set driver [net_driver $net]
+  if {$driver ne ""} { dict set leaf_of [[$driver getInst] getName] [$driver getInst] }
+}
+set raised 0
+dict for {name leaf} $leaf_of {
+  set gate [string match ICG* [[$leaf getMaster] getName]]
+  set output [$leaf findITerm [expr {$gate ? "GCLK" : "Y"}]]
+  set registers 0
+  set captures 0
+  set latest 0.0
+  foreach iterm [[$output getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    incr registers
+    if {[dict exists $port_registers [[$iterm getInst] getName]]} { incr captures }
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+  }
+  if {2 * $captures < $registers || $latest < $median - 10.0} continue
+  set input [$leaf findITerm [expr {$gate ? "CLK" : "A"}]]
+  set feed_driver [net_driver [$input getNet]]
+  if {$feed_driver eq "" || ![string match BUF* [[[$feed_driver getInst] getMaster] getName]]} continue
+  set upper [[[$feed_driver getInst] findITerm A] getNet]
+  $input disconnect
+  $input connect $upper
+  incr raised
+}
+utl::info FLW 49 "[dict size $port_registers] input port registers on [dict size $leaf_of] leaf drivers, $raised moved one level up"
+
+source $root_dir/flow/scan_order.tcl
 estimate_parasitics -placement
 report_clock_skew > $reports/4_cts_skew.rpt
 report_clock_latency > $reports/4_cts_latency.rpt

@@ -36,8 +36,8 @@ export GAE_UTILIZATION = 0.53
 export GAE_ASPECT = 1.3
 
 FLOOR_SCRIPTS = $(addprefix $(GAE_ROOT)/flow/,setup.tcl floorplan.tcl pdn.tcl scan_swap.tcl)
-PLACE_SCRIPTS = $(addprefix $(GAE_ROOT)/flow/,setup.tcl place.tcl scan_stitch.tcl)
-CTS_SCRIPTS = $(addprefix $(GAE_ROOT)/flow/,setup.tcl cts.tcl)
+PLACE_SCRIPTS = $(addprefix $(GAE_ROOT)/flow/,setup.tcl place.tcl scan_common.tcl scan_stitch.tcl)
+CTS_SCRIPTS = $(addprefix $(GAE_ROOT)/flow/,setup.tcl cts.tcl scan_common.tcl scan_order.tcl)
 GRT_SCRIPTS = $(addprefix $(GAE_ROOT)/flow/,setup.tcl global_route.tcl)
 ROUTE_SCRIPTS = $(addprefix $(GAE_ROOT)/flow/,setup.tcl route.tcl)
 ECO_SCRIPTS = $(addprefix $(GAE_ROOT)/flow/,setup.tcl eco.tcl)

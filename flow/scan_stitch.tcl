@@ -3,54 +3,7 @@
 # order. Each chain runs north through the west half of its strip of flops and back south through the east half,
 # so that it starts and ends near the scan pins on the south edge.
 set block [ord::get_db_block]
-
-proc driver_of {net} {
-  if {$net eq "NULL"} { return "" }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return $iterm }
-  }
-  foreach bterm [$net getBTerms] { return $bterm }
-  return ""
-}
-
-# The clock port behind a flop, through clock gates and buffers.
-proc clock_root {inst} {
-  set net [[$inst findITerm CLK] getNet]
-  for {set depth 0} {$depth < 32} {incr depth} {
-    set driver [driver_of $net]
-    if {$driver eq ""} { return "" }
-    if {[string match "*dbBTerm*" $driver]} { return [$driver getName] }
-    set cell [$driver getInst]
-    set input [expr {[string match ICG* [[$cell getMaster] getName]] ? "CLK" : "A"}]
-    set next [$cell findITerm $input]
-    if {$next eq "NULL"} { return "" }
-    set net [$next getNet]
-  }
-  return ""
-}
-
-# A synchronizer's first stage samples a reset port or a register of the other domain, possibly through buffers.
-proc samples_other_domain {inst domain_of} {
-  set net [[$inst findITerm D] getNet]
-  for {set depth 0} {$depth < 8} {incr depth} {
-    set driver [driver_of $net]
-    if {$driver eq ""} { return 0 }
-    if {[string match "*dbBTerm*" $driver]} { return [expr {[$driver getName] in {rst_n apb_presetn}}] }
-    set cell [$driver getInst]
-    if {[dict exists $domain_of [$cell getName]]} {
-      return [expr {[dict get $domain_of [$cell getName]] ne [dict get $domain_of [$inst getName]]}]
-    }
-    set input [$cell findITerm A]
-    if {$input eq "NULL"} { return 0 }
-    set net [$input getNet]
-  }
-  return 0
-}
-
-proc location {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
+source $root_dir/flow/scan_common.tcl
 
 # Orders one group of flops into a chain: north through the west half, south through the east half.
 proc by_x {flops} {
@@ -65,27 +18,8 @@ proc chain_order {flops} {
   return [concat [by_y [lrange $sorted 0 $half-1]] [lreverse [by_y [lrange $sorted $half end]]]]
 }
 
-proc net_of {block iterm name} {
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block $name]
-    $iterm connect $net
-  }
-  return $net
-}
-
 # DOMAINS
-set domain_of {}
-set members {clk {} apb_pclk {}}
-foreach inst [$block getInsts] {
-  if {![string match SDF* [[$inst getMaster] getName]]} continue
-  set root [clock_root $inst]
-  if {$root ni {clk apb_pclk}} {
-    utl::error FLW 20 "scan flop [$inst getName] is clocked from '$root', not from clk or apb_pclk"
-  }
-  dict set domain_of [$inst getName] $root
-  dict lappend members $root $inst
-}
+lassign [scan_domains $block] domain_of members
 
 # CHAIN GROUPS
 # The core's flops are cut into eight strips of equal count from west to east.
@@ -101,23 +35,11 @@ lappend chains [list apb_pclk [chain_order [dict get $members apb_pclk]]]
 
 # STITCHING
 set ordered {}
-# Each stage goes QN to SI. The Liberty function of SDFH gives QN = SI in shift, so a chain does not invert;
-# the kit's Verilog model gives QN = !SI, one inversion for each flop.
-set report [open $build_dir/reports/scan_chains.txt w]
-puts $report "# QN to SI: no inversion by the Liberty function, one per flop by the kit's Verilog model"
-puts $report "chain clock flops first last"
 set chain 0
 foreach entry $chains {
   lassign $entry clock flops
   if {[llength $flops] < 2} { utl::error FLW 21 "scan chain $chain in $clock has [llength $flops] flops" }
-
-  # A chain must not end on a synchronizer's first stage, so the last flop that is not one moves to the end.
-  set last [llength $flops]
-  while {$last > 0 && [samples_other_domain [lindex $flops $last-1] $domain_of]} { incr last -1 }
-  if {$last == 0} { utl::error FLW 22 "every flop of scan chain $chain is a synchronizer's first stage" }
-  if {$last < [llength $flops]} {
-    set flops [concat [lreplace $flops $last-1 $last-1] [list [lindex $flops $last-1]]]
-  }
+  set flops [end_off_synchronizers $flops $domain_of $chain]
 
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
   set previous [$scan_in getNet]
@@ -152,11 +74,10 @@ foreach entry $chains {
     if {![llength [$tie_net getITerms]] && ![llength [$tie_net getBTerms]]} { odb::dbNet_destroy $tie_net }
   }
 
-  puts $report "$chain $clock [llength $flops] [[lindex $flops 0] getName] [[lindex $flops end] getName]"
-  lappend ordered $flops
+  lappend ordered [list $clock $flops]
   incr chain
 }
-close $report
+write_chain_report $build_dir/reports/scan_chains.txt $ordered
 
 # SCAN PORT BUFFERS
 # Every port that switches gets a buffer. The scan inputs had no load before stitching, so theirs are added now,
@@ -209,7 +130,8 @@ if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] 
 }
 set leaf_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set leaves 0
-foreach flops $ordered {
+foreach entry $ordered {
+  set flops [lindex $entry 1]
   for {set first 0} {$first < [llength $flops]} {incr first 20} {
     set group [lrange $flops $first [expr {$first + 19}]]
     set x 0

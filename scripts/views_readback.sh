@@ -4,7 +4,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 views=${1:-${GAE_VIEWS_DIR:-$root/build/views}}
 work=${READBACK_WORK:-$(mktemp -d /tmp/views_readback.XXXXXX)}
 mkdir -p "$work"
-rm -f "$work"/*.log "$work"/model_arcs.txt "$work"/arcless_*.txt
+rm -f "$work"/*.log "$work"/model_arcs_*.txt "$work"/arcless_*.txt
 views=$(cd "$views" 2>/dev/null && pwd) || { echo "Error: no views folder ${1:-}"; exit 1; }
 work=$(cd "$work" && pwd)
 
@@ -14,6 +14,7 @@ export TECH_LEF=$FLOW_HOME/platforms/asap7/lef/asap7_tech_1x_201209.lef
 export SOC_POWER_LAYERS="M8 M9"
 export BLOCK_TOP_LAYER=${GAE_MAX_SIGNAL_LAYER:-M7}
 export OUTPUT_LOAD=10                                  # fF, the func SDC's set_load
+export ARC_TOLERANCE=2                                 # ps, model arc against flat timing with derates
 export READBACK_ARCS="pair_tdata[0] clk map_tdata[0] clk res_tdata[0] clk pair_tready clk
   apb_pwdata[0] apb_pclk apb_prdata[0] apb_pclk"
 threads=4
@@ -84,14 +85,16 @@ for mode in func shift; do
   done
 done
 
-# MODEL AGAINST FLAT TIMING
-if [ -s "$work/model_arcs.txt" ] && [ -f "$work/arcless_gae_ss.txt" ]; then
-  session "port arcs at SS" sta views_readback_arcs.tcl
-else
-  echo
-  echo "Error: the abstract session left no model figures, so the port arcs were not compared"
-  errors=$((errors + 1))
-fi
+# MODELS AGAINST FLAT TIMING
+for corner in ss ff; do
+  if [ -s "$work/model_arcs_$corner.txt" ] && [ -f "$work/arcless_gae_$corner.txt" ]; then
+    READBACK_CORNER=$corner session "port arcs at ${corner^^}" sta views_readback_arcs.tcl
+  else
+    echo
+    echo "Error: the abstract session left no model figures for gae_$corner.lib, so its port arcs were not compared"
+    errors=$((errors + 1))
+  fi
+done
 
 # GDS
 echo

@@ -262,11 +262,11 @@ puts "one-instance top gae_top linked with u_gae"
 
 # MODEL FIGURES AT THE BOUNDARY
 # The clocks are propagated because with ideal clocks OpenSTA takes the model's clock tree path out of every arc.
-# With no input driver and no wire, the figures are then the model's own table values.
+# With no input driver and no wire, the figures are then the model's own table values. SS gives setup and the late
+# clock-to-output, FF hold and the early one.
 create_clock -name clk -period 889 [get_ports clk]
 create_clock -name apb_pclk -period 10000 [get_ports apb_pclk]
 set_propagated_clock [all_clocks]
-set figures [open $work/model_arcs.txt w]
 foreach {port clock} $::env(READBACK_ARCS) {
   if {[get_property [get_ports $port] direction] eq "input"} {
     set_input_delay 0 -clock $clock [get_ports $port]
@@ -275,15 +275,18 @@ foreach {port clock} $::env(READBACK_ARCS) {
     set_load $::env(OUTPUT_LOAD) [get_ports $port]
   }
 }
-foreach {port clock} $::env(READBACK_ARCS) {
-  foreach edge {rise fall} {
-    set result [port_figure $port $clock $edge ss]
-    if {![llength $result]} {
-      puts "Finding: gae_ss.lib has no $edge arc between $port and $clock"
-      continue
+foreach {corner side} {ss max ff min} {
+  set figures [open $work/model_arcs_$corner.txt w]
+  foreach {port clock} $::env(READBACK_ARCS) {
+    foreach edge {rise fall} {
+      set result [port_figure $port $clock $edge $corner $side]
+      if {![llength $result]} {
+        puts "Finding: gae_$corner.lib has no $edge arc between $port and $clock"
+        continue
+      }
+      puts $figures [list $port $clock $edge [lindex $result 0]]
     }
-    puts $figures [list $port $clock $edge [lindex $result 0]]
   }
+  close $figures
 }
-close $figures
 puts "abstract readback done"

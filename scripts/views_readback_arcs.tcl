@@ -1,8 +1,10 @@
 source [file dirname [info script]]/views_readback_common.tcl
 set views $::env(VIEWS_DIR)
 set work $::env(READBACK_WORK)
+set corner $::env(READBACK_CORNER)
+set side [dict get {ss max ff min} $corner]
 
-read_corner_libraries ss
+read_corner_libraries $corner
 read_block_netlist $views/gae.v
 
 # BOUNDARY CONSTRAINTS
@@ -43,7 +45,7 @@ close $copy
 puts "func copy: $drivers set_driving_cell lines dropped, zero input delay on [join [dict keys $inputs] " "]"
 
 read_sdc $work/func_boundary.sdc
-read_spef $views/gae_ss.spef
+read_spef $views/gae_$corner.spef
 set_propagated_clock [all_clocks]
 foreach {port clock} $::env(READBACK_ARCS) {
   if {![dict exists $inputs $port]} { set_load $::env(OUTPUT_LOAD) [get_ports $port] }
@@ -51,10 +53,10 @@ foreach {port clock} $::env(READBACK_ARCS) {
 
 # Timing is brought up to date before any path search. A find_timing_paths that came first aborted OpenSTA on the
 # shift view.
-worst_slack -max
+worst_slack -$side
 
 # MODEL AGAINST FLAT
-set model [open $work/model_arcs.txt]
+set model [open $work/model_arcs_$corner.txt]
 set rows [split [string trim [read $model]] \n]
 close $model
 set flat {}
@@ -62,7 +64,7 @@ set notes {}
 set paths {}
 foreach row $rows {
   lassign $row port clock edge
-  set result [port_figure $port $clock $edge]
+  set result [port_figure $port $clock $edge "" $side]
   if {![llength $result]} {
     puts "Error: no flat path between $port and $clock"
     exit 1
@@ -81,28 +83,33 @@ foreach row $rows {
   }
 }
 
-# The same paths with the view's derates set to 1, which is how the models come out.
-set_timing_derate -early 1.0
-set_timing_derate -late 1.0
-set_timing_derate -cell_delay -early 1.0 [get_lib_cells */fakeram*]
-set_timing_derate -cell_delay -late 1.0 [get_lib_cells */fakeram*]
-worst_slack -max
+# The same paths without the view's derates, to show what the models carry.
+unset_timing_derate
+worst_slack -$side
 
-puts "model: gae_ss.lib at zero input slew (its setup tables are scalar) and $::env(OUTPUT_LOAD) fF on the output port"
-puts "flat: the func copy at SS with propagated clocks, no driver and $::env(OUTPUT_LOAD) fF on the output port"
+set check [dict get {max setup min hold} $side]
+puts "model: gae_$corner.lib at zero input slew (its $check tables are scalar) and $::env(OUTPUT_LOAD) fF on the\
+  output port"
+puts "flat: the func copy at [string toupper $corner] on $side paths with propagated clocks, no driver and\
+  $::env(OUTPUT_LOAD) fF on the output port"
 puts ""
 puts [format "%-14s %-9s %-5s %9s %9s %11s %14s  %s" port clock edge model_ps flat_ps model-flat flat_no_derate note]
+set apart {}
 foreach row $rows {
   lassign $row port clock edge model_figure
   set figure [dict get $flat $port $edge]
   puts [format "%-14s %-9s %-5s %9.1f %9.1f %11.1f %14.1f  %s" $port $clock $edge $model_figure $figure \
-    [expr {$model_figure - $figure}] [lindex [port_figure $port $clock $edge] 0] [dict get $notes $port $edge]]
+    [expr {$model_figure - $figure}] [lindex [port_figure $port $clock $edge "" $side] 0] [dict get $notes $port $edge]]
+  if {abs($model_figure - $figure) > $::env(ARC_TOLERANCE)} { lappend apart "$port $edge" }
 }
 puts ""
 dict for {port path} $paths { puts "  $port: $path" }
+if {[llength $apart]} {
+  puts "Error: model arcs more than $::env(ARC_TOLERANCE) ps from flat timing with derates: [join $apart ", "]"
+}
 
 # PORTS WITHOUT ARCS
-set arcless [open $work/arcless_gae_ss.txt]
+set arcless [open $work/arcless_gae_$corner.txt]
 set names [split [string trim [read $arcless]] \n]
 close $arcless
 set idle {}
@@ -121,7 +128,7 @@ foreach name $names {
   }
 }
 puts ""
-puts "ports of gae_ss.lib without an arc: [llength $held] held by case analysis, [llength $idle] unconnected,\
+puts "ports of gae_$corner.lib without an arc: [llength $held] held by case analysis, [llength $idle] unconnected,\
   [llength $loaded] connected"
 if {[llength $loaded]} { puts "Finding: connected ports that the model does not time: [join $loaded " "]" }
 puts "arcs readback done"

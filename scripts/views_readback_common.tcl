@@ -45,12 +45,13 @@ proc read_block_netlist {netlist} {
 }
 
 # PORT FIGURES
-# For an input, the data arrival at the first register less its clock arrival, plus the setup time. For an
-# output, the arrival at the port, which holds the launching clock's arrival, clock-to-Q and the path. Both are
-# the worst over the endpoints that the named clock captures or launches. Times come back in ps.
-proc port_figure {port clock edge {corner ""}} {
+# For an input, the data arrival at the first register less its clock arrival, plus the setup time, or for hold
+# the clock arrival less the data arrival, plus the hold time. For an output, the arrival at the port, which holds
+# the launching clock's arrival, clock-to-Q and the path. Each is the worst over the endpoints that the named clock
+# captures or launches, on the max or min paths. Times come back in ps.
+proc port_figure {port clock edge {corner ""} {side max}} {
   set object [get_ports $port]
-  set options [list -path_delay max]
+  set options [list -path_delay $side]
   if {$corner ne ""} { lappend options -corner $corner }
   if {[get_property $object direction] eq "input"} {
     set ends [find_timing_paths -${edge}_from $object -to [get_clocks $clock] {*}$options]
@@ -61,7 +62,8 @@ proc port_figure {port clock edge {corner ""}} {
   set end [lindex $ends 0]
   set figure [$end data_arrival_time]
   if {[get_property $object direction] eq "input"} {
-    set figure [expr {$figure - [[$end target_clk_path] arrival] + [$end margin]}]
+    set capture [[$end target_clk_path] arrival]
+    set figure [expr {($side eq "max" ? $figure - $capture : $capture - $figure) + [$end margin]}]
   }
   return [list [expr {$figure * 1e12}] $end]
 }
