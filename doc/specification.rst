@@ -87,7 +87,7 @@ The two clocks are asynchronous. Every signal that crosses goes through a two-fl
 Modes and test
 --------------
 
-There are two modes. In ``func`` both clocks run at their functional periods and ``scan_en`` and ``scan_mode`` are low. In ``shift`` both clocks run at 100 MHz and ``scan_en`` and ``scan_mode`` are high. Scan is full. Chains stay within one clock domain, eight in the core and one in the APB domain, so they need no lockup latches. The flow swaps flip-flops for scan flip-flops by its own script after the floorplan and stitches the chains by placement after global placement. Clock gates are the kit's ICG cells behind a wrapper, with ``scan_en`` on their test enable.
+There are two modes. In ``func`` both clocks run at their functional periods and ``scan_en`` and ``scan_mode`` are low. In ``shift`` both clocks run at 100 MHz and ``scan_en`` and ``scan_mode`` are high. Scan is full. Chains stay within one clock domain, eight in the core and one in the APB domain, so they need no lockup latches. The flow swaps flip-flops for scan flip-flops by its own script after the floorplan, stitches the chains by placement after global placement, and stitches them again by clock-tree leaf once the tree is built, so that few hops cross between leaves. Clock gates are the kit's ICG cells behind a wrapper, with ``scan_en`` on their test enable.
 
 Floorplan
 ---------

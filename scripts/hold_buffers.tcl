@@ -102,15 +102,31 @@ read_spef $::env(HOLD_SPEF)
 unset_case_analysis [get_ports scan_en]
 suppress_message STA 1010
 
-# Early arrival through each buffer, derated as timed, rise and fall averaged.
+# Early arrival through each buffer, derated as timed, rise and fall averaged. OpenSTA gives no pin arrival on
+# some port paths whose input delay counts from a reference pin, although it times them, and there the buffer's
+# early cell arc stands in, with the SDC's early cell derate and without the wire.
+proc finite {pin property} {
+  set value [get_property $pin $property]
+  return [expr {[string is double -strict $value] && abs($value) < 1e6}]
+}
 set delay_of {}
+set from_arcs 0
 foreach inst $holds {
   set input [sta::find_pin [$inst getName]/A]
   set output [sta::find_pin [$inst getName]/Y]
-  set rise [expr {[sta_value $output arrival_min_rise] - [sta_value $input arrival_min_rise]}]
-  set fall [expr {[sta_value $output arrival_min_fall] - [sta_value $input arrival_min_fall]}]
+  if {![finite $input arrival_min_rise] && ![finite $output arrival_min_rise]} {
+    set arc [get_timing_edges -from $input -to $output]
+    if {[llength $arc] != 1} { fail "[$inst getName] has no single timing arc from A to Y" }
+    set rise [expr {0.95 * [get_property $arc delay_min_rise]}]
+    set fall [expr {0.95 * [get_property $arc delay_min_fall]}]
+    incr from_arcs
+  } else {
+    set rise [expr {[sta_value $output arrival_min_rise] - [sta_value $input arrival_min_rise]}]
+    set fall [expr {[sta_value $output arrival_min_fall] - [sta_value $input arrival_min_fall]}]
+  }
   dict set delay_of [$inst getName] [expr {($rise + $fall) / 2.0}]
 }
+if {$from_arcs} { puts "$from_arcs hold buffers without pin arrivals, timed by their cell arcs" }
 
 # CHAINS
 # A chain starts at a hold buffer whose input is not driven by another one. Two buffers can hang on one net, so a

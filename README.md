@@ -10,6 +10,8 @@ The picture shows the final layout of run `signoff_rc1`: the eight SRAMs in a ro
 
 **Signed off.** `signoff run signoff/gae.toml --record` ended in SIGNOFF PASS (28 checks passed, the rest not applicable) on the layout of run `signoff_rc1`, which is `make signoff FLOW_THREADS=8` from a clean clone of commit 9002c19 (3 hours 20 minutes, `runs/signoff_rc1.rst`). The sign-off ran at commit ac65452, which differs from 9002c19 in the emptied pending list, the hand-off view scripts and our own scripts, and in no file that the flow reads before the views. The run's own sign-off at 9002c19 ended in SIGNOFF FAIL with every check passing except one bookkeeping item: its pending row for the VSS IR drop no longer matched a failure, because the drop had fallen from 2.30% to 0.74%. Our own checks passed in the run, and the fanout check, the only one whose script changed at ac65452, passed again there. A second `make signoff` from a clean clone of ac65452 (run `signoff_rc2`, 3 hours 38 minutes) repeated the whole run on that one commit and ended in `SIGNOFF PASS gae: 28 passed`, and its own checks passed. Every figure of its report equals that of signoff_rc1 except the RTL simulation time, and it wrote the same runs/signoff.csv. The figures below come from `signoff_rc1`, with the sign-off at ac65452.
 
+Release 1.1 is in progress on main. From commit bb4973f the flow stitches the scan chains again by clock-tree leaf after the tree is built, clusters the gate copies tighter, moves the register tree's inner buffers towards their loads, clocks the SRAMs and the input-port capture registers one tree level earlier, and builds the SDC's derates into the Liberty models. Every figure of this page still comes from release 1.0 (`signoff_rc1` and `signoff_rc2`, commit ac65452), which `make signoff` rebuilds from that commit. The 1.1 run from a clean clone of bb4973f is recorded in `runs/` when it ends.
+
 The RTL is frozen at commit b2ee3cf. The frozen outline is a die of 219.024 x 168.480 um (36,901 um²), with a core of 213.408 x 164.160 um from 53.1% utilization at 1.300:1, and the specification's limits hold the die area.
 
 Closed: setup and hold in both modes at SS, TT and FF, slew and load, clocks and port skew, the function checks (bench 16 of 16 items, coverage 100% of lines and 97.6% of branches, mutants 30 of 30, and 18 of 20 in control logic with two survivors that no input sequence can tell apart (testbench note), gate-level simulation of the synthesized and the final netlist), equivalence and the RTL check, structure, crossings, constraints and exceptions, placement, macros, the grid, routing, the static IR drop on both rails, power, DRC and LVS, the size, outline and throughput goals, and the record of the main figures (`runs/signoff.csv`). Antenna rules do not exist in the kit, so that check is not applicable. Our own checks passed: clock insertion and skew at every flop and SRAM clock pin in both modes at SS and FF, the SLVT share, fanout with the list of cloned registers, the floorplan on the final layout, the scan shift through all nine chains and the four-state simulation. The pending list is empty.
