@@ -146,6 +146,8 @@ $(GAE_BUILD_DIR)/6_final.odb: $(GAE_BUILD_DIR)/stamps/final.inputs
 # GDS
 # KLayout streams the DEF with the platform's layer map and the kit's cell layouts, keeping the cells as instances.
 # The technology file is a run-time copy whose LEF paths count from the DEF's folder. The SRAMs have no layout.
+# The DEF is streamed through a copy without the router's short end jogs, which KLayout draws shorter than OpenROAD
+# (flow/stream_def.py).
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
@@ -153,10 +155,12 @@ GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap
 GDS_CELLS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 PYTHON_EXE ?= python3
 
-$(GAE_BUILD_DIR)/6_final.gds: $(GAE_BUILD_DIR)/6_final.odb
+$(GAE_BUILD_DIR)/6_final.gds: $(GAE_BUILD_DIR)/6_final.odb $(GAE_ROOT)/flow/stream_def.py
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(GAE_BUILD_DIR)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(GAE_BUILD_DIR)
-	set -o pipefail; GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=gae -rd in_def=$(GAE_BUILD_DIR)/6_final.def \
+	set -o pipefail; $(PYTHON) $(GAE_ROOT)/flow/stream_def.py $(GAE_BUILD_DIR)/6_final.def $(GAE_BUILD_DIR)/6_final.stream.def \
+	  | tee $(GAE_BUILD_DIR)/logs/6_stream_def.log
+	set -o pipefail; GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=gae -rd in_def=$(GAE_BUILD_DIR)/6_final.stream.def \
 	  -rd in_files="$(GDS_CELLS)" -rd seal_file="" -rd out_file=$(GAE_BUILD_DIR)/6_final.new.gds -rd tech_file=$(GAE_BUILD_DIR)/klayout.lyt \
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(GAE_BUILD_DIR)/logs/6_gds.log
 	mv $(GAE_BUILD_DIR)/6_final.new.gds $@
