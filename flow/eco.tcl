@@ -14,7 +14,7 @@ set_routing_layers -signal $signal_layers -clock $::env(GAE_MIN_CLOCK_LAYER)-$::
 
 # ECO ON THE ROUTED LAYOUT
 # The routed layout is extracted as the final stage extracts it, and what misses there is repaired: slew and load,
-# setup at SS and hold at FF, each to a small margin. With nothing to repair, the stage writes the routed database
+# setup at SS and hold at FF, each to a small margin. With nothing to repair, the stage copies the routed database
 # unchanged.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -41,9 +41,12 @@ report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -
   > $reports/5_3_eco_before_setup.rpt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -corner ff > $reports/5_3_eco_before_hold.rpt
 
+# extract_parasitics drops the router's patches from the wires, so with nothing to repair the routed database is
+# copied as a file. Writing this session's database instead lost every patch on the layout of run signoff_rc3, and
+# sign-off found 21,704 M2 min-area faults and thousands of corner-spacing faults.
 if {$setup >= $setup_margin && $hold >= $hold_margin && !$slew && !$cap} {
-  utl::info FLW 71 "nothing to repair: the routed database is written unchanged"
-  write_db $build_dir/5_3_eco.odb
+  utl::info FLW 71 "nothing to repair: the routed database is copied unchanged"
+  file copy -force $build_dir/5_route.odb $build_dir/5_3_eco.odb
   exit
 }
 
