@@ -42,11 +42,13 @@ report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -corner ff > $reports/5_3_eco_before_hold.rpt
 
 # extract_parasitics drops the router's patches from the wires, so with nothing to repair the routed database is
-# copied as a file. Writing this session's database instead lost every patch on the layout of run signoff_rc3, and
-# sign-off found 21,704 M2 min-area faults and thousands of corner-spacing faults.
+# copied as a file, and given the present time so that make takes it as newer than the stage's inputs. Writing this
+# session's database instead lost every patch on the layout of run signoff_rc3, and sign-off found 21,704 M2
+# min-area faults and thousands of corner-spacing faults.
 if {$setup >= $setup_margin && $hold >= $hold_margin && !$slew && !$cap} {
   utl::info FLW 71 "nothing to repair: the routed database is copied unchanged"
   file copy -force $build_dir/5_route.odb $build_dir/5_3_eco.odb
+  file mtime $build_dir/5_3_eco.odb [clock seconds]
   exit
 }
 
