@@ -57,9 +57,9 @@ Signal pins are 0.336 um apart on their edge. Bus bits run in increasing order f
 Power
 -----
 
-The grid has M1 and M2 rails, straps on M5 to M9, and a macro grid on M5 over the SRAMs. ``VDD`` and ``VSS`` each have ten vertical M9 straps (1.6 um wide, 21.6 um pitch) and eight horizontal M8 straps, all of which are pins in the abstract. The SoC grid connects to them from M9 and above. The block's own static IR drop, with ideal supplies on its M9 straps and the workload's activity at TT, is 0.71% on VDD and 0.74% on VSS (run ``signoff_rc1``). That share is inside the block's budget of 2% per rail, and the SoC's own grid and bumps come on top.
+The grid has M1 and M2 rails, straps on M5 to M9, and a macro grid on M5 over the SRAMs. ``VDD`` and ``VSS`` each have ten vertical M9 straps (1.6 um wide, 21.6 um pitch) and eight horizontal M8 straps, all of which are pins in the abstract. The SoC grid connects to them from M9 and above. The block's own static IR drop, with ideal supplies on its M9 straps and the workload's activity at TT, is 0.69% on VDD and 0.65% on VSS (run ``signoff_rc3``). That share is inside the block's budget of 2% per rail, and the SoC's own grid and bumps come on top.
 
-The power at TT on the workload test (14 multipliers, 0.889 ns) is 75.6 mW in run ``signoff_rc1``, of which 30.5 mW is in the SRAMs and 11.4 mW in the clock network.
+The power at TT on the workload test (14 multipliers, 0.889 ns) is 75.4 mW in run ``signoff_rc3``, of which 30.5 mW is in the SRAMs and 11.5 mW in the clock network.
 
 Views
 -----
@@ -80,7 +80,7 @@ Views
      - signal pins, ``VDD`` and ``VSS`` on M8 and M9, obstructions over the whole outline on M1 to M7
    * - timing at SS and FF
      - ``gae_ss.lib``, ``gae_ff.lib``
-     - written in a session per corner from the ``func`` SDC without ``set_driving_cell``, with ``VDD`` and ``VSS`` as pg_pins
+     - written in a session per corner from the ``func`` SDC without ``set_driving_cell``, with the SDC's derates built into the arcs and ``VDD`` and ``VSS`` as pg_pins
    * - netlist
      - ``gae.v``
      - without fill, decap and tap cells
@@ -91,11 +91,20 @@ Views
      - ``gae_func.sdc``, ``gae_shift.sdc``
      - written by the tool with the tree built, standing alone
 
-The read-back of run ``signoff_rc1`` loaded the technology LEF, ``gae.lef`` and both Liberty files into OpenROAD and linked a one-instance top, with every LEF pin matched by a Liberty port. It then read each SDC with the netlist and SPEF into OpenSTA at SS and FF. It found 432 signal pins (260 west on M4, 105 south and 67 north on M5), ``VDD`` and ``VSS`` on M8 and M9, obstructions over the whole outline on M1 to M7, and 434 ports in each Liberty file. Flat timing from the views gave +37.9 ps setup at SS and +3.3 ps hold at FF in ``func``, and +4.55 ns and +9.9 ps in ``shift``, with no unconstrained endpoint. The ``func`` hold figure, on a map-stream input, is lower than sign-off's +9.9 ps. The written SDC keeps the reference pin of the port budgets that the SS session chose, and the choice of that pin moved a port's hold by 5.5 ps on the earlier layout (``runs/rc_correlation.rst``). The difference here was not traced further. The GDS has one top cell with the macro's outline, and its SRAM cells are empty.
+The read-back of run ``signoff_rc3`` loaded the technology LEF, ``gae.lef`` and both Liberty files into OpenROAD and linked a one-instance top, with every LEF pin matched by a Liberty port. It then read each SDC with the netlist and SPEF into OpenSTA at SS and FF. It found 432 signal pins (260 west on M4, 105 south and 67 north on M5), ``VDD`` and ``VSS`` on M8 and M9, obstructions over the whole outline on M1 to M7, and 434 ports in each Liberty file. Flat timing from the views gave +31.7 ps setup at SS and +9.0 ps hold at FF in ``func``, as sign-off did, and +4.60 ns and +6.1 ps in ``shift``, with no unconstrained endpoint. The ``shift`` view leaves ``scan_en`` free, so its hold figure (on a scan input) covers paths that sign-off's ``shift`` mode does not time. The GDS has one top cell with the macro's outline, and its SRAM cells are empty.
 
-The Liberty models hold setup, hold and clock-to-output arcs for every connected port except ``scan_en`` and ``scan_mode``, which the ``func`` mode holds low. The sixteen unconnected inputs (``apb_paddr[1:0]``, ``apb_pwdata[31:18]``) have no arc. ``write_timing_model`` leaves the SDC's 5% derates out of the arcs, so the SoC must derate the instance as it derates its own cells. With that, the clock-to-output arcs come within about 1 ps of flat timing. The setup arcs are checks and are not derated, so they read 16 ps optimistic on the ``clk`` inputs and 5 to 6 ps on the APB inputs against flat timing, and the SoC must keep that margin. No boundary arc passes through an SRAM, so none rests on the SRAMs' typical-only model. Inside the macro, the SRAM paths are timed with that model and a 10% derate, and their figures are estimates.
+The Liberty models hold setup, hold and clock-to-output arcs for every connected port except ``scan_en`` and ``scan_mode``, which the ``func`` mode holds low. The sixteen unconnected inputs (``apb_paddr[1:0]``, ``apb_pwdata[31:18]``) have no arc. No boundary arc passes through an SRAM, so none rests on the SRAMs' typical-only model. Inside the macro, the SRAM paths are timed with that model and a 10% derate, and their figures are estimates.
 
-Port arcs of ``gae_ss.lib`` against flat timing at SS (input slew 0, 10 fF on outputs, run ``signoff_rc1``):
+The arcs carry the derates of the ``func`` SDC (5% on cells and wires, 10% on the SRAMs), so the SoC reads the macro at its flat figures and must exempt the instance from its own cell derates. ``write_timing_model`` sets the SDC's derates aside while it times the block, so ``flow/views.tcl`` times every arc flat once more in the same session, with the derates and without them, and builds the difference into the written arc:
+
+- a setup or hold arc is moved by the difference, which holds the late data and early capture clock of setup, or the reverse for hold;
+- a clock-to-output table is scaled by the ratio, with the late derate in ``gae_ss.lib`` and the early one in ``gae_ff.lib``, because one table serves both path delays and the SoC times setup at SS and hold at FF;
+- in ``gae_ff.lib`` the clock-to-output table is first moved down from the longest path, from which the tool builds it, to the shortest;
+- a clock tree path arc is scaled by the ratio of the tree's early or late latency.
+
+The view's log gives the range of the moves and ratios, and how far the written checks stood from flat timing without derates. The read-back compares the arcs of ``gae_ss.lib`` with flat timing at SS on max paths and those of ``gae_ff.lib`` with flat timing at FF on min paths, both with derates, and fails when an arc is more than 2 ps away. On the layout of ``signoff_rc3`` the checks agree to 0.1 ps, and the clock-to-output arcs read 0.6 to 2.0 ps short of flat timing, because the tool builds their load tables from the output driver alone. ``pair_tready`` at SS is 2.0 ps short on the rising edge, which is over the read-back's limit, so the read-back of this run ends with one error. The SoC must allow 2 ps on the clock-to-output arcs.
+
+Port arcs of ``gae_ss.lib`` against flat timing at SS on max paths (input slew 0, 10 fF on outputs, run ``signoff_rc3``):
 
 .. list-table::
    :header-rows: 1
@@ -110,45 +119,100 @@ Port arcs of ``gae_ss.lib`` against flat timing at SS (input slew 0, 10 fF on ou
    * - ``pair_tdata[0]`` setup
      - ``clk``
      - rise
-     - -87.0
-     - -71.3
-     - -15.7
-     - -87.0
+     - -84.1
+     - -84.1
+     - 0.0
+     - -96.5
    * - ``map_tdata[0]`` setup
      - ``clk``
      - rise
-     - -56.3
-     - -40.2
-     - -16.1
-     - -56.3
+     - -55.9
+     - -55.9
+     - 0.0
+     - -71.4
    * - ``res_tdata[0]`` clock to output
      - ``clk``
      - rise
-     - 381.3
-     - 401.1
-     - -19.8
-     - 382.0
+     - 393.7
+     - 394.4
+     - -0.7
+     - 375.6
    * - ``pair_tready`` clock to output
      - ``clk``
      - rise
-     - 544.6
-     - 573.5
-     - -28.9
-     - 546.2
+     - 564.0
+     - 566.0
+     - -2.0
+     - 539.0
    * - ``apb_pwdata[0]`` setup
      - ``apb_pclk``
      - rise
-     - 38.9
-     - 44.2
-     - -5.3
-     - 38.9
+     - 44.1
+     - 44.1
+     - 0.0
+     - 38.8
    * - ``apb_prdata[0]`` clock to output
      - ``apb_pclk``
      - rise
-     - 175.2
-     - 184.6
-     - -9.4
-     - 175.8
+     - 183.1
+     - 183.8
+     - -0.7
+     - 175.0
+
+Port arcs of ``gae_ff.lib`` against flat timing at FF on min paths (input slew 0, 10 fF on outputs, run ``signoff_rc3``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - clock
+     - edge
+     - model (ps)
+     - flat (ps)
+     - model less flat (ps)
+     - flat without derates (ps)
+   * - ``pair_tdata[0]`` hold
+     - ``clk``
+     - rise
+     - 98.8
+     - 98.8
+     - 0.0
+     - 90.4
+   * - ``map_tdata[0]`` hold
+     - ``clk``
+     - rise
+     - 102.0
+     - 102.0
+     - 0.0
+     - 91.7
+   * - ``res_tdata[0]`` clock to output
+     - ``clk``
+     - rise
+     - 211.5
+     - 212.2
+     - -0.6
+     - 223.3
+   * - ``pair_tready`` clock to output
+     - ``clk``
+     - rise
+     - 309.6
+     - 311.4
+     - -1.8
+     - 327.8
+   * - ``apb_pwdata[0]`` hold
+     - ``apb_pclk``
+     - rise
+     - -2.6
+     - -2.6
+     - 0.0
+     - -5.9
+   * - ``apb_prdata[0]`` clock to output
+     - ``apb_pclk``
+     - rise
+     - 88.5
+     - 89.2
+     - -0.6
+     - 93.8
 
 Clocks and port timing
 ----------------------
@@ -158,22 +222,22 @@ Clocks and port timing
 .. list-table::
    :header-rows: 1
 
-   * - figure (run ``signoff_rc1``)
+   * - figure (run ``signoff_rc3``)
      - SS
      - TT
      - FF
    * - ``clk`` insertion delay, least to most, at every flip-flop and SRAM clock pin
-     - 225.9 to 305.5 ps
+     - 220.0 to 283.5 ps
      - not measured
-     - 149.3 to 214.6 ps
+     - 143.2 to 187.6 ps
    * - ``clk`` mean arrival at the port registers
-     - 239 ps
+     - 238 ps
      - 184 ps
      - 155 ps
    * - ``clk`` skew
-     - 79.5 ps
+     - 63.5 ps
      -
-     - 65.4 ps
+     - 44.3 ps
 
 The port budgets count from the mean arrival at the macro's port registers, so the SoC must balance its own registers on these streams against that arrival. The SDC views give the budgets with the reference pins that the tree gives.
 

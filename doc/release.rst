@@ -1,5 +1,41 @@
+Releases
+========
+
+Release 1.1 (candidate)
+-----------------------
+
+Release 1.1 keeps the RTL (b2ee3cf), the constraints, the outline and the limits of 1.0, and changes the clock tree, the scan order and the timing models. Its layout is that of run ``signoff_rc3``, built by ``make signoff FLOW_THREADS=8`` from a clean clone of commit bb4973f, with the ECO and final stages, the GDS and the views made again at commit 383d717 on the same build folder. Commits f9676f2 and 383d717 fix two faults of the flow that the run's own sign-off found (``runs/signoff_rc3.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - command
+     - verdict
+   * - ``signoff_rc3``, at bb4973f
+     - ``signoff run signoff/gae.toml --record`` within ``make signoff``
+     - SIGNOFF FAIL on routing, drc and lvs, from the lost router patches and six short wire ends
+   * - ``signoff_rc3``, at 383d717
+     - ``make views``, then ``signoff run signoff/gae.toml --record``
+     - SIGNOFF PASS, 28 checks passed
+   * - ``signoff_rc3``, at 383d717
+     - ``signoff run signoff/gae.toml --release``
+     - SIGNOFF PASS, 29 checks passed with the record compared (``runs/release.rst``)
+
+Our own checks passed on the same layout. The release is a candidate because one step is still open: a ``make signoff`` from a clean clone of a single commit that holds both fixes. That run is ``signoff_rc4``, at 383d717.
+
+Against 1.0 the layout has 3,516 hold buffers instead of 10,423 (1,027 instead of 6,762 on scan hops), 63.5 ps of clock skew at SS instead of 79.5 ps, 32.6 ps of port skew instead of 41.4 ps, 83,011 placed cells instead of 89,919 and 75.4 mW instead of 75.6 mW, with setup at +31.7 ps and hold at +9.0 ps. The Liberty models carry the SDC's derates, and the SoC must not derate the instance again (integration notes, Views).
+
+These weaknesses stay with 1.1:
+
+- the SRAMs' inputs keep 694 hold buffers for their 50 ps hold;
+- the latest clock pins lie in the gap between the SRAM stacks at the north-middle of the die, which both trees feed from 40 to 50 um away;
+- the clock-to-output arcs of the models read up to 2 ps short of flat timing, and those of ``gae_ff.lib`` follow the shortest path. The read-back of the views ends with one error for that reason, ``pair_tready`` at SS being 2.0 ps short against its 2 ps limit;
+- the SRAMs have typical-only timing models and empty layouts, so their paths are estimates and the SoC stream-out must supply their cells;
+- the macro was checked in R0 only.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of ``gae`` is the layout of run ``signoff_rc1``, built by ``make signoff FLOW_THREADS=8`` from a clean clone of commit 9002c19 with the RTL frozen at b2ee3cf, and signed off at commit ac65452. The two commits build the same layout, because ac65452 changes no file that the flow reads before the views.
 
@@ -24,15 +60,15 @@ Release 1.0 of ``gae`` is the layout of run ``signoff_rc1``, built by ``make sig
 
 Our own checks passed on the same layout: clock insertion and skew at every flip-flop and SRAM clock pin in both modes at SS and FF, the SLVT share, fanout with the cloned-register list, the floorplan, the scan shift through all nine chains and the four-state simulation. The fixed latency of 83 cycles was checked by the testbench on the RTL and on the final netlist, in the sign-off command's bench and gate-level runs of ``signoff_rc1``.
 
-Views
------
+Views of 1.0
+~~~~~~~~~~~~
 
 ``make views`` builds the hand-off views into ``build/views/`` from the final database: ``gae.gds``, ``gae.lef``, ``gae_ss.lib`` and ``gae_ff.lib``, ``gae.v``, ``gae_ss.spef`` and ``gae_ff.spef``, and ``gae_func.sdc`` and ``gae_shift.sdc``. None of them is committed. The views of the release were written by the view sessions of ac65452 on the build folder of ``signoff_rc1`` and read back by ``make views-readback``'s script with no error. The integration notes give what integration needs from them.
 
-Open
-----
+Open in 1.0
+~~~~~~~~~~~
 
-Nothing is on the pending list. These weaknesses stay with the release:
+Nothing is on the pending list. These weaknesses stay with release 1.0, and 1.1 addresses the first three:
 
 - hold buffers are 11.6% of the placed cells, two thirds of them on scan hops between clock-tree leaves;
 - clock skew at SS is 79.5 ps against 80 ps, and port skew 41.4 ps against 44.45 ps, because the tree built on this placement has a few late leaves that the skew trim does not pull in;

@@ -1,5 +1,23 @@
-Release run
-===========
+Release runs
+============
+
+Release 1.1 candidate
+---------------------
+
+The release run was ``signoff run signoff/gae.toml -D build=build/gae --release --out build/signoff/release`` on the build folder of run ``signoff_rc3`` at commit 383d717, after the sign-off run that wrote ``runs/signoff.csv``. It took 15 minutes.
+
+::
+
+    PASS  drc          3 of 3 items passed, 768 s
+    PASS  ir           2 of 2 items passed, 769 s
+    PASS  routing      6 of 6 items passed, 783 s
+    PASS  mutants      2 of 2 items passed, 808 s
+    PASS  gatesim      24 of 24 items passed, 900 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS gae: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Release 1.0
+-----------
 
 The release run was ``signoff run signoff/gae.toml -D build=build/gae --release`` on the build folder of run ``signoff_rc1`` at commit ac65452, after the sign-off run that wrote ``runs/signoff.csv``. The release bars allow nothing open, and the record check compares the run's main figures with that file.
 

@@ -32,3 +32,10 @@ signoff_rc1,9002c19,route,39.8,,4.7,,0,,20077,0 violations; extracted in the ECO
 signoff_rc1,9002c19,eco,37.9,0,6.7,,0,89919,20078,12 hold buffers (8 ps margin) and 4 buffers and 1 resize for slew; every signal wire routed again (0 violations)
 signoff_rc1,9002c19,final,37.9,0,9.9,,0,89919,20078,sign-off FAIL on the stale IR pending row alone (VSS 0.74% and VDD 0.71%); clock skew 79.5 ps SS and 65.4 ps FF; port skew 41.4 ps
 signoff_rc2,ac65452,final,37.9,0,9.9,,0,89919,20078,make signoff from a clean clone of ac65452: SIGNOFF PASS (28 passed); every figure of the report equals signoff_rc1's; runs/signoff.csv written again unchanged
+tree_11_base,3cee6b0,cts,10.75,0,7.40,,,,,1.0 tree with the chains stitched again by leaf (uncommitted scan_order.tcl); 2538 hold buffers at the tree stage (443 scan)
+tree_11_base,3cee6b0,global_route,39.49,0,14.98,,,,,same tree at global route: 4245 hold buffers (1074 scan; 1142 SRAM; 1117 ports; 912 other)
+tree_11_t5,bb4973f,cts,15.56,0,5.50,,,81318,,kept trial: arrival 234.1 to 296.2 ps before the trim; 1969 hold buffers at the tree stage (383 scan; 560 SRAM; 802 ports)
+signoff_rc3,bb4973f,global_route,27.65,0,14.96,0,,83011,19576,two repair rounds with 1383 and 164 hold buffers
+signoff_rc3,bb4973f,eco,31.7,0,9.0,,,83011,,nothing to repair; the database written after extraction had lost the router's patches
+signoff_rc3,bb4973f,final,31.7,0,9.0,,,83011,,sign-off FAIL on routing; drc and lvs from the lost patches and six short wire ends
+signoff_rc3,383d717,final,31.66,0,9.04,,0,83011,,ECO stage copies the routed database; SIGNOFF PASS (28 passed); 3516 hold buffers; clock skew 63.5 ps SS and 44.3 ps FF; port skew 32.6 ps; 75.36 mW
