@@ -1,10 +1,22 @@
 Release runs
 ============
 
-Release 1.1 candidate
----------------------
+Release 1.1
+-----------
 
-The release run was ``signoff run signoff/gae.toml -D build=build/gae --release --out build/signoff/release`` on the build folder of run ``signoff_rc3`` at commit 383d717, after the sign-off run that wrote ``runs/signoff.csv``. It took 15 minutes.
+Release 1.1 is the build of run ``signoff_rc4``, ``make signoff`` from a clean clone of commit 383d717. Its release run was ``signoff run signoff/gae.toml -D build=build/gae --release --out build/signoff/release`` after the sign-off run that wrote ``runs/signoff.csv``, and it took 20 minutes:
+
+::
+
+    PASS  routing      6 of 6 items passed, 749 s
+    PASS  ir           2 of 2 items passed, 750 s
+    PASS  drc          3 of 3 items passed, 759 s
+    PASS  mutants      2 of 2 items passed, 764 s
+    PASS  gatesim      24 of 24 items passed, 1166 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS gae: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The same layout, built by run ``signoff_rc3``, had passed its release run before. That run was ``signoff run signoff/gae.toml -D build=build/gae --release --out build/signoff/release`` on the build folder of run ``signoff_rc3`` at commit 383d717, after the sign-off run that wrote ``runs/signoff.csv``. It took 15 minutes.
 
 ::
 

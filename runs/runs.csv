@@ -39,3 +39,4 @@ signoff_rc3,bb4973f,global_route,27.65,0,14.96,0,,83011,19576,two repair rounds 
 signoff_rc3,bb4973f,eco,31.7,0,9.0,,,83011,,nothing to repair; the database written after extraction had lost the router's patches
 signoff_rc3,bb4973f,final,31.7,0,9.0,,,83011,,sign-off FAIL on routing; drc and lvs from the lost patches and six short wire ends
 signoff_rc3,383d717,final,31.66,0,9.04,,0,83011,,ECO stage copies the routed database; SIGNOFF PASS (28 passed); 3516 hold buffers; clock skew 63.5 ps SS and 44.3 ps FF; port skew 32.6 ps; 75.36 mW
+signoff_rc4,383d717,final,31.66,0,9.04,,0,83011,,make signoff from a clean clone of 383d717: SIGNOFF PASS (28 passed) and --release PASS (29 passed); every figure equals signoff_rc3 except the RTL simulation time; own check scan_shift timed out under load and passed when run alone

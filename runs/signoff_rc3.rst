@@ -160,7 +160,27 @@ The tree stage gave 234.1 to 296.2 ps before the trim (median 267.7 ps), against
 What failed or went unchecked
 -----------------------------
 
-- The run's own sign-off at bb4973f failed on routing, drc and lvs, as above. The verdict here comes from the run at 383d717 on the same build folder, with the ECO and final stages run again.
+- The run's own sign-off at bb4973f failed on routing, drc and lvs, as above. The first passing verdict on this layout came from the run at 383d717 on the same build folder, with the ECO and final stages run again, and ``signoff_rc4`` then repeated the whole run from a clean clone of 383d717.
 - The read-back of the views (``scripts/views_readback.sh``) ended with one error: the clock-to-output arc of ``pair_tready`` in ``gae_ss.lib`` is 2.0 ps short of flat timing on the rising edge, against the read-back's limit of 2 ps. Every other compared arc is within 1 ps for clock-to-output and 0.1 ps for checks (integration notes, Views). The models were not changed.
-- A ``make signoff`` from a clean clone of one commit that includes both fixes has not ended in this record. It is run ``signoff_rc4`` (commit 383d717).
+- Our change 93987b8 gives the ECO stage's copied database the present time, because its date came out older than the stage's input list. In ``signoff_rc4`` the own-checks step did not run the ECO stage again despite those dates, so the case that the change guards did not show.
+
+Run signoff_rc4
+---------------
+
+Run ``signoff_rc4`` was ``make signoff FLOW_THREADS=8`` from a clean clone of commit 383d717, so that one commit carries the whole run and its verdict. It took 2 hours 37 minutes, sharing the machine with ``signoff_rc3``'s sign-off for its first hour. The ECO stage found nothing to repair and copied the routed database, and the run ended in ``SIGNOFF PASS gae: 28 passed``. Its final DEF and netlist are byte for byte those of ``signoff_rc3``'s build folder at 383d717. Every figure of its report equals that of ``signoff_rc3`` except the RTL simulation time, and it wrote the same ``runs/signoff.csv``. Our own checks gave the same clock figures (220.0 to 283.5 ps at SS, 63.5 ps of skew), and all passed but the scan shift simulation, which timed out while the release run below shared the machine:
+
+::
+
+    scan shift: FAIL, the simulation timed out, see build/dft/scan_shift/shift.log
+    own checks failed: scan_shift
+    make: *** [Makefile:37: signoff] Error 1
+
+Run again alone with ``make scan-shift`` on the same netlist, it passed in 5 minutes 11 seconds:
+
+::
+
+    chain 8: pass, length 71, inversion 1, 256 pattern bits
+    scan shift: pass, 9 chains of /work/clean5/build/gae/6_final.v match /work/clean5/build/gae/reports/scan_chains.txt
+
+``signoff run signoff/gae.toml --release`` on the run's build ended in ``SIGNOFF PASS gae: 29 passed`` (``runs/release.rst``).
 - Power fell by 0.2 mW only. Most of the removed buffers sat on scan hops, which do not toggle in the workload, so little more was expected. The power of the clock tree itself was not compared.

@@ -8,9 +8,9 @@ The picture shows the final layout of run `signoff_rc3`: the eight SRAMs in a ro
 
 ## Status
 
-**Release 1.1 candidate, signed off on its layout.** Run `signoff_rc3` was `make signoff FLOW_THREADS=8` from a clean clone of commit bb4973f. Its own sign-off failed on routing, drc and lvs, because of two faults in our flow: the ECO stage, which had nothing to repair, wrote a database from which extraction had dropped the router's patches, and six wire ends were streamed 6 units short. Commits f9676f2 and 383d717 fix both. At 383d717 `make views` ran the ECO stage again (it now copies the routed database), the final stage, the GDS and the views on the run's build folder, and `signoff run signoff/gae.toml --record` then ended in `SIGNOFF PASS gae: 28 passed` (`runs/signoff_rc3.rst`). Our own checks passed on that layout, and `signoff run signoff/gae.toml --release` on the same build ended in `SIGNOFF PASS gae: 29 passed` with the record compared (`runs/release.rst`).
+**Release 1.1 signed off.** `make signoff FLOW_THREADS=8` from a clean clone of commit 383d717 (run `signoff_rc4`, RTL b2ee3cf) ended in `SIGNOFF PASS gae: 28 passed`. Of our own checks, the scan shift simulation timed out at its 540 s limit while the release run below loaded the machine, so the `make signoff` target ended in an error. Run again alone on the same netlist, it passed in 5 minutes 11 seconds, and every other own check passed in the run. `signoff run signoff/gae.toml --release` on its build ended in `SIGNOFF PASS gae: 29 passed` with the record compared (`runs/release.rst`). Every figure of its report equals that of run `signoff_rc3` (the same layout, `runs/signoff_rc3.rst`) except the RTL simulation time, and it wrote the same `runs/signoff.csv`. The figures below come from `signoff_rc3`.
 
-What is still open for release 1.1 is its last step: one `make signoff` from a clean clone of a single commit. Run `signoff_rc4` (commit 383d717) is that run. It had not ended when this page was written, so 1.1 is not declared.
+Run `signoff_rc3` was `make signoff` from a clean clone of commit bb4973f. Its own sign-off failed on routing, drc and lvs, because of two faults in our flow: the ECO stage, which had nothing to repair, wrote a database from which extraction had dropped the router's patches, and six wire ends were streamed 6 units short. Commits f9676f2 and 383d717 fix both. At 383d717 the ECO and final stages, the GDS and the views were made again on the run's build folder, and sign-off and our own checks passed there before `signoff_rc4` repeated the whole run on that one commit.
 
 Release 1.0 is the layout of `signoff_rc1` and `signoff_rc2` (commit ac65452), which `make signoff` rebuilds from that commit (`doc/release.rst`).
 
@@ -26,6 +26,7 @@ Open and known weaknesses:
 - power fell by 0.2 mW only, to 75.4 mW, because most of the removed hold buffers sat on scan hops, which do not toggle in the workload.
 - the ECO stage routes the whole layout again whenever it repairs anything (53 minutes in 1.0), because the detailed router does not reuse the wires of a database that it reads. In `signoff_rc3` it had nothing to repair.
 - the Liberty models now carry the derates (integration notes, Views), but their clock-to-output arcs read up to 2 ps short of flat timing, and in `gae_ff.lib` they follow the shortest path, which suits hold and would be optimistic for setup. The read-back of the views of `signoff_rc3` ends with one error for that reason: `pair_tready` at SS is 2.0 ps short, against the read-back's 2 ps limit.
+- the scan shift simulation takes about 5 minutes alone, and its 540 s time-out was exceeded when it shared the machine with a sign-off run, as in `signoff_rc4`.
 - the GDS fault that `flow/stream_def.py` removes was seen on the layout without patches. On the patched layout the copy drops nothing, so the release layout does not exercise it.
 
 | target | limit | measured | run |
@@ -52,7 +53,7 @@ Open and known weaknesses:
 
 The targets of release 1.1, against release 1.0 (`runs/signoff_rc3.rst` has the full comparison):
 
-| figure | 1.0 (`signoff_rc2`) | target | 1.1 candidate (`signoff_rc3`) |
+| figure | 1.0 (`signoff_rc2`) | target | 1.1 (`signoff_rc3`, repeated by `signoff_rc4`) |
 |---|---|---|---|
 | hold buffers in the final layout | 10,423 | at most 5,500 | 3,516, met |
 | of them on scan QN to SI hops | 6,762 | at most 1,700 | 1,027, met |
@@ -61,6 +62,10 @@ The targets of release 1.1, against release 1.0 (`runs/signoff_rc3.rst` has the 
 | placed cells | 89,919 | fewer | 83,011, met |
 | power at TT on the workload | 75.6 mW | lower | 75.4 mW, met |
 | setup at SS, hold at FF | +37.9 ps, +9.9 ps | at least 0 | +31.7 ps, +9.0 ps, met |
+
+## Release 1.1
+
+Release 1.1 is the layout of run `signoff_rc4` (`make signoff` from a clean clone of commit 383d717, RTL b2ee3cf). Its final DEF and netlist are byte for byte those of `signoff_rc3`'s build folder at 383d717. It keeps the RTL, constraints, outline and limits of 1.0 and changes the clock tree, the scan order and the timing models, which now carry the SDC's derates. `make views` builds the hand-off views from it, and their read-back ends with the one error listed above (`pair_tready` at SS, 2.0 ps). Commits after 383d717 give the ECO stage's copied database the present time and change the documents, and change no layout. The release note in `doc/` lists what stays open.
 
 ## Release 1.0
 
