@@ -1,12 +1,13 @@
 SHELL := /bin/bash
 SIGNOFF_CONFIG = signoff/gae.toml
 
-.PHONY: all ci cases model-test latency signoff-bench signoff-early signoff
+.PHONY: all ci cases model-test latency signoff-bench eco-signoff-bench signoff-early signoff signoff-eco signoff-release
 
 all: place
 
 include flow/flow.mk
 include tb/tb.mk
+include eco/eco.mk
 
 # MODEL AND CASES
 cases:
@@ -22,27 +23,48 @@ signoff-bench:
 latency:
 	scripts/latency_check.sh
 
+# The patched copy of release 1.2, with its bench and mutants
+eco-signoff-bench: eco-sources
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/eco_bench
+
 # CONSTRAINTS AND TAPS ON THE PLACED DATABASE
 signoff-early: $(GAE_BUILD_DIR)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(GAE_BUILD_DIR)/3_place.odb
 
 # SIGN-OFF
-# From a clean build folder: the whole flow to GDS and the views, then the sign-off command and our own checks on the
-# final layout. The target fails when either fails. The sign-off command records the run's main figures in
-# runs/signoff.csv, which is committed with the run's record.
+# From clean build folders: release 1.1 rebuilt to its GDS and signed off, then the functional ECO of release 1.2 on
+# its final database, the ECO layout's GDS and views, its sign-off and our own checks on it. The target fails when
+# any of them fails. The sign-off command records each run's main figures in runs/signoff.csv, which is committed
+# with the run's record.
+ECO_SIGNOFF_CONFIG = signoff/gae_eco.toml
+
 signoff:
 	@case "$(GAE_BUILD_DIR)" in */build/*) ;; *) echo "signoff: GAE_BUILD_DIR must lie in a build folder"; exit 1;; esac
-	rm -rf $(GAE_BUILD_DIR) $(GAE_VIEWS_DIR)
-	$(MAKE) views
+	rm -rf $(GAE_BUILD_DIR) $(GAE_VIEWS_DIR) $(ECO_BUILD_DIR) $(ECO_VIEWS_DIR)
+	$(MAKE) gds
 	@mkdir -p $(GAE_BUILD_DIR)/logs; status=0; \
 	signoff run $(SIGNOFF_CONFIG) -D build=$(GAE_BUILD_DIR) --record 2>&1 | tee $(GAE_BUILD_DIR)/logs/signoff.log; \
 	test $${PIPESTATUS[0]} -eq 0 || status=1; \
-	$(MAKE) own-checks || status=1; \
+	$(MAKE) signoff-eco || status=1; \
 	exit $$status
 
+# The ECO half of make signoff, on a build folder that holds the 1.1 final database
+signoff-eco:
+	$(MAKE) eco-views
+	@mkdir -p $(ECO_BUILD_DIR)/logs; status=0; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -D build=$(GAE_BUILD_DIR) -D eco=$(ECO_BUILD_DIR) --record 2>&1 \
+	  | tee $(ECO_BUILD_DIR)/logs/signoff.log; \
+	test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	$(MAKE) eco-own-checks || status=1; \
+	exit $$status
+
+# The release bars of the ECO layout, on the build folders of a finished make signoff
+signoff-release:
+	signoff run $(ECO_SIGNOFF_CONFIG) -D build=$(GAE_BUILD_DIR) -D eco=$(ECO_BUILD_DIR) --release --out build/signoff/release
+
 # CI
-# The function checks, then the flow through global placement with its own checks, then the early sign-off run.
-ci: model-test signoff-bench latency ci-flow signoff-early
+# The function checks of both releases, then the flow through global placement with its own checks, then the early sign-off run.
+ci: model-test signoff-bench eco-signoff-bench latency ci-flow signoff-early
 
 # NETLIST SIMULATIONS OF OUR OWN
 .PHONY: scan-shift four-state

@@ -300,11 +300,17 @@ Outcomes of colliding requests
      - the bit stays set
    * - an access in the first cycles after both resets rise together
      - it may complete with PSLVERR and no effect, because the APB side still sees the core in reset for 2 to 3 ``apb_pclk`` cycles
+   * - an unmapped access, or a write to a read-only register, during a frame
+     - refused with PSLVERR as stated under Registers, and the frame runs on
 
 Registers
 ---------
 
-All registers live in the core domain and are reached over APB3 through a handshake between the two clocks. Addresses are byte addresses of 32-bit words. A read of an unmapped address returns 0 and a write to it has no effect, both with PSLVERR low. Every access takes at least 4 ``apb_pclk`` cycles.
+All registers live in the core domain and are reached over APB3 through a handshake between the two clocks. The slave decodes a 4 KB window (byte addresses 0x000 to 0xFFC, with ``apb_paddr[1:0]`` ignored), in which the 72 words of the table below are mapped. A mapped access takes at least 4 ``apb_pclk`` cycles and completes OKAY, unless the core reset refuses it (see APB and the core reset).
+
+The APB side refuses a read or a write of an unmapped word and a write to a read-only register (ID, SUM0 to SUM27 and PAIRS). It decides from the address alone, without the core. A refused access completes with PSLVERR high and has no effect. It takes exactly 4 ``apb_pclk`` cycles, the setup cycle and three access cycles with PREADY in the last, as an access refused for the core reset does. A refused access whose setup cycle is the first ``apb_pclk`` cycle after ``apb_presetn`` rises takes 5 cycles, because the APB side is still in reset in the first cycle of its access phase.
+
+``apb_prdata`` is loaded only when a read completes OKAY. When an access completes with PSLVERR, for any reason, it therefore still holds the data of the last OKAY read, or 0 if there has been none since the APB reset.
 
 .. list-table::
    :header-rows: 1
@@ -318,7 +324,7 @@ All registers live in the core domain and are reached over APB3 through a handsh
      - ID
      - R
      - constant
-     - [7:0] MULTIPLIERS, [15:8] II, [23:16] L, [31:24] revision 0x01
+     - [7:0] MULTIPLIERS, [15:8] II, [23:16] L, [31:24] revision 0x02 (0x01 in release 1.1)
    * - 0x004
      - CTRL
      - R/W
@@ -355,7 +361,9 @@ The 28 sums are the 21 terms of H in row order of its upper triangle (H00, H01 t
 APB and the core reset
 ~~~~~~~~~~~~~~~~~~~~~~
 
-An access is carried out in the core in one ``clk`` cycle, after the request has crossed. An access that starts while the APB side sees the core in reset completes with PSLVERR and no effect. If the core reset asserts while an access is in flight, the access completes either OKAY, if the core carried it out before the reset, or with PSLVERR, if it did not. In the first case a read returns the data from before the reset and the effect of a write is then cleared by the reset. After its reset the core takes a request only once it has seen the request low, so a request that straddles the reset is never carried out twice. The first access that starts after the APB side sees the core out of reset completes normally.
+An access is carried out in the core in one ``clk`` cycle, after the request has crossed. An access that starts while the APB side sees the core in reset is refused, with PSLVERR and no effect. If the core reset asserts while an access is in flight, the access completes either OKAY, if the core carried it out before the reset, or with PSLVERR, if it did not. In the first case a read returns the data from before the reset and the effect of a write is then cleared by the reset. After its reset the core takes a request only once it has seen the request low, so a request that straddles the reset is never carried out twice. The first access that starts after the APB side sees the core out of reset completes normally.
+
+An unmapped access, or a write to a read-only register, is refused whether the core runs or not. While the APB side sees the core in reset it is refused for the core reset, as any access is, and a core reset that asserts during it does not change its outcome. The completion is the same in every case, and software cannot tell the two reasons apart.
 
 A reset of the APB side alone ends the access in progress, with no completion. Its write may or may not have taken effect, and the core keeps running.
 

@@ -12,7 +12,7 @@ Structure
 - a map source, which sends records as three beats, with random bits in the ignored part of beat 2, and can send malformed records;
 - a model of the map loader's beat sequence, which predicts ERR_MAP and knows when a held beat is allowed;
 - a monitor, which checks every residual, the issue grid, the ready outputs and the outputs during and after each reset;
-- an APB3 master in one process, which the test sequence hands one access at a time, and which reports OKAY, PSLVERR, an access ended by an APB reset, or a hang;
+- an APB3 master in one process, which the test sequence hands one access at a time, and which reports OKAY, PSLVERR, an access ended by an APB reset, or a hang. It keeps the data of the last OKAY read, which ``apb_prdata`` must show whenever an access ends with PSLVERR;
 - a test sequence for each run, which acts as the software.
 
 A run reads L, II and N from the ID register after the first reset. A case set is read with ``$readmemh`` after its line counts have been checked against its count file, so that a missing or short file fails the run.
@@ -29,13 +29,13 @@ Runs
      - ``clk`` cycles
    * - ``test=workload``
      - One frame of 2,048 pairs presented back to back, while the other half of the map is loaded again. Measures the pair interval, compares II and L with the specification's schedule table and gives the activity for power.
-     - 25,700
+     - 27,800
    * - ``test=frames``
      - Six back-to-back frames on alternating halves. The next pose and START are written while a frame runs, and the results of the frame before are read while the next one runs. Measures the overhead between frames. DRAIN is written as soon as the last frame closes on ``pair_tlast``, while its pairs are still in the pipeline, and the drain takes three pairs after the frame has ended.
      - 38,300
    * - ``test=map``
-     - ``map_tlast`` on beat 0, on beat 1 and missing on beat 2, each aimed at a record that a frame reads later, then realignment and ERR_MAP with its clear. A frame then checks the store content. Records for the other half load at full rate during a frame, and a record for the frame's own half is held (MAP_HELD) until the frame's reads are done.
-     - 14,700
+     - ``map_tlast`` on beat 0, on beat 1 and missing on beat 2, each aimed at a record that a frame reads later, then realignment and ERR_MAP with its clear. A frame then checks the store content. Records for the other half load at full rate during a frame, and a record for the frame's own half is held (MAP_HELD) until the frame's reads are done. While it is held, refused accesses go in and every mapped register is read back.
+     - 21,300
    * - ``test=corner``
      - The saturation and non-positive-definite cases, the rounding ties of un and the terms that clip alone.
      - 17,700
@@ -47,24 +47,24 @@ Runs
      - 56,500
    * - ``test=long``
      - Two frames of 65,536 pairs, the first with ``pair_tlast`` on its last pair, the second without, which closes on its length and sets ERR_LENGTH.
-     - 1,057,000
+     - 1,187,600
    * - ``test=registers``
-     - Reset values, read and write of every register, sign extension of the pose, address bits [1:0], the read-only registers, W1C of DONE and ERR_MAP, and unmapped addresses, some of which alias a register if an address bit were ignored.
-     - 27,000
+     - Reset values, read and write of every register, sign extension of the pose, address bits [1:0], W1C of DONE and ERR_MAP. Writes to ID, to every SUM word and to PAIRS are refused. The addresses that alias a register if an address bit were ignored are read and written, then every unmapped word of the window is read or written, alternately from word to word, and each of these accesses is refused. Every mapped register is read back after the refused writes and after the unmapped accesses.
+     - 95,400
    * - ``test=reset_core``
-     - A core reset in a frame with map and register traffic, then a drain of the frame's remaining pairs and a frame that checks the engine. Accesses during a long core reset. A core reset asserted at every ``clk`` cycle of a read and of a write.
-     - 160,500
+     - A core reset in a frame with map and register traffic, then a drain of the frame's remaining pairs and a frame that checks the engine. Accesses during a long core reset, unmapped and read-only ones among them. A core reset asserted at every ``clk`` cycle of a read and of a write. A refused access in the first cycle after a core reset.
+     - 182,600
    * - ``test=reset_apb``
-     - APB resets during a frame, which must run on to its checked sums. An APB reset asserted at every ``clk`` cycle of a read and of a write, with map traffic running in the core.
-     - 93,200
+     - APB resets during a frame, which must run on to its checked sums. An APB reset asserted at every ``clk`` cycle of a read and of a write, with map traffic running in the core. A refused access in the first cycle after an APB reset.
+     - 108,600
    * - ``test=reset_both``
-     - Both resets together in a frame, and both asserted at every ``clk`` cycle of a read and of a write.
-     - 152,700
+     - Both resets together in a frame, and both asserted at every ``clk`` cycle of a read and of a write. A refused access in the first cycle after both resets.
+     - 168,300
    * - ``test=reset_random +seed=1``
      - Six rounds from a random state: a random frame with random gaps, map traffic and register traffic, cut at a random time by a core, APB or combined reset of the minimum length or up to 300 ns longer. A final frame checks the engine.
-     - 28,900
+     - 34,100
 
-The twelve runs take about 24 s of processor time together on the RTL, of which the long run takes 13 s.
+The register traffic that a reset may cut, in the reset runs, sends every fourth access to an unmapped word, starting with the first. The twelve runs take about 29 s of processor time together on the RTL on a shared machine, of which the long run takes 17 to 18 s.
 
 Checks
 ------
@@ -81,6 +81,9 @@ On the ``clk`` side, in every cycle after the first reset:
 Over APB:
 
 - Every access takes at least 4 cycles of ``apb_pclk`` and has a completion, unless an APB reset ends it.
+- An access that must be refused completes with PSLVERR in exactly 4 cycles, or 5 if its setup cycle is the first after ``apb_presetn`` rises.
+- Whenever an access completes with PSLVERR, ``apb_prdata`` holds the data of the last OKAY read, or 0 after an APB reset.
+- ID reads revision 0x02 in every run.
 - STATUS is read at points where its value is known and compared as a whole word.
 - After each frame, all 28 sums and PAIRS equal the case file.
 
@@ -99,6 +102,8 @@ In the sweeps the reset is asserted at each ``clk`` cycle from 12 cycles before 
 - core reset: a read completes OKAY with the data from before the reset, or with PSLVERR. A write completes OKAY or with PSLVERR, and the register reads 0 after the reset and again 200 ns later, so a write carried out after the reset, or twice, is caught.
 - APB reset: the access completes OKAY with the right data before the reset takes hold, or is ended. A written register then holds the old or the new value, and the first read after the reset returns another register's value, not stale read data.
 - both resets: as for the core reset, and the access may also be ended.
+
+After its sweep, each of the three runs makes an unmapped read and, after a second reset, an unmapped write in the first cycle after its kind of reset, and both must be refused. ID is read just before each reset, so that an APB reset must show as ``apb_prdata`` cleared. More refused accesses follow once the core runs, and then every mapped register is read back, against the reset values or, after an APB reset alone, the values written before it.
 
 Figures
 -------
@@ -160,3 +165,5 @@ With these the draw gives 30 of 30 caught over all modules and 18 of 20 in contr
 
 - The clock-gate enable of the Sn01 operand copies stuck at 1, so the copies load in every cycle. Their source is the S normalization register, which loads only in the cycle before the copies' own load edge and then holds. The first copy therefore loads the same value in every cycle, and the schedule reads the second copy only in the first cycle after its load edge, when it still holds the same value. During a reset the gate is open in both cases.
 - The reset term of the clock gate of the c22 sign register stuck at 0, so the register is not loaded during a reset. The register has no reset and only carries the sign of each pair's own cofactor, which is loaded in every round before the pair reads it. The value that it holds after a reset reaches only the status of slots with no accepted pair, and neither the residual stream (``res_tdata`` is zero while ``res_tvalid`` is low) nor the sums (loaded only for an accepted pair) use that status. The first pair after a core reset can be accepted only after an APB write, many rounds after the register has been loaded again.
+
+On the 1.2 sources the draw gives the same totals. It takes two mutants from the new address decode of the APB slave (``readable`` stuck at 1 and ``refused`` stuck at 0), and the ``map`` run catches both. A second draw (``--seed 2``) takes four from the APB slave. It catches the three of them that lie in the decode or the access control, and one survives, the load enable of the request data stuck at 1. The master holds ``apb_paddr``, ``apb_pwrite`` and ``apb_pwdata`` for the whole access, and the core takes the request data within three ``clk`` cycles of the request rising, long before an APB reset can end the access. The extra loads therefore change no output at the stated clocks.

@@ -55,7 +55,7 @@ define inputs_list
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
-.PHONY: synth floorplan place cts global-route route eco final gds views views-readback run-record own-checks ci-flow flow-checks check-floorplan FORCE
+.PHONY: synth floorplan place cts global-route route eco final gds views views-readback run-record own-checks own-checks-run ci-flow flow-checks check-floorplan FORCE
 FORCE:
 .DELETE_ON_ERROR:
 
@@ -155,15 +155,19 @@ GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap
 GDS_CELLS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 PYTHON_EXE ?= python3
 
-$(GAE_BUILD_DIR)/6_final.gds: $(GAE_BUILD_DIR)/6_final.odb $(GAE_ROOT)/flow/stream_def.py
+define stream_gds
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --output $(GAE_BUILD_DIR)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(GAE_BUILD_DIR)
-	set -o pipefail; $(PYTHON) $(GAE_ROOT)/flow/stream_def.py $(GAE_BUILD_DIR)/6_final.def $(GAE_BUILD_DIR)/6_final.stream.def \
-	  | tee $(GAE_BUILD_DIR)/logs/6_stream_def.log
-	set -o pipefail; GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=gae -rd in_def=$(GAE_BUILD_DIR)/6_final.stream.def \
-	  -rd in_files="$(GDS_CELLS)" -rd seal_file="" -rd out_file=$(GAE_BUILD_DIR)/6_final.new.gds -rd tech_file=$(GAE_BUILD_DIR)/klayout.lyt \
-	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(GAE_BUILD_DIR)/logs/6_gds.log
-	mv $(GAE_BUILD_DIR)/6_final.new.gds $@
+	  --output $(1)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(1)
+	set -o pipefail; $(PYTHON) $(GAE_ROOT)/flow/stream_def.py $(1)/6_final.def $(1)/6_final.stream.def \
+	  | tee $(1)/logs/6_stream_def.log
+	set -o pipefail; GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=gae -rd in_def=$(1)/6_final.stream.def \
+	  -rd in_files="$(GDS_CELLS)" -rd seal_file="" -rd out_file=$(1)/6_final.new.gds -rd tech_file=$(1)/klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(1)/logs/6_gds.log
+	mv $(1)/6_final.new.gds $(1)/6_final.gds
+endef
+
+$(GAE_BUILD_DIR)/6_final.gds: $(GAE_BUILD_DIR)/6_final.odb $(GAE_ROOT)/flow/stream_def.py
+	$(call stream_gds,$(GAE_BUILD_DIR))
 
 final: $(GAE_BUILD_DIR)/6_final.odb
 gds: $(GAE_BUILD_DIR)/6_final.gds
@@ -214,6 +218,9 @@ CLOCK_CHECKS = func:ss func:ff shift:ss shift:ff
 OWN_CHECKS = clock_tree vt_share fanout floorplan scan_shift four_state
 
 own-checks: views
+	@$(MAKE) --no-print-directory own-checks-run
+
+own-checks-run:
 	@mkdir -p $(GAE_BUILD_DIR)/logs; failed=""; \
 	for check in $(CLOCK_CHECKS); do \
 	  mode=$${check%:*}; corner=$${check#*:}; \

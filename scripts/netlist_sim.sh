@@ -21,26 +21,13 @@ write_cell_models() {
   done
   mkdir -p "$(dirname "$output")"
 
-  # The kit repeats its UDPs in several files, so each is kept once. A flop output gets 20 ps of delay because the
-  # netlist runs without SDF, and with zero delay a flop late in the clock tree would take its neighbour's new value.
+  # scripts/cell_models.py keeps each of the kit's UDPs once, leaves out the timing gates that only specify reads,
+  # turns each cone of gates into one primitive or one UDP with the cone's own table for 0, 1 and x, and gives a flop
+  # output 20 ps of delay (the netlist runs without SDF, and with zero delay a flop late in the clock tree would take
+  # its neighbour's new value). On the 1.1 netlist vvp shifted the chains in 120 to 151 s with these models, and in
+  # about 340 s with the kit's models as written.
   # shellcheck disable=SC2086
-  awk -v flavours="L SL" '
-    BEGIN { split(flavours, flavour, " ") }
-    /^primitive / { name = $2; sub(/\(.*/, "", name); in_udp = 1; keep = !(name in seen); seen[name] = 1 }
-    in_udp { if (keep) udp = udp $0 "\n"; if (/^endprimitive/) in_udp = 0; next }
-    /^`timescale|^`celldefine|^`endcelldefine/ { next }
-    /^module / { in_module = 1; text = "" }
-    in_module {
-      line = $0
-      if (line ~ /^[ \t]*buf \((QN?), int_fwire_IQN?\);/) sub(/buf \(/, "buf #0.02 (", line)
-      text = text line "\n"
-      if (/^endmodule/) {
-        in_module = 0
-        for (i in flavour) { copy = text; gsub(/_ASAP7_75t_R/, "_ASAP7_75t_" flavour[i], copy); cells = cells copy }
-      }
-    }
-    END { printf "`timescale 1ns/1ps\n%s\n%s", udp, cells }
-  ' $files > "$output.new" || return 1
+  python3 "$(dirname "${BASH_SOURCE[0]}")/cell_models.py" "$output.new" L,SL $files || return 1
   mv "$output.new" "$output"
   if ! grep -q '^module SDFHx1_ASAP7_75t_L ' "$output"; then
     echo "the cell models in $output lack SDFHx1_ASAP7_75t_L"

@@ -183,7 +183,18 @@ def pins(axes, figure, layout):
                                      zorder=6))
 
 
-def draw(layout, title, path, width):
+def read_marks(path):
+    marks = []
+    for line in open(path):
+        fields = line.split()
+        if fields and fields[0] == "cell":
+            marks.append((float(fields[3]), float(fields[4])))
+    if not marks:
+        sys.exit(f"{path} lists no cells to mark")
+    return marks
+
+
+def draw(layout, title, path, width, marks=None):
     die, core = layout["die"], layout["core"]
     figure = plt.figure(figsize=(width / 100, width / 100 * 0.95), dpi=100)
     axes = figure.add_axes([0.01, 0.115, 0.98, 0.85])
@@ -225,6 +236,11 @@ def draw(layout, title, path, width):
     # PINS
     pins(axes, figure, layout)
 
+    # MARKED CELLS
+    if marks:
+        xs, ys = zip(*marks)
+        axes.scatter(xs, ys, s=28, facecolors="none", edgecolors="#d00000", linewidths=1.2, zorder=8)
+
     # SCALE BAR
     length = 50
     y = die[1] - 9
@@ -246,6 +262,9 @@ def draw(layout, title, path, width):
         Line2D([], [], color="none", label="M5 to M7 straps not drawn (too dense)"),
         Line2D([], [], color="none", label="signal pins by interface (pin count)"),
     ]
+    if marks:
+        handles.append(Line2D([], [], color="none", marker="o", markeredgecolor="#d00000", markerfacecolor="none",
+                              label=f"cells added by the ECO ({len(marks)})"))
     figure.legend(handles=handles, loc="lower left", bbox_to_anchor=(0.01, 0.005), ncol=2, fontsize=8.5,
                   frameon=False, handlelength=2.2, columnspacing=1.5)
     bar = figure.add_axes([0.62, 0.075, 0.3, 0.022])
@@ -264,9 +283,12 @@ def main():
     parser.add_argument("database", help="final database, such as build/.../6_final.odb")
     parser.add_argument("png")
     parser.add_argument("--width", type=int, default=900, help="picture width in pixels")
+    parser.add_argument("--mark", help="record of an ECO whose 'cell NAME MASTER X Y' lines are marked")
     arguments = parser.parse_args()
     layout = read(dump(arguments.database))
-    draw(layout, f"gae layout overview ({os.path.basename(arguments.database)})", arguments.png, arguments.width)
+    marks = read_marks(arguments.mark) if arguments.mark else None
+    draw(layout, f"gae layout overview ({os.path.basename(arguments.database)})", arguments.png, arguments.width,
+         marks)
 
 
 if __name__ == "__main__":

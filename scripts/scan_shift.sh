@@ -20,6 +20,14 @@ done
 [ -f "$netlist" ] || fail "netlist $netlist is missing"
 [ -f "$report" ] || fail "chain report $report is missing"
 
+# TIME-OUT
+# On the 1.1 netlist the shift (vvp alone, without the build) took 120 to 151 s here, on a machine shared with other
+# sessions' OpenROAD jobs and with a 4-thread job of our own. The limit of 540 s is 3.6 times the longest of these.
+# The older cell models took 311 s alone and overran 540 s under a sign-off run, a slowdown of more than 1.74 times,
+# so the limit leaves room for twice that slowdown. SCAN_SHIFT_TIMEOUT sets another limit in seconds.
+limit=${SCAN_SHIFT_TIMEOUT:-540}
+[[ $limit =~ ^[1-9][0-9]*$ ]] || fail "SCAN_SHIFT_TIMEOUT=$limit is not a whole number of seconds"
+
 # CHAIN REPORT
 # The kit's Verilog model of SDFH inverts at every flop, so a chain inverts when its length is odd. The report must
 # say that it counts inversions that way.
@@ -61,10 +69,13 @@ if ! iverilog -g2005 -s scan_shift_tb -o "$work/scan_shift.vvp" tests/netlist/sc
 fi
 
 # SHIFT
+start=$(date +%s)
 # shellcheck disable=SC2086
-timeout 540 vvp -n "$work/scan_shift.vvp" $expected > "$work/shift.log" 2>&1
+timeout "$limit" vvp -n "$work/scan_shift.vvp" $expected > "$work/shift.log" 2>&1
 status=$?
-[ $status -eq 124 ] && fail "the simulation timed out, see $work/shift.log"
+took=$(( $(date +%s) - start ))
+[ $status -eq 124 ] && fail "the simulation timed out after $limit s, see $work/shift.log"
+echo "scan shift: the simulation took $took s (limit $limit s)"
 grep '^chain ' "$work/shift.log"
 passed=$(grep -c '^chain [0-8]: pass, ' "$work/shift.log")
 if [ $status -ne 0 ] || [ "$passed" -ne 9 ] || ! grep -qx 'SCAN SHIFT PASS' "$work/shift.log"; then

@@ -142,9 +142,48 @@ def route_area(build, notes, eco_log):
     if not any("DRT-" in line for line in log.lines):
         text += " and no detailed route messages"
     if os.path.getmtime(log.path) > os.path.getmtime(eco_log.path):
-        text += ", and it was written after logs/5_3_eco.log, so it is not the log of the session that routed " \
-                "this layout"
+        text += ", and it was written after logs/5_3_eco.log, so it is not the log of the session whose routed " \
+                "database the ECO stage read"
     return notes.mark("n/a", "route-area", text + ".")
+
+
+# ECO STAGE
+ECO_COPIED = "nothing to repair: the routed database is copied unchanged"
+ECO_WRITTEN = "nothing to repair: the routed database is written unchanged"
+
+
+def eco_outcome(eco, routed_at):
+    """What the ECO stage did, as its log says: ("copied", None), ("written", None) or ("rerouted", changed cells).
+
+    flow/eco.tcl prints FLW-0071 when it finds nothing to repair and copies 5_route.odb (before commit 383d717 it
+    wrote its own session's database instead), and FLW-0072 with the count of changed cells when it repairs, after
+    which it routes the whole layout again. A log with neither, with both, or with a line of either that does not
+    parse tells nothing certain, so it stops the table.
+    """
+    kept = [index for index, line in enumerate(eco.lines) if "FLW-0071" in line]
+    repaired = [index for index, line in enumerate(eco.lines) if "FLW-0072" in line]
+    if len(kept) + len(repaired) != 1:
+        found = f"{len(kept)} FLW-0071 and {len(repaired)} FLW-0072 lines"
+        raise MissingFigure(f"{eco.name}: {found}, so the log does not tell whether the ECO stage copied the routed "
+                            "database or repaired and routed it again (one line of the two is expected)")
+    index = (kept or repaired)[0]
+    if index < routed_at:
+        raise MissingFigure(f"{eco.name}:{index + 1}: the stage's outcome comes before its FLW-0070 timing")
+    after = eco.lines[index + 1:]
+    if kept:
+        outcome = eco.parse(index, r"\[INFO FLW-0071\] (.*)").group(1)
+        if outcome not in (ECO_COPIED, ECO_WRITTEN):
+            raise MissingFigure(f"{eco.name}:{index + 1}: line does not parse: {eco.lines[index]}")
+        later = next((line for line in after if re.search(r"\b(RSZ|DPL|GRT|DRT)-\d+", line)), None)
+        if later:
+            raise MissingFigure(f"{eco.name}: FLW-0071 says the stage found nothing to repair, yet a repair, "
+                                f"placement or routing message follows it: {later}")
+        return ("copied" if outcome == ECO_COPIED else "written"), None
+    changed = int(eco.parse(index, r"\[INFO FLW-0072\] (\d+) cells new, resized or moved").group(1))
+    if "[INFO DRT-0198] Complete detail routing." not in after:
+        raise MissingFigure(f"{eco.name}: FLW-0072 says the stage repaired {changed} cells, but no 'Complete detail "
+                            "routing' (DRT-0198) line follows it, so the reroute did not finish in this log")
+    return "rerouted", changed
 
 
 # SIGN-OFF REPORT
@@ -219,8 +258,13 @@ def table(build, signoff):
         raise MissingFigure(f"{eco.name}: no [INFO FLW-0070] line")
     routed = eco.parse(index, rf"\[INFO FLW-0070\] routed and extracted: setup ({NUMBER}) ps, hold ({NUMBER}) ps, "
                        r"\d+ slew and \d+ load violations")
-    from_eco = "Taken from the first FLW-0070 line of logs/5_3_eco.log, which times the routed and extracted " \
-               "layout before the ECO stage repairs it."
+    outcome, changed = eco_outcome(eco, index)
+    if outcome == "rerouted":
+        from_eco = "Taken from the first FLW-0070 line of logs/5_3_eco.log, which times the routed and extracted " \
+                   "layout before the ECO stage repairs it."
+    else:
+        from_eco = "Taken from the FLW-0070 line of logs/5_3_eco.log, which times the routed and extracted layout. " \
+                   "The ECO stage found nothing to repair there (FLW-0071)."
     rows.append([
         "detailed route",
         notes.mark(routed.group(1), "route-eco", from_eco),
@@ -232,11 +276,20 @@ def table(build, signoff):
 
     final = repaired_stage(build, notes, "final extraction", "6_final.log", "6_final", r"final timing, func mode",
                            "'final timing, func mode'", final_cells)
-    from_final = "Taken from logs/6_final.log. The ECO log prints no timing after its reroute and no design area, " \
-                 "and the final stage adds only fill and decaps before it extracts the layout again."
+    if outcome == "rerouted":
+        done = f"The ECO stage changed {changed:,} cells (FLW-0072 in logs/5_3_eco.log) and routed the whole layout " \
+               "again, and its log prints no timing after the reroute and no design area."
+    elif outcome == "copied":
+        done = "The ECO stage found nothing to repair (FLW-0071 in logs/5_3_eco.log) and copied the routed database " \
+               "unchanged, without repair or reroute, so its log prints no timing after FLW-0070 and no design area."
+    else:
+        done = "The ECO stage found nothing to repair (FLW-0071 in logs/5_3_eco.log) and wrote its session's " \
+               "database without repair or reroute, so its log prints no timing after FLW-0070 and no design area."
+    from_final = f"Taken from logs/6_final.log. {done} The final stage adds only fill and decaps before it extracts " \
+                 "the layout again."
 
-    # The ECO stage locks the cells that its repair left alone, so its legalization counts only the few it moves
-    # and the final count stands in for it.
+    # The ECO stage prints no cell count: after a repair it legalizes only the cells that it moves, and with nothing
+    # to repair it places nothing. The final count stands in for it.
     cells = final[4] if "[#" in final[4] else notes.mark(final[4], "eco-final", from_final)
     rows.append(["ECO"] + [notes.mark(value, "eco-final", from_final) for value in final[1:4]]
                 + [cells, notes.mark(final[5], "eco-final", from_final)])

@@ -15,14 +15,28 @@ export SOC_POWER_LAYERS="M8 M9"
 export BLOCK_TOP_LAYER=${GAE_MAX_SIGNAL_LAYER:-M7}
 export OUTPUT_LOAD=10                                  # fF, the func SDC's set_load
 export ARC_TOLERANCE=2                                 # ps, model arc against flat timing with derates
-export READBACK_ARCS="pair_tdata[0] clk map_tdata[0] clk res_tdata[0] clk pair_tready clk
-  apb_pwdata[0] apb_pclk apb_prdata[0] apb_pclk"
 threads=4
 errors=0
 findings=0
 
 echo "views: $views"
 echo "logs: $work"
+
+# COMPARED ARCS
+# Every port that gae_ss.lib times against a clock, with that clock. A sample of six ports missed 21 arcs of the 1.1
+# models that were more than 2 ps from flat timing, map_tready among them.
+if ! READBACK_ARCS=$(awk '
+  /^ *pin\("/ { split($0, part, "\""); pin = part[2] }
+  /^ *related_pin : "/ { split($0, part, "\""); if (!(pin in clock)) { clock[pin] = part[2]; order[++count] = pin }
+                         else if (clock[pin] != part[2]) { print "port " pin " has arcs to two clocks"; exit 1 } }
+  END { if (count < 100) { print "gae_ss.lib times only " count " ports"; exit 1 }
+        for (i = 1; i <= count; i++) printf "%s %s ", order[i], clock[order[i]] }
+' "$views/gae_ss.lib" 2>&1); then
+  echo "Error: $READBACK_ARCS"
+  exit 1
+fi
+export READBACK_ARCS
+echo "compared ports: $(( $(echo "$READBACK_ARCS" | wc -w) / 2 ))"
 
 # FILES
 for view in gae.lef gae_ss.lib gae_ff.lib gae_func.sdc gae_shift.sdc gae.v gae_ss.spef gae_ff.spef gae.gds; do
