@@ -48,7 +48,8 @@ signoff:
 	$(MAKE) signoff-eco || status=1; \
 	exit $$status
 
-# The ECO half of make signoff, on a build folder that holds the 1.1 final database
+# The ECO half of make signoff, on a build folder that holds the 1.1 final database: the ECO, its timing in both modes
+# at SS, TT and FF, GDS and views, the sign-off command, our own checks and the read-back of the views
 signoff-eco:
 	$(MAKE) eco-views
 	@mkdir -p $(ECO_BUILD_DIR)/logs; status=0; \
@@ -56,6 +57,7 @@ signoff-eco:
 	  | tee $(ECO_BUILD_DIR)/logs/signoff.log; \
 	test $${PIPESTATUS[0]} -eq 0 || status=1; \
 	$(MAKE) eco-own-checks || status=1; \
+	$(MAKE) eco-views-readback || status=1; \
 	exit $$status
 
 # The release bars of the ECO layout, on the build folders of a finished make signoff

@@ -54,14 +54,28 @@ eco-diff: $(ECO_BUILD_DIR)/eco_patch.tcl
 # ECO STAGE
 # Cells added and placed, touched nets routed incrementally, then extraction, timing of both modes at SS, TT and FF,
 # and the final database, DEF, netlist and SPEF.
-# The router runs in a session of its own, on the placed database with its access points (eco/eco_place.tcl).
+# The router runs in a session of its own, on the placed database with its access points (eco/eco_place.tcl). The
+# chain report and the floorplan database of 1.1 go with it for our own checks, because the ECO changes neither.
 $(ECO_BUILD_DIR)/eco_placed.odb: $(ECO_BUILD_DIR)/eco_patch.tcl $(GAE_BUILD_DIR)/6_final.odb $(GAE_ROOT)/eco/eco_place.tcl $(SDC_FILES)
 	@mkdir -p $(ECO_BUILD_DIR)/logs $(ECO_BUILD_DIR)/reports
 	cp $(GAE_BUILD_DIR)/reports/scan_chains.txt $(ECO_BUILD_DIR)/reports/scan_chains.txt
+	cp $(GAE_BUILD_DIR)/2_floorplan.odb $(ECO_BUILD_DIR)/2_floorplan.odb
 	set -o pipefail; GAE_ECO_DIR=$(ECO_BUILD_DIR) $(RUN_OPENROAD) $(GAE_ROOT)/eco/eco_place.tcl 2>&1 | tee $(ECO_BUILD_DIR)/logs/eco_place.log
 
-$(ECO_BUILD_DIR)/6_final.odb: $(ECO_BUILD_DIR)/eco_placed.odb $(GAE_ROOT)/eco/eco_route.tcl $(SDC_FILES)
-	set -o pipefail; GAE_ECO_DIR=$(ECO_BUILD_DIR) $(RUN_OPENROAD) $(GAE_ROOT)/eco/eco_route.tcl 2>&1 | tee $(ECO_BUILD_DIR)/logs/eco_route_stage.log
+# Each round routes in one session and checks the layout around the change in the next, which ends the stage with
+# the final database when it finds no fault. A fault asks for another round, four at most.
+$(ECO_BUILD_DIR)/6_final.odb: $(ECO_BUILD_DIR)/eco_placed.odb $(GAE_ROOT)/eco/eco_route.tcl $(GAE_ROOT)/eco/eco_final.tcl $(SDC_FILES)
+	@set -o pipefail; for round in 1 2 3 4; do \
+	  echo "ECO routing round $$round"; \
+	  ECO_ROUND=$$round GAE_ECO_DIR=$(ECO_BUILD_DIR) $(RUN_OPENROAD) $(GAE_ROOT)/eco/eco_route.tcl 2>&1 \
+	    | tee $(ECO_BUILD_DIR)/logs/eco_route_stage_$$round.log || exit 1; \
+	  ECO_ROUND=$$round GAE_ECO_DIR=$(ECO_BUILD_DIR) $(RUN_OPENROAD) $(GAE_ROOT)/eco/eco_final.tcl 2>&1 \
+	    | tee $(ECO_BUILD_DIR)/logs/eco_final_$$round.log; \
+	  status=$${PIPESTATUS[0]}; \
+	  if [ $$status -eq 0 ]; then exit 0; fi; \
+	  if [ $$status -ne 3 ]; then exit 1; fi; \
+	done; \
+	exit 1
 
 # Both modes at SS, TT and FF, on the ECO layout and on the 1.1 layout for comparison, one session each.
 ECO_TIMING = func:ss func:tt func:ff shift:ss shift:tt shift:ff
@@ -97,7 +111,8 @@ $(ECO_BUILD_DIR)/stamps/view_%.done: $(ECO_BUILD_DIR)/6_final.odb $(GAE_ROOT)/fl
 	  $(GAE_ROOT)/flow/views.tcl 2>&1 | tee $(ECO_BUILD_DIR)/logs/7_view_$*.log
 	touch $@
 
-eco-views: $(ECO_BUILD_DIR)/6_final.gds $(foreach session,$(VIEW_SESSIONS),$(ECO_BUILD_DIR)/stamps/view_$(session).done)
+eco-views: $(ECO_BUILD_DIR)/6_final.gds $(ECO_BUILD_DIR)/reports/eco_timing.txt \
+  $(foreach session,$(VIEW_SESSIONS),$(ECO_BUILD_DIR)/stamps/view_$(session).done)
 	cp $(ECO_BUILD_DIR)/6_final.gds $(ECO_VIEWS_DIR)/gae.gds
 	cp $(ECO_BUILD_DIR)/6_final.spef $(ECO_VIEWS_DIR)/gae_ss.spef
 	cp $(ECO_BUILD_DIR)/6_final.spef $(ECO_VIEWS_DIR)/gae_ff.spef

@@ -2,7 +2,8 @@ set corners {ss ff}
 set ::clock_tree_built 1
 source $::env(GAE_ROOT)/flow/setup.tcl
 set eco_dir $::env(GAE_ECO_DIR)
-read_db $eco_dir/eco_placed.odb
+set round $::env(ECO_ROUND)
+read_db [expr {$round == 1 ? "$eco_dir/eco_placed.odb" : "$eco_dir/eco_routed.odb"}]
 read_sdc $root_dir/constraints/func.sdc
 source $platform_dir/setRC.tcl
 
@@ -16,7 +17,43 @@ set touched {}
 foreach net [$block getNets] {
   if {[llength [$net getGuides]]} { dict set touched [$net getName] 1 }
 }
-if {[dict size $touched] == 0} { utl::error FLW 98 "eco_placed.odb holds no guides" }
+if {[dict size $touched] == 0} { utl::error FLW 98 "the placed database holds no guides" }
+
+# REPAIR ROUNDS
+# The router does not check corner spacing against the held wires, and sign-off found four such faults between new
+# and held wires after the first round. A later round routes every touched net again, with an obstruction over each
+# fault of the rounds before that names a touched net, which keeps the new wires off those corners. Faults between
+# untouched nets alone come from the edge of the checked box, and are left to sign-off's check of the whole layout.
+set routed_again $touched
+set obstructions {}
+set units [$block getDbUnitsPerMicron]
+set margin 0.04
+for {set earlier 1} {$earlier < $round} {incr earlier} {
+  set handle [open $reports/eco_check_$earlier.rpt]
+  set text [read $handle]
+  close $handle
+  foreach {-> names x1 y1 x2 y2 layer} [regexp -all -inline {srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $text] {
+    set faulty 0
+    foreach source $names {
+      if {[regexp {^net:(.+)$} $source -> name] && [dict exists $touched $name]} { set faulty 1 }
+    }
+    if {!$faulty} continue
+    lappend obstructions [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+      [expr {round(($x1 - $margin) * $units)}] [expr {round(($y1 - $margin) * $units)}] \
+      [expr {round(($x2 + $margin) * $units)}] [expr {round(($y2 + $margin) * $units)}]]
+  }
+}
+if {$round > 1} {
+  if {![llength $obstructions]} { utl::error FLW 99 "round $round has no fault of the rounds before to avoid" }
+  foreach name [dict keys $touched] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  utl::info FLW 100 "round $round: the touched nets routed again under [llength $obstructions] obstructions"
+}
+foreach net [$block getNets] {
+  if {![dict exists $routed_again [$net getName]]} { $net clearGuides }
+}
 
 # HELD WIRES
 # An untouched net is a special net while the router runs, with its wires as special wires, so that the router
@@ -28,7 +65,7 @@ set held {}
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
+  if {[$net isSpecial] || [dict exists $routed_again [$net getName]]} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
   set swire [odb::dbSWire_create $net ROUTED]
@@ -51,9 +88,9 @@ foreach net [$block getNets] {
   $net setSpecial
   lappend held $net $wire
 }
-utl::info FLW 92 "[expr {[llength $held] / 2}] untouched nets held as special wires"
+utl::info FLW 92 "[expr {[llength $held] / 2}] nets held as special wires"
 
-set route_log $eco_dir/logs/eco_route.log
+set route_log $eco_dir/logs/eco_route_$round.log
 utl::redirectFileBegin $route_log
 set failed [catch {
   detailed_route -no_pin_access -output_drc $reports/eco_drc.rpt -output_maze $eco_dir/logs/eco_maze.log -droute_end_iter 64 \
@@ -76,38 +113,7 @@ set counts [regexp -all -inline {Number of violations = (\d+)} $route_text]
 if {![llength $counts]} { utl::error FLW 94 "the router printed no violation count, see $route_log" }
 set violations [lindex $counts end]
 if {$violations} { utl::error FLW 89 "the routed ECO has $violations violations, see $reports/eco_drc.rpt" }
-check_antennas -report_file $reports/eco_antennas.rpt
+foreach obstruction $obstructions { odb::dbObstruction_destroy $obstruction }
 
-# FILL
-# The rows are filled again as the final stage fills them, so the fill differs from the start layout only in the
-# gaps that the new cells changed.
-set fill_cells {}
-foreach vt {L SL} {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { lappend fill_cells ${cell}_ASAP7_75t_$vt }
-}
-filler_placement $fill_cells
-check_placement -verbose
-global_connect
-
-# FINAL DATABASE, DEF AND NETLIST
-# These are written ahead of extraction, which drops the router's patches from the database.
-write_db $eco_dir/6_final.odb
-write_def $eco_dir/6_final.def
-write_verilog $eco_dir/6_final.v
-
-# EXTRACTION AND TIMING
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $eco_dir/6_final.spef
-read_spef -corner ss $eco_dir/6_final.spef
-read_spef -corner ff $eco_dir/6_final.spef
-set setup [sta::worst_slack -max]
-set hold [sta::worst_slack -min]
-utl::info FLW 86 [format "after the ECO, func mode: setup %.1f ps, hold %.1f ps" $setup $hold]
-report_checks -path_delay max -through [get_pins eco_cell_*/*] -group_path_count 10 -format full_clock_expanded \
-  > $reports/eco_new_paths_setup.rpt
-report_checks -path_delay min -through [get_pins eco_cell_*/*] -group_path_count 10 -format full_clock_expanded \
-  > $reports/eco_new_paths_hold.rpt
-if {$setup < 0 || $hold < 0} {
-  utl::error FLW 87 "the ECO layout misses timing in func mode, see $reports/eco_new_paths_*.rpt"
-}
+# Guides are put back from the placed database, so that a later round finds the touched nets.
+write_db $eco_dir/eco_routed.odb
