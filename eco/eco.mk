@@ -55,11 +55,10 @@ eco-diff: $(ECO_BUILD_DIR)/eco_patch.tcl
 # Cells added and placed, touched nets routed incrementally, then extraction, timing of both modes at SS, TT and FF,
 # and the final database, DEF, netlist and SPEF.
 # The router runs in a session of its own, on the placed database with its access points (eco/eco_place.tcl). The
-# chain report and the floorplan database of 1.1 go with it for our own checks, because the ECO changes neither.
+# chain report of 1.1 goes with it for our own checks, because the ECO changes no chain.
 $(ECO_BUILD_DIR)/eco_placed.odb: $(ECO_BUILD_DIR)/eco_patch.tcl $(GAE_BUILD_DIR)/6_final.odb $(GAE_ROOT)/eco/eco_place.tcl $(SDC_FILES)
 	@mkdir -p $(ECO_BUILD_DIR)/logs $(ECO_BUILD_DIR)/reports
 	cp $(GAE_BUILD_DIR)/reports/scan_chains.txt $(ECO_BUILD_DIR)/reports/scan_chains.txt
-	cp $(GAE_BUILD_DIR)/2_floorplan.odb $(ECO_BUILD_DIR)/2_floorplan.odb
 	set -o pipefail; GAE_ECO_DIR=$(ECO_BUILD_DIR) $(RUN_OPENROAD) $(GAE_ROOT)/eco/eco_place.tcl 2>&1 | tee $(ECO_BUILD_DIR)/logs/eco_place.log
 
 # Each round routes in one session and checks the layout around the change in the next, which ends the stage with
@@ -122,7 +121,11 @@ eco-views-readback: eco-views
 	  $(GAE_ROOT)/scripts/views_readback.sh $(ECO_VIEWS_DIR) 2>&1 | tee $(ECO_BUILD_DIR)/logs/views_readback.log
 
 # OWN CHECKS ON THE ECO LAYOUT
-eco-own-checks: eco-views
+# The floorplan check reads the starting utilization from the floorplan database, which the ECO does not change.
+$(ECO_BUILD_DIR)/2_floorplan.odb: $(GAE_BUILD_DIR)/2_floorplan.odb
+	cp $< $@
+
+eco-own-checks: eco-views $(ECO_BUILD_DIR)/2_floorplan.odb
 	$(MAKE) --no-print-directory own-checks-run GAE_BUILD_DIR=$(ECO_BUILD_DIR) GAE_VIEWS_DIR=$(ECO_VIEWS_DIR)
 
 # RECORD OF THE ECO RUN
