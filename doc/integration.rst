@@ -64,7 +64,7 @@ The power at TT on the workload test (14 multipliers, 0.889 ns) is 75.4 mW in ru
 Views
 -----
 
-``make views`` writes the hand-off views into ``build/views/`` from the final database, and ``make views-readback`` reads each one back with the tool that consumes it.
+The hand-off views of release 1.2 come from the ECO layout: ``make eco-views`` writes them into ``build/views_eco/``, and ``make eco-views-readback`` reads each one back with the tool that consumes it. ``make views`` and ``make views-readback`` do the same for the 1.1 layout, into ``build/views/``.
 
 .. list-table::
    :header-rows: 1
@@ -91,20 +91,21 @@ Views
      - ``gae_func.sdc``, ``gae_shift.sdc``
      - written by the tool with the tree built, standing alone
 
-The read-back of run ``signoff_rc3`` loaded the technology LEF, ``gae.lef`` and both Liberty files into OpenROAD and linked a one-instance top, with every LEF pin matched by a Liberty port. It then read each SDC with the netlist and SPEF into OpenSTA at SS and FF. It found 432 signal pins (260 west on M4, 105 south and 67 north on M5), ``VDD`` and ``VSS`` on M8 and M9, obstructions over the whole outline on M1 to M7, and 434 ports in each Liberty file. Flat timing from the views gave +31.7 ps setup at SS and +9.0 ps hold at FF in ``func``, as sign-off did, and +4.60 ns and +6.1 ps in ``shift``, with no unconstrained endpoint. The ``shift`` view leaves ``scan_en`` free, so its hold figure (on a scan input) covers paths that sign-off's ``shift`` mode does not time. The GDS has one top cell with the macro's outline, and its SRAM cells are empty.
+The read-back of the views of run ``eco_rc2`` loaded the technology LEF, ``gae.lef`` and both Liberty files into OpenROAD and linked a one-instance top, with every LEF pin matched by a Liberty port. It then read each SDC with the netlist and SPEF into OpenSTA at SS and FF. It found 432 signal pins (260 west on M4, 105 south and 67 north on M5), ``VDD`` and ``VSS`` on M8 and M9, obstructions over the whole outline on M1 to M7, and 434 ports in each Liberty file. Flat timing from the views gave +31.6 ps setup at SS and +9.0 ps hold at FF in ``func``, as sign-off did, and +4.60 ns and +6.1 ps in ``shift``, with no unconstrained endpoint. The ``shift`` view leaves ``scan_en`` free, so its hold figure (on a scan input) covers paths that sign-off's ``shift`` mode does not time. The GDS has one top cell with the macro's outline, and its SRAM cells are empty.
 
 The Liberty models hold setup, hold and clock-to-output arcs for every connected port except ``scan_en`` and ``scan_mode``, which the ``func`` mode holds low. The sixteen unconnected inputs (``apb_paddr[1:0]``, ``apb_pwdata[31:18]``) have no arc. No boundary arc passes through an SRAM, so none rests on the SRAMs' typical-only model. Inside the macro, the SRAM paths are timed with that model and a 10% derate, and their figures are estimates.
 
 The arcs carry the derates of the ``func`` SDC (5% on cells and wires, 10% on the SRAMs), so the SoC reads the macro at its flat figures and must exempt the instance from its own cell derates. ``write_timing_model`` sets the SDC's derates aside while it times the block, so ``flow/views.tcl`` times every arc flat once more in the same session, with the derates and without them, and builds the difference into the written arc:
 
 - a setup or hold arc is moved by the difference, which holds the late data and early capture clock of setup, or the reverse for hold;
-- a clock-to-output table is scaled by the ratio, with the late derate in ``gae_ss.lib`` and the early one in ``gae_ff.lib``, because one table serves both path delays and the SoC times setup at SS and hold at FF;
-- in ``gae_ff.lib`` the clock-to-output table is first moved down from the longest path, from which the tool builds it, to the shortest;
+- a clock-to-output table is replaced by flat timing with the derates at each of its loads and at the SDC's 10 fF, which becomes an index point of its own, with the late paths in ``gae_ss.lib`` and the early ones in ``gae_ff.lib``, because one table serves both path delays and the SoC times setup at SS and hold at FF. Its transition table holds the port's flat slew;
 - a clock tree path arc is scaled by the ratio of the tree's early or late latency.
 
-The view's log gives the range of the moves and ratios, and how far the written checks stood from flat timing without derates. The read-back compares the arcs of ``gae_ss.lib`` with flat timing at SS on max paths and those of ``gae_ff.lib`` with flat timing at FF on min paths, both with derates, and fails when an arc is more than 2 ps away. On the layout of ``signoff_rc3`` the checks agree to 0.1 ps, and the clock-to-output arcs read 0.6 to 2.0 ps short of flat timing, because the tool builds their load tables from the output driver alone. ``pair_tready`` at SS is 2.0 ps short on the rising edge, which is over the read-back's limit, so the read-back of this run ends with one error. The SoC must allow 2 ps on the clock-to-output arcs.
+The tool's own clock-to-output tables lump the load at the output driver, ahead of the port wire, and were 0.5 to 6.5 ps short of flat timing at 10 fF on the 1.1 layout before any derate (6.5 ps on ``map_tready``). Scaling them by the derate ratio, as the views of 1.1 did, kept that shortfall, so those models are up to 6.8 ps optimistic at SS and 7.4 ps at FF on some outputs. The read-back of 1.1 compared six ports and saw only ``pair_tready``, 2.0 ps short. The load index of the new tables is the external load plus the port capacitance of the model, which is what a reader adds up.
 
-Port arcs of ``gae_ss.lib`` against flat timing at SS on max paths (input slew 0, 10 fF on outputs, run ``signoff_rc3``):
+The view's log gives the range of the moves, and how far the tool's tables and checks stood from flat timing. The read-back compares the arcs of ``gae_ss.lib`` with flat timing at SS on max paths and those of ``gae_ff.lib`` with flat timing at FF on min paths, both with derates, for every port that a model times against a clock, and fails when an arc is more than 2 ps away. On the ECO layout of run ``eco_rc2`` it compared 412 ports, 824 arcs in each model, and every arc was within 0.05 ps of flat timing. The read-back of 1.1, which compared six ports, ended with one error (``pair_tready`` 2.0 ps short at SS).
+
+Port arcs of ``gae_ss.lib`` against flat timing at SS on max paths (input slew 0, 10 fF on outputs, run ``eco_rc2``):
 
 .. list-table::
    :header-rows: 1
@@ -133,33 +134,40 @@ Port arcs of ``gae_ss.lib`` against flat timing at SS on max paths (input slew 0
    * - ``res_tdata[0]`` clock to output
      - ``clk``
      - rise
-     - 393.7
      - 394.4
-     - -0.7
+     - 394.4
+     - 0.0
      - 375.6
    * - ``pair_tready`` clock to output
      - ``clk``
      - rise
-     - 564.0
      - 566.0
-     - -2.0
+     - 566.0
+     - 0.0
      - 539.0
+   * - ``map_tready`` clock to output
+     - ``clk``
+     - rise
+     - 440.5
+     - 440.5
+     - 0.0
+     - 419.5
    * - ``apb_pwdata[0]`` setup
      - ``apb_pclk``
      - rise
-     - 44.1
-     - 44.1
+     - 43.6
+     - 43.6
      - 0.0
-     - 38.8
+     - 38.3
    * - ``apb_prdata[0]`` clock to output
      - ``apb_pclk``
      - rise
-     - 183.1
-     - 183.8
-     - -0.7
-     - 175.0
+     - 184.6
+     - 184.6
+     - 0.0
+     - 175.8
 
-Port arcs of ``gae_ff.lib`` against flat timing at FF on min paths (input slew 0, 10 fF on outputs, run ``signoff_rc3``):
+Port arcs of ``gae_ff.lib`` against flat timing at FF on min paths (input slew 0, 10 fF on outputs, run ``eco_rc2``):
 
 .. list-table::
    :header-rows: 1
@@ -188,31 +196,38 @@ Port arcs of ``gae_ff.lib`` against flat timing at FF on min paths (input slew 0
    * - ``res_tdata[0]`` clock to output
      - ``clk``
      - rise
-     - 211.5
      - 212.2
-     - -0.6
+     - 212.2
+     - 0.0
      - 223.3
    * - ``pair_tready`` clock to output
      - ``clk``
      - rise
-     - 309.6
      - 311.4
-     - -1.8
+     - 311.4
+     - 0.0
      - 327.8
+   * - ``map_tready`` clock to output
+     - ``clk``
+     - rise
+     - 238.2
+     - 238.2
+     - 0.0
+     - 250.7
    * - ``apb_pwdata[0]`` hold
      - ``apb_pclk``
      - rise
-     - -2.6
-     - -2.6
+     - -2.4
+     - -2.4
      - 0.0
-     - -5.9
+     - -5.6
    * - ``apb_prdata[0]`` clock to output
      - ``apb_pclk``
      - rise
-     - 88.5
-     - 89.2
-     - -0.6
-     - 93.8
+     - 89.6
+     - 89.6
+     - 0.0
+     - 94.3
 
 Clocks and port timing
 ----------------------

@@ -6,7 +6,33 @@ Release 1.2
 
 Release 1.2 is a functional ECO of the 1.1 layout. The APB slave refuses an unmapped word, and a write to ID, SUM0 to SUM27 or PAIRS, with PSLVERR after the four cycles of a refusal, and ID reads revision 0x02 (interface note, Registers). The 1.1 RTL, constraints and flow stay as they are, so ``make`` still builds the 1.1 final database. The change is a patch in ``eco/`` that ``make eco-sources`` applies to a copy in the build folder, and the ECO stage (``eco/eco_place.tcl``, ``eco/eco_route.tcl``) edits a copy of the 1.1 final database: 19 cells added, none of the start cells moved, and only the 39 touched nets routed. ``signoff/gae_eco.toml`` includes the same locked limits, holds the ports, pins, pin order, outline, placement and clock tree of 1.1 by its ``[frozen]`` table, and bounds the cells added, moved and the nets rerouted.
 
-RELEASE_12_RUNS
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - command
+     - verdict
+   * - ``eco_rc1``, at 74dc51a
+     - ``make signoff-eco`` on the build folder of ``signoff_rc4``, with ``signoff run signoff/gae_eco.toml --record``
+     - SIGNOFF FAIL on routing alone, four M3 corner-spacing faults between new and held wires; the floorplan own check could not read the 1.1 floorplan database
+   * - ``eco_rc2``, at d345a34
+     - the same, with routing in rounds and a repair round
+     - SIGNOFF PASS, 29 checks passed; our own checks passed; the read-back of the views ended with no error over all 412 ports
+   * - ``eco_rc2``
+     - ``signoff run signoff/gae_eco.toml --release``
+     - SIGNOFF PASS, 30 checks passed with the record compared (``runs/release.rst``)
+
+The ECO added 19 cells and routed 39 nets, as the logic difference gave. No cell of 1.1 moved, and the ports, pins, pin order, outline and clock tree are those of 1.1. Setup at SS is +31.6 ps against +31.7 ps in 1.1, hold at FF +9.0 ps as before, with the same worst paths in both modes, and power is 75.4 mW as before. ``runs/eco_12.rst`` is the record.
+
+Release 1.2 was not built by one ``make signoff`` from a clean clone of one commit. Its ECO half ran on the build folder of ``signoff_rc4``, which ``make signoff`` had built from a clean clone of 383d717. The files that build the 1.1 database are the same at d345a34, except for one line of ``flow/eco.tcl`` that gives a copied database the present time. A clean clone of 3b5779f (``signoff_rc5``) stopped in detailed routing when it ran out of memory, while the ECO trials shared the machine, and was not restarted. That run stays open.
+
+The patched RTL is ``rtl/`` with ``eco/rtl.patch``, and ``make eco-sources`` builds it. ``make`` at any later commit still builds the final database of 1.1, because ``rtl/``, ``constraints/`` and the flow scripts that build it stay as they were. 1.1 itself is rebuilt by ``make signoff`` at 383d717, and 1.0 by ``make signoff`` at ac65452.
+
+These weaknesses stay with 1.2, besides those of 1.1 below:
+
+- the cell that drove the D input of ``u_apb.error_wait`` in 1.1 (``_131643_``) has no load now, because the frozen placement keeps it;
+- the router does not check corner spacing against held wires, and the ECO's own check covers only the change and a 3 um margin around it. Sign-off checks the whole layout;
+- the base flow's timing ECO stage still routes the whole layout again whenever it repairs anything, and the layout has no spare cells, so no later change can be made in metal alone.
 
 Release 1.1
 -----------
@@ -43,7 +69,7 @@ These weaknesses stay with 1.1:
 
 - the SRAMs' inputs keep 694 hold buffers for their 50 ps hold;
 - the latest clock pins lie in the gap between the SRAM stacks at the north-middle of the die, which both trees feed from 40 to 50 um away;
-- the clock-to-output arcs of the models read up to 2 ps short of flat timing, and those of ``gae_ff.lib`` follow the shortest path. The read-back of the views ends with one error for that reason, ``pair_tready`` at SS being 2.0 ps short against its 2 ps limit;
+- the clock-to-output arcs of the models read up to 2 ps short of flat timing on the six ports that the read-back then compared, and those of ``gae_ff.lib`` follow the shortest path. The read-back of the views ends with one error for that reason, ``pair_tready`` at SS being 2.0 ps short against its 2 ps limit. Compared over every port since, the 1.1 models are up to 6.8 ps optimistic at SS and 7.4 ps at FF (``map_tready``). The views of 1.2 fix this;
 - the SRAMs have typical-only timing models and empty layouts, so their paths are estimates and the SoC stream-out must supply their cells;
 - the macro was checked in R0 only.
 

@@ -1,6 +1,22 @@
 Release runs
 ============
 
+Release 1.2
+-----------
+
+Release 1.2 is the ECO layout of run ``eco_rc2``, ``make signoff-eco`` at commit d345a34 on the build folder of ``signoff_rc4``. Its release run was ``make signoff-release`` (``signoff run signoff/gae_eco.toml --release --out build/signoff/release``) after the sign-off run that wrote the ``gae_eco`` rows of ``runs/signoff.csv``. It shared the machine with that run's own checks and took 21 minutes:
+
+::
+
+    PASS  frozen       6 of 6 items passed, 339 s
+    PASS  routing      6 of 6 items passed, 1046 s
+    PASS  drc          3 of 3 items passed, 1053 s
+    PASS  mutants      2 of 2 items passed, 1061 s
+    PASS  gatesim      24 of 24 items passed, 1240 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS gae_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 Release 1.1
 -----------
 

@@ -40,3 +40,7 @@ signoff_rc3,bb4973f,eco,31.7,0,9.0,,,83011,,nothing to repair; the database writ
 signoff_rc3,bb4973f,final,31.7,0,9.0,,,83011,,sign-off FAIL on routing; drc and lvs from the lost patches and six short wire ends
 signoff_rc3,383d717,final,31.66,0,9.04,,0,83011,,ECO stage copies the routed database; SIGNOFF PASS (28 passed); 3516 hold buffers; clock skew 63.5 ps SS and 44.3 ps FF; port skew 32.6 ps; 75.36 mW
 signoff_rc4,383d717,final,31.66,0,9.04,,0,83011,,make signoff from a clean clone of 383d717: SIGNOFF PASS (28 passed) and --release PASS (29 passed); every figure equals signoff_rc3 except the RTL simulation time; own check scan_shift timed out under load and passed when run alone
+eco_rc1,74dc51a,eco,31.6,0,9.0,,0,83030,,functional ECO of 1.2 on signoff_rc4's build: 19 cells added; 39 nets routed around held wires; 13 min 21 s on 8 threads; no router violation
+eco_rc1,74dc51a,final,31.58,0,9.04,,4,83030,,SIGNOFF FAIL gae_eco on routing alone: 4 M3 corner-spacing faults between new and held wires; floorplan own check could not read the 1.1 floorplan database
+eco_rc2,d345a34,eco,31.6,0,9.0,,0,83030,,routing in rounds: 8 faults naming a touched net after round 1 and none after round 2; about 17 min on 8 threads with placement taken from eco_rc1
+eco_rc2,d345a34,final,31.58,0,9.04,,0,83030,,SIGNOFF PASS gae_eco (29 passed): 19 cells added; 0 moved; 39 nets rerouted; own checks passed; power 75.36 mW

@@ -2,54 +2,72 @@
 
 Gormanite-GAE is a generalized-ICP correspondence engine for lidar odometry, built as one flat ASAP7 hard macro (`gae`) at 1.125 GHz. For each pair of a scan point and a map point, each with a 3x3 covariance, it transforms the scan point by the frame's pose, inverts the summed covariance, and returns the Mahalanobis distance on a residual stream at a fixed latency. It also sums the pair's share of the 6x6 normal equations and gradient over frames of up to 65,536 pairs, in 28 64-bit sums that are read over APB. A map store of 1,024 records in eight SRAM macros is split in halves, so one half loads while a frame reads the other. The 125 products of a pair run on a pool of 14 shared 18x18 multipliers under a static schedule, one pair every 9 cycles (125 M pairs/s), with a latency of 83 cycles.
 
-![Layout overview](runs/overview.png)
+![Layout overview](runs/overview_eco.png)
 
-The picture shows the final layout of run `signoff_rc3`: the eight SRAMs in a row along the north side, the standard-cell density around them, the M8 and M9 supply straps, and the signal pins by interface on the west, north and south edges (`scripts/overview_picture.py`). The routed wiring is in `runs/routed.png`.
+The picture shows the final layout of release 1.2 (run `eco_rc2`): the eight SRAMs in a row along the north side, the standard-cell density around them, the M8 and M9 supply straps, the signal pins by interface on the west, north and south edges, and the 19 cells that the ECO of 1.2 added, ringed, beside the APB pins (`scripts/overview_picture.py`). The routed wiring of the 1.1 layout is in `runs/routed.png`.
 
 ## Status
 
-**Release 1.1 signed off.** `make signoff FLOW_THREADS=8` from a clean clone of commit 383d717 (run `signoff_rc4`, RTL b2ee3cf) ended in `SIGNOFF PASS gae: 28 passed`. Of our own checks, the scan shift simulation timed out at its 540 s limit while the release run below loaded the machine, so the `make signoff` target ended in an error. Run again alone on the same netlist, it passed in 5 minutes 11 seconds, and every other own check passed in the run. `signoff run signoff/gae.toml --release` on its build ended in `SIGNOFF PASS gae: 29 passed` with the record compared (`runs/release.rst`). Every figure of its report equals that of run `signoff_rc3` (the same layout, `runs/signoff_rc3.rst`) except the RTL simulation time, and it wrote the same `runs/signoff.csv`. The figures below come from `signoff_rc3`.
+**Release 1.2 signed off as an ECO of release 1.1, with one open item in how it was run.** Release 1.2 refuses an unmapped APB access, and a write to a read-only register, with PSLVERR, and reads revision 0x02 in ID (`doc/interface.rst`). It is a functional ECO on the final database of release 1.1: 19 cells added, no cell of 1.1 moved or removed, 39 nets routed (`runs/eco_12.rst`). Run `eco_rc2` was `make signoff-eco FLOW_THREADS=8` at commit d345a34 (its own checks with the floorplan-database rule of 0d80ad6) on the build folder of `signoff_rc4`, and ended in `SIGNOFF PASS gae_eco: 29 passed`. Our own checks passed on the ECO layout, and the read-back of its views, now over every port, ended with no error. `signoff run signoff/gae_eco.toml --release` on its build ended in `SIGNOFF PASS gae_eco: 30 passed`, with the record compared (`runs/release.rst`).
 
-Run `signoff_rc3` was `make signoff` from a clean clone of commit bb4973f. Its own sign-off failed on routing, drc and lvs, because of two faults in our flow: the ECO stage, which had nothing to repair, wrote a database from which extraction had dropped the router's patches, and six wire ends were streamed 6 units short. Commits f9676f2 and 383d717 fix both. At 383d717 the ECO and final stages, the GDS and the views were made again on the run's build folder, and sign-off and our own checks passed there before `signoff_rc4` repeated the whole run on that one commit.
+What is still open: release 1.2 was not built by one `make signoff` from a clean clone of one commit. The 1.1 half of that target was not repeated at these commits. Its database is that of `signoff_rc4` (a clean clone of 383d717, `SIGNOFF PASS gae: 28 passed`), and the files that build it are unchanged since then except for one line of `flow/eco.tcl` (93987b8, which gives a copied database the present time). A clean clone of 3b5779f (run `signoff_rc5`) had rebuilt 1.1 through global routing when its detailed routing was killed for lack of memory, while the ECO trials and `eco_rc1` shared the machine. It was not restarted.
 
-Release 1.0 is the layout of `signoff_rc1` and `signoff_rc2` (commit ac65452), which `make signoff` rebuilds from that commit (`doc/release.rst`).
+Release 1.1 stays signed off as before: `make signoff FLOW_THREADS=8` from a clean clone of commit 383d717 (run `signoff_rc4`) ended in `SIGNOFF PASS gae: 28 passed`, and `--release` in `SIGNOFF PASS gae: 29 passed`. Release 1.0 is the layout of `signoff_rc1` and `signoff_rc2` (commit ac65452). `doc/release.rst` says how each release is rebuilt.
 
-The RTL is frozen at commit b2ee3cf. The frozen outline is a die of 219.024 x 168.480 um (36,901 um²), with a core of 213.408 x 164.160 um from 53.1% utilization at 1.300:1, and the specification's limits hold the die area.
+The RTL of 1.1 is frozen at commit b2ee3cf, and the RTL of 1.2 is that RTL with `eco/rtl.patch`. The frozen outline is a die of 219.024 x 168.480 um (36,901 um²), with a core of 213.408 x 164.160 um from 53.1% utilization at 1.300:1, and the specification's limits hold the die area.
 
-Closed on the layout of `signoff_rc3`: setup and hold in both modes at SS, TT and FF, slew and load, clocks and port skew, the function checks (bench 16 of 16 items, coverage 100% of lines and 97.6% of branches, mutants 30 of 30, and 18 of 20 in control logic with two survivors that no input sequence can tell apart (testbench note), gate-level simulation of the synthesized and the final netlist), equivalence and the RTL check, structure, crossings, constraints and exceptions, placement, macros, the grid, routing, the static IR drop on both rails, power, DRC and LVS, the size, outline and throughput goals. The run wrote `runs/signoff.csv`. Antenna rules do not exist in the kit, so that check is not applicable. Our own checks passed: clock insertion and skew at every flop and SRAM clock pin in both modes at SS and FF, the SLVT share, fanout with the list of cloned registers, the floorplan on the final layout, the scan shift through all nine chains and the four-state simulation. The pending list is empty.
+Closed on the layout of `eco_rc2`: setup and hold in both modes at SS, TT and FF, slew and load, clocks and port skew, the function checks on the patched sources (bench 16 of 16 items, coverage 100% of lines and 97.3% of branches, mutants 30 of 30, and 18 of 20 in control logic with the same two survivors as in 1.1, gate-level simulation of the synthesized patched RTL and of the ECO netlist), equivalence of the ECO netlist with the synthesized patched RTL, the RTL check, structure, crossings, constraints and exceptions, the frozen check against the 1.1 final database (ports, pins, pin order, outline, placement and clock tree unchanged), placement, macros, the grid, routing, the static IR drop, power, DRC and LVS, and the goals of the ECO (19 cells added, 0 moved, 39 nets rerouted) and of the specification. The run wrote the records of both configurations into `runs/signoff.csv`. Antenna rules do not exist in the kit, so that check is not applicable. Our own checks passed on the ECO layout: clock insertion and skew at every flop and SRAM clock pin in both modes at SS and FF, the SLVT share, fanout with the list of cloned registers, the floorplan, the scan shift through all nine chains and the four-state simulation. The pending list holds one row of our own, for the clean-clone run that is still owed.
 
 Open and known weaknesses:
 
+- release 1.2 was not built by one `make signoff` from a clean clone, as said above.
+- the ECO left one cell without a load: `_131643_`, the AND3 that drove the D input of `u_apb.error_wait` in 1.1, because the frozen placement keeps every cell of 1.1.
+- the router does not check corner spacing against the wires that the ECO holds, so the ECO checks the layout around the change after each routing round and repairs what it finds there (two rounds in `eco_rc2`). Only sign-off's check of the whole layout covers the rest.
+- the base flow's own ECO stage, which repairs timing, still routes the whole layout again whenever it repairs anything, and the 1.1 layout has no spare cells, so no change to it can be made in metal alone. Both stay open in 1.2.
+- the Liberty models of 1.1 were up to 6.8 ps optimistic at SS and 7.4 ps at FF on some clock-to-output arcs (`map_tready` the worst), which the read-back of 1.1, sampling six ports, did not show. The views of 1.2 are timed flat at each load, and the read-back now compares every port (integration notes, Views).
+- a second mutant draw on the patched sources (`--seed 2`) leaves the load enable of the APB request data stuck at 1 alive. The master holds the address and data for the whole access, so no test at the stated clocks can see it (testbench note). This was reasoned, not proved.
 - the SRAMs' inputs keep 694 hold buffers, because their 50 ps hold time exceeds what a clock one tree level early can take off within the skew budget.
-- the latest clock pins (283.5 ps at SS) are map-store registers in the gap between the SRAM stacks at the north-middle of the die (`u_map_store.map_record[31]` at x = 115 um, y = 156 um), which both trees feed from buffers 40 to 50 um away. Moving leaf drivers to nearer feed nets did not pull them in (`runs/clock_tree_11.rst`).
-- the pair capture registers moved one tree level up come 32.6 ps before the mean arrival at SS, 2.4 ps inside the 35 ps target for port skew.
-- power fell by 0.2 mW only, to 75.4 mW, because most of the removed hold buffers sat on scan hops, which do not toggle in the workload.
-- the ECO stage routes the whole layout again whenever it repairs anything (53 minutes in 1.0), because the detailed router does not reuse the wires of a database that it reads. In `signoff_rc3` it had nothing to repair.
-- the Liberty models now carry the derates (integration notes, Views), but their clock-to-output arcs read up to 2 ps short of flat timing, and in `gae_ff.lib` they follow the shortest path, which suits hold and would be optimistic for setup. The read-back of the views of `signoff_rc3` ends with one error for that reason: `pair_tready` at SS is 2.0 ps short, against the read-back's 2 ps limit.
-- the scan shift simulation takes about 5 minutes alone, and its 540 s time-out was exceeded when it shared the machine with a sign-off run, as in `signoff_rc4`.
-- the GDS fault that `flow/stream_def.py` removes was seen on the layout without patches. On the patched layout the copy drops nothing, so the release layout does not exercise it.
+- the latest clock pins (283.5 ps at SS) are map-store registers in the gap between the SRAM stacks at the north-middle of the die (`u_map_store.map_record[31]` at x = 115 um, y = 156 um), which both trees feed from buffers 40 to 50 um away.
+- the pair capture registers come 32.6 ps before the mean arrival at SS, 2.4 ps inside the 35 ps target for port skew.
+- the GDS fault that `flow/stream_def.py` removes was seen on a layout without patches. On the release layouts the copy drops nothing.
+- the SRAMs have typical-only timing models and empty layouts, so their paths are estimates and the SoC stream-out must supply their cells, and the macro was checked in R0 only.
+
+Figures of the 1.2 layout (`eco_rc2`); the rows that the ECO cannot change come from the 1.1 layout of `signoff_rc3`, which `signoff_rc4` repeated.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, setup | 889 ps, slack >= 0 | +31.7 ps (func), +4.63 ns (shift) | signoff_rc3 |
-| hold | slack >= 0 | +9.0 ps at FF, +20.7 ps at TT, +33.1 ps at SS | signoff_rc3 |
-| APB clock | 10 ns, asynchronous | met, setup and hold | signoff_rc3 |
-| uncertainty | 27 ps setup, 8 ps hold | in both SDC files, held by sign-off's sdc check | signoff_rc3 |
-| insertion delay | at most 350 ps | 220.0 to 283.5 ps at SS, 143.2 to 187.6 ps at FF | signoff_rc3 |
-| clock skew | at most 80 ps | 63.5 ps at SS, 44.3 ps at FF, at every flop and SRAM clock pin | signoff_rc3 |
-| port budgets | 445, 355, 445 ps, APB 4.5 ns, from the mean arrival | in the SDC; port skew 32.6 ps at SS (sign-off's limit 44.45 ps) | signoff_rc3 |
-| modes | func and shift, full scan, clock gating | 12,855 scan flip-flops in 9 chains, both modes timed | signoff_rc3 |
-| outline | 1.3:1, 53% at the start | die 219.024 x 168.480 um, core 213.408 x 164.160 um (1.300), 53.1%; frozen | signoff_rc3 |
-| pin edges | pairs and residuals west, map north, APB, clock, reset south | held by the floorplan check | signoff_rc3 |
+| core clock at SS, setup | 889 ps, slack >= 0 | +31.6 ps (func), +4.63 ns (shift) | eco_rc2 |
+| hold | slack >= 0 | +9.0 ps at FF, +20.7 ps at TT, +33.1 ps at SS | eco_rc2 |
+| APB clock | 10 ns, asynchronous | met, setup and hold | eco_rc2 |
+| uncertainty | 27 ps setup, 8 ps hold | in both SDC files, held by sign-off's sdc check | eco_rc2 |
+| insertion delay | at most 350 ps | 220.0 to 283.5 ps at SS, 143.2 to 187.6 ps at FF | eco_rc2 |
+| clock skew | at most 80 ps | 63.5 ps at SS, 44.3 ps at FF, at every flop and SRAM clock pin | eco_rc2 |
+| port budgets | 445, 355, 445 ps, APB 4.5 ns, from the mean arrival | in the SDC; port skew 32.6 ps at SS (sign-off's limit 44.45 ps) | eco_rc2 |
+| modes | func and shift, full scan, clock gating | 12,855 scan flip-flops in 9 chains, both modes timed | eco_rc2 |
+| outline | 1.3:1, 53% at the start | die 219.024 x 168.480 um, core 213.408 x 164.160 um (1.300), 53.1%; frozen | eco_rc2 |
+| pin edges | pairs and residuals west, map north, APB, clock, reset south | held by the floorplan check and the frozen check | eco_rc2 |
 | layers | signals on M1 to M7 | M2 to M7 used, none on M8 or M9 | signoff_rc3 |
-| static IR drop | at most 2% per rail | VSS 0.65% (4.6 mV), VDD 0.69% (4.8 mV) | signoff_rc3 |
-| slew | Liberty's 320 ps | none over; worst 297 ps | signoff_rc3 |
-| SLVT share | at most 28% | 8.87% of cells after routing | signoff_rc3 |
-| fanout | no register-driven net over 24 sinks after routing | none over 24; 1,234 cloned registers, listed with their source and sinks in `runs/cloned_registers.txt` | signoff_rc3 |
-| residual latency | fixed, at most 128 cycles | 83 cycles at N = 14 on the RTL and the final netlist; 75 to 94 over N = 12 to 22 on the RTL | signoff_rc3 (bench and gate-level runs), latency check |
-| throughput | N x II at most 128 | 14 x 9 = 126, 125.0 M pairs/s | signoff_rc3 |
-| size | 50,000 placed cells planned | 83,011 placed cells, 3,516 of them hold buffers; the specification's planned size was corrected | signoff_rc3 |
-| power | | 75.4 mW on the workload at TT | signoff_rc3 |
+| static IR drop | at most 2% per rail | VSS 0.65% (4.6 mV), VDD 0.69% (4.8 mV) | eco_rc2 |
+| slew | Liberty's 320 ps | none over; worst 297 ps | eco_rc2 |
+| SLVT share | at most 28% | 8.87% of cells after routing | eco_rc2 |
+| fanout | no register-driven net over 24 sinks after routing | none over 24; 1,234 cloned registers, listed with their source and sinks in `runs/cloned_registers.txt` | eco_rc2 |
+| residual latency | fixed, at most 128 cycles | 83 cycles at N = 14 on the patched RTL and the ECO netlist; 75 to 94 over N = 12 to 22 on the RTL of 1.1 | eco_rc2 (bench and gate-level runs), latency check |
+| throughput | N x II at most 128 | 14 x 9 = 126, 125.0 M pairs/s | eco_rc2 |
+| size | 50,000 placed cells planned | 83,030 placed cells, 3,516 of them hold buffers; the specification's planned size was corrected | eco_rc2, hold buffers from signoff_rc3 |
+| power | | 75.4 mW on the workload at TT | eco_rc2 |
+
+The targets of release 1.2, the ECO, against the 1.1 layout (`runs/eco_12.rst` has the record):
+
+| figure | 1.1 (`signoff_rc4`) | target | 1.2 (`eco_rc2`) |
+|---|---|---|---|
+| cells of 1.1 moved or removed | | 0 | 0 moved, 0 removed, 0 resized, met |
+| ports, pins, pin order, outline, clock tree | | unchanged | unchanged (frozen check), met |
+| cells added | | at most 19, from the logic difference | 19, met |
+| nets rerouted | | at most 39, from the logic difference | 39, met |
+| ECO stage on 8 threads | 1 h 38 min for the base flow to its final database | under 30 minutes | about 17 minutes, met |
+| setup at SS, hold at FF, both modes | +31.7 ps, +9.0 ps (func) | at least 0, worst `clk` paths as in 1.1 | +31.6 ps, +9.0 ps (func), the same worst paths, met |
+| limits of the locked file | | all hold | SIGNOFF PASS, met |
+| read-back of the views | one error over six ports | none | none over all 412 ports at SS and FF, met |
 
 The targets of release 1.1, against release 1.0 (`runs/signoff_rc3.rst` has the full comparison):
 
@@ -62,6 +80,10 @@ The targets of release 1.1, against release 1.0 (`runs/signoff_rc3.rst` has the 
 | placed cells | 89,919 | fewer | 83,011, met |
 | power at TT on the workload | 75.6 mW | lower | 75.4 mW, met |
 | setup at SS, hold at FF | +37.9 ps, +9.9 ps | at least 0 | +31.7 ps, +9.0 ps, met |
+
+## Release 1.2
+
+Release 1.2 is the ECO layout of run `eco_rc2` (`make signoff-eco` at commit d345a34 on the build folder of `signoff_rc4`), made from the final database of release 1.1 by the ECO stage (`eco/`) with the patch of the RTL and testbench in `eco/rtl.patch` and `eco/bench.patch`. `make eco-views` builds its hand-off views into `build/views_eco/`. `signoff/gae_eco.toml` signs it off with the locked limits, the frozen 1.1 layout and the ECO's goals. The release note in `doc/` lists what stays open.
 
 ## Release 1.1
 
@@ -82,13 +104,14 @@ Release 1.0 is the layout of run `signoff_rc1` (`make signoff` from a clean clon
 | `sim/models/` | behavioural models of the kit's clock gate and SRAMs, for our own simulations only |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | synthesis settings and our own Tcl stages from floorplan to GDS |
-| `signoff/` | sign-off configuration, the specification's limits and the pending list |
+| `eco/` | release 1.2: the patches of the RTL and testbench, the logic difference, the ECO stage and its make rules |
+| `signoff/` | sign-off configurations of 1.1 (`gae.toml`) and of the 1.2 ECO (`gae_eco.toml`), their shared part, the specification's limits and the pending list |
 | `scripts/` | our own checks that the sign-off command does not make, the view read-back, and the generators of the run tables and pictures |
 | `runs/` | the run table, run records and layout pictures |
 
 ## Tools
 
-The project needs the tools of this machine's image: Yosys with read_slang, OpenROAD and OpenROAD-flow-scripts (in `$FLOW_HOME`) with the ASAP7 platform, KLayout, Verilator 5, Icarus Verilog, Python 3.11 (the standard library, and matplotlib for the pictures of `scripts/overview_picture.py` and `scripts/ir_map.py`) and the `signoff` command, which is the project's sign-off. Only a run of `signoff` that ends in SIGNOFF PASS is signed off.
+The project needs the tools of this machine's image: Yosys with read_slang, OpenROAD and OpenROAD-flow-scripts (in `$FLOW_HOME`) with the ASAP7 platform, KLayout, Verilator 5, Icarus Verilog, z3, Python 3.11 (the standard library, NumPy for `eco/logic_diff.py`, and matplotlib for the pictures of `scripts/overview_picture.py` and `scripts/ir_map.py`), `patch`, and the `signoff` command, which is the project's sign-off. Only a run of `signoff` that ends in SIGNOFF PASS is signed off.
 
 ## Commands
 
@@ -96,6 +119,6 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the model's unit tests, `signoff run signoff/gae.toml --only lock,design,bench,coverage,mutants`, the latency check at 12 and 22 multipliers, the flow from synthesis through global placement with its checks, and `signoff run --early` on the placed database. It takes about 21 minutes.
+It runs the model's unit tests, `signoff run signoff/gae.toml --only lock,design,bench,coverage,mutants`, the patched copy of release 1.2 with `signoff run signoff/gae_eco.toml --only lock,design,bench,mutants` (about 4 minutes), the latency check at 12 and 22 multipliers, the flow from synthesis through global placement with its checks, and `signoff run --early` on the placed database. It takes about 26 minutes.
 
-Other targets: `make bench` (our own Verilator runs of the testbench), `make cases` (regenerates the test cases), `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final` (each restarts from the database of the stage before, and reruns when its inputs' content changes; the routing stages count the thread count `FLOW_THREADS` among their inputs, so later targets must be given the build's count, 8 by default), `make views` (GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC in `build/views/`), `make views-readback` (reads each view back with the tool that consumes it), `make run-record` (the per-stage table, the layout and IR-drop pictures and the hold-buffer classes of a finished run, into `build/record/`), `make own-checks` (our own checks on the final layout) and `make signoff` (everything from a clean build folder, then the sign-off command and our own checks). `make signoff` took 3 hours 20 minutes on 8 threads in run `signoff_rc1`, of which the ECO stage took an hour, because it routes the whole layout again whenever it repairs anything. In run `signoff_rc3` the ECO stage had nothing to repair, and the flow reached the final database in 1 hour 38 minutes, with the views, the sign-off command and our own checks adding about 40 minutes. Detailed routing peaks at about 34 GB. `make signoff` records the run's main figures in `runs/signoff.csv`.
+Other targets: `make bench` (our own Verilator runs of the testbench), `make cases` (regenerates the test cases), `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final` (each restarts from the database of the stage before, and reruns when its inputs' content changes; the routing stages count the thread count `FLOW_THREADS` among their inputs, so later targets must be given the build's count, 8 by default), `make views` (GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC in `build/views/`), `make views-readback` (reads each view back with the tool that consumes it), `make run-record` (the per-stage table, the layout and IR-drop pictures and the hold-buffer classes of a finished run, into `build/record/`), `make own-checks` (our own checks on the final layout) and `make signoff` (everything from a clean build folder: 1.1 to its GDS and its sign-off, then `make signoff-eco`). The ECO of 1.2 has its own targets, each on the 1.1 build folder: `make eco-sources` (the patched copy), `make eco-synth`, `make eco-diff` (the logic difference), `make eco-layout` (the ECO stage and its timing in both modes at SS, TT and FF), `make eco-views`, `make eco-views-readback`, `make eco-own-checks`, `make eco-record` (the tables and the picture of an ECO run) and `make signoff-eco` (all of them, the sign-off command and our own checks); `make signoff-release` runs `--release` on a finished build. `make signoff` took 3 hours 20 minutes on 8 threads in run `signoff_rc1`, of which the ECO stage took an hour, because it routes the whole layout again whenever it repairs anything. In run `signoff_rc3` the ECO stage had nothing to repair, and the flow reached the final database in 1 hour 38 minutes, with the views, the sign-off command and our own checks adding about 40 minutes. Detailed routing peaks at about 34 GB. `make signoff-eco` took 51 minutes in run `eco_rc2`, with the synthesis, logic difference and placement of the ECO kept from `eco_rc1` (about 10 minutes more without them), of which the sign-off command took about 20 minutes and our own checks and the read-back about 17. The ECO's router session holds about 7 GB. `make signoff` records the main figures of both sign-off configurations in `runs/signoff.csv`.
