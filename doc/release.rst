@@ -4,7 +4,7 @@ Releases
 Release 1.2
 -----------
 
-Release 1.2 is a functional ECO of the 1.1 layout. The APB slave refuses an unmapped word, and a write to ID, SUM0 to SUM27 or PAIRS, with PSLVERR after the four cycles of a refusal, and ID reads revision 0x02 (interface note, Registers). The 1.1 RTL, constraints and flow stay as they are, so ``make`` still builds the 1.1 final database. The change is a patch in ``eco/`` that ``make eco-sources`` applies to a copy in the build folder, and the ECO stage (``eco/eco_place.tcl``, ``eco/eco_route.tcl``) edits a copy of the 1.1 final database: 19 cells added, none of the start cells moved, and only the 39 touched nets routed. ``signoff/gae_eco.toml`` includes the same locked limits, holds the ports, pins, pin order, outline, placement and clock tree of 1.1 by its ``[frozen]`` table, and bounds the cells added, moved and the nets rerouted.
+Release 1.2 is a functional ECO of the 1.1 layout. The APB slave refuses an unmapped word, and a write to ID, SUM0 to SUM27 or PAIRS, with PSLVERR after the four cycles of a refusal, and ID reads revision 0x02 (interface note, Registers). The 1.1 RTL, constraints and flow stay as they are, so ``make`` still builds the 1.1 final database. The change is a patch in ``eco/`` that ``make eco-sources`` applies to a copy in the build folder, and the ECO stage (``eco/eco_place.tcl``, ``eco/eco_route.tcl``, ``eco/eco_final.tcl``) edits a copy of the 1.1 final database: 19 cells added, none of the start cells moved, and only the 39 touched nets routed. ``signoff/gae_eco.toml`` includes the same locked limits, holds the ports, pins, pin order, outline, placement and clock tree of 1.1 by its ``[frozen]`` table, and bounds the cells added, moved and the nets rerouted.
 
 .. list-table::
    :header-rows: 1
