@@ -65,8 +65,10 @@ signoff-release:
 	signoff run $(ECO_SIGNOFF_CONFIG) -D build=$(GAE_BUILD_DIR) -D eco=$(ECO_BUILD_DIR) --release --out build/signoff/release
 
 # CI
-# The function checks of both releases, then the flow through global placement with its own checks, then the early sign-off run.
-ci: model-test signoff-bench eco-signoff-bench latency ci-flow signoff-early
+# The flow through global placement with its own checks and the early sign-off run, and beside them the function checks
+# of both releases: the flow comes first, so that with two jobs it starts at once and the function checks share the
+# second job.
+ci: ci-flow signoff-early model-test signoff-bench eco-signoff-bench latency
 
 # NETLIST SIMULATIONS OF OUR OWN
 .PHONY: scan-shift four-state
