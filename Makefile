@@ -29,7 +29,7 @@ eco-signoff-bench: eco-sources
 
 # CONSTRAINTS AND TAPS ON THE PLACED DATABASE
 signoff-early: $(GAE_BUILD_DIR)/3_place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(GAE_BUILD_DIR)/3_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(GAE_BUILD_DIR)/3_place.odb --out build/signoff/early
 
 # SIGN-OFF
 # From clean build folders: release 1.1 rebuilt to its GDS and signed off, then the functional ECO of release 1.2 on
@@ -65,10 +65,23 @@ signoff-release:
 	signoff run $(ECO_SIGNOFF_CONFIG) -D build=$(GAE_BUILD_DIR) -D eco=$(ECO_BUILD_DIR) --release --out build/signoff/release
 
 # CI
-# The flow through global placement with its own checks and the early sign-off run, and beside them the function checks
-# of both releases: the flow comes first, so that with two jobs it starts at once and the function checks share the
-# second job.
-ci: ci-flow signoff-early model-test signoff-bench eco-signoff-bench latency
+# Two sides run side by side, each one job at a time: the layout side (the flow through global placement with its
+# own checks, then the early sign-off run) and the function side (the model, the function checks of both releases
+# and the proof about the request-data mutant of 1.2). The layout side is the longer. Each writes its own log, which is
+# printed when it ends, and CI fails when either side fails.
+.PHONY: ci-layout ci-function
+ci-layout: ci-flow signoff-early
+ci-function: model-test signoff-bench eco-signoff-bench eco-request-proof latency
+
+ci:
+	@mkdir -p build/logs; echo "ci: the layout side writes build/logs/ci_layout.log, the function side build/logs/ci_function.log"; \
+	$(MAKE) -j1 ci-layout > build/logs/ci_layout.log 2>&1 & layout=$$!; \
+	$(MAKE) -j1 ci-function > build/logs/ci_function.log 2>&1; function_status=$$?; \
+	cat build/logs/ci_function.log; \
+	wait $$layout; layout_status=$$?; \
+	cat build/logs/ci_layout.log; \
+	echo "ci: function side exit $$function_status, layout side exit $$layout_status"; \
+	test $$function_status -eq 0 && test $$layout_status -eq 0
 
 # NETLIST SIMULATIONS OF OUR OWN
 .PHONY: scan-shift four-state

@@ -57,8 +57,8 @@ Runs
      - A core reset in a frame with map and register traffic, then a drain of the frame's remaining pairs and a frame that checks the engine. Accesses during a long core reset, unmapped and read-only ones among them. A core reset asserted at every ``clk`` cycle of a read and of a write. A refused access in the first cycle after a core reset.
      - 182,600
    * - ``test=reset_apb``
-     - APB resets during a frame, which must run on to its checked sums. An APB reset asserted at every ``clk`` cycle of a read and of a write, with map traffic running in the core. A refused access in the first cycle after an APB reset.
-     - 108,600
+     - APB resets during a frame, which must run on to its checked sums. Writes cut by an APB reset at every ``clk`` cycle from their setup to the end of their access, after an APB reset has cleared ``apb_prdata`` and with no read between them. An APB reset asserted at every ``clk`` cycle of a read and of a write, with map traffic running in the core. A refused access in the first cycle after an APB reset.
+     - 117,700
    * - ``test=reset_both``
      - Both resets together in a frame, and both asserted at every ``clk`` cycle of a read and of a write. A refused access in the first cycle after both resets.
      - 168,300
@@ -85,6 +85,7 @@ Over APB:
 - Every access takes at least 4 cycles of ``apb_pclk`` and has a completion, unless an APB reset ends it.
 - An access that must be refused completes with PSLVERR in exactly 4 cycles, or 5 if its setup cycle is the first after ``apb_presetn`` rises.
 - Whenever an access completes with PSLVERR, ``apb_prdata`` holds the data of the last OKAY read, or 0 after an APB reset.
+- ``apb_prdata``, sampled in the middle of every ``apb_pclk`` cycle, changes only in a cycle where ``apb_pready`` is high and ``apb_pslverr`` low while the last access that the master began was a read (which an APB reset may have cut), or to 0 within four cycles of ``apb_presetn`` low. An APB reset clears ``apb_prdata`` but not the core's read data, so the cut writes of the ``reset_apb`` run fail a slave that completes a cut write as a read.
 - ID reads revision 0x02 in every run.
 - STATUS is read at points where its value is known and compared as a whole word.
 - After each frame, all 28 sums and PAIRS equal the case file.
@@ -151,7 +152,7 @@ Not checked
 - The exact cycle at which a frame starts and ends, and the release of the half lock to the cycle. The bench allows up to L cycles after the last pair for the release, and reads DONE and BUSY by polling.
 - STATUS in the cycles where it changes, since an APB read samples it at an unknown ``clk`` cycle.
 - The half lock from the START write to the frame's start, and the half of a drain that follows a core reset, where the bench allows either half to be held.
-- ``apb_pready`` and ``apb_prdata`` outside a transfer.
+- ``apb_pready`` outside a transfer.
 - Timing. The bench runs without delays, so it says nothing about the port budgets.
 
 Mutants
@@ -168,4 +169,9 @@ With these the draw gives 30 of 30 caught over all modules and 18 of 20 in contr
 - The clock-gate enable of the Sn01 operand copies stuck at 1, so the copies load in every cycle. Their source is the S normalization register, which loads only in the cycle before the copies' own load edge and then holds. The first copy therefore loads the same value in every cycle, and the schedule reads the second copy only in the first cycle after its load edge, when it still holds the same value. During a reset the gate is open in both cases.
 - The reset term of the clock gate of the c22 sign register stuck at 0, so the register is not loaded during a reset. The register has no reset and only carries the sign of each pair's own cofactor, which is loaded in every round before the pair reads it. The value that it holds after a reset reaches only the status of slots with no accepted pair, and neither the residual stream (``res_tdata`` is zero while ``res_tvalid`` is low) nor the sums (loaded only for an accepted pair) use that status. The first pair after a core reset can be accepted only after an APB write, many rounds after the register has been loaded again.
 
-On the 1.2 sources the draw gives the same totals. It takes two mutants from the new address decode of the APB slave (``readable`` stuck at 1 and ``refused`` stuck at 0), and the ``map`` run catches both. A second draw (``--seed 2``) takes four from the APB slave. It catches the three of them that lie in the decode or the access control, and one survives, the load enable of the request data stuck at 1. The master holds ``apb_paddr``, ``apb_pwrite`` and ``apb_pwdata`` for the whole access, and the core takes the request data within three ``clk`` cycles of the request rising, long before an APB reset can end the access. The extra loads therefore change no output at the stated clocks.
+On the 1.2 sources the draw gives the same totals. It takes two mutants from the new address decode of the APB slave (``readable`` stuck at 1 and ``refused`` stuck at 0), and the ``map`` run catches both.
+
+A second draw (``signoff run signoff/gae_eco.toml --only mutants --seed 2``) was run as a probe on the 1.2 sources. It takes four mutants from the APB slave. The first bench of 1.2 caught the three of them that lie in the decode or the access control, and the load enable of the request data stuck at 1 survived. With it the request registers follow ``apb_paddr``, ``apb_pwrite`` and ``apb_pwdata`` in every cycle. ``eco/request_hold.sh`` proves with SymbiYosys that the mutant's outputs equal the slave's under the APB3 protocol, except ``apb_prdata`` after an APB reset that falls while a request is high: the master in reset drops ``apb_pwrite``, and the mutant can then complete a cut write as a read and load ``apb_prdata`` from the core's read data, until the synchronized reset reaches the slave. Its cover run reaches that case, and a control run without the master's hold of address and data fails. The bench now checks every change of ``apb_prdata`` and cuts writes after an APB reset has cleared it, and the ``reset_apb`` run catches the mutant (``apb_prdata changed from 00000000 to 0253090e outside the completion of a read``). The draw then gives 29 of 30 caught over all modules and 19 of 20 in control logic, with two mutants that the command proved equivalent. Its two survivors are in 1.1 logic and have no test yet:
+
+- the bit 19 term of the sticky bit of alignment lane 1 stuck at 1 (``gae_align_lane``, ``sticky_next | mantissa[i]``), so the sticky bit is set whenever that lane shifts right by 21 bits or more. Only a pair that lane 1 shifts that far, with the bits that it shifts out below bit 20 all zero and a tie for rounding, could show it, and no run of the bench catches it;
+- the reset term of the clock gate of operand chain 19 stuck at 1 (``gae_value_chain``, ``enable | rst``), so its registers load in every cycle. It is of the same kind as the first survivor of the main draw above, and is argued the same way, not proved.

@@ -7,7 +7,7 @@ ECO_VIEWS_DIR ?= $(abspath $(GAE_BUILD_DIR)/../views_eco)
 ECO_RTL_FILES = $(addprefix $(ECO_SOURCE_DIR)/,$(GAE_RTL_FILES))
 ECO_PATCHES = $(GAE_ROOT)/eco/rtl.patch $(GAE_ROOT)/eco/bench.patch
 
-.PHONY: eco-sources eco-synth eco-diff eco-layout eco-gds eco-views eco-views-readback eco-own-checks eco-record
+.PHONY: eco-sources eco-synth eco-diff eco-layout eco-gds eco-views eco-views-readback eco-own-checks eco-record eco-request-proof
 
 # PATCHED SOURCES
 $(ECO_SOURCE_DIR)/design.json: $(DESIGN_JSON) $(RTL_PATHS) $(wildcard $(GAE_ROOT)/tb/*) $(ECO_PATCHES) $(GAE_ROOT)/eco/sources.py
@@ -20,6 +20,12 @@ $(ECO_SOURCE_DIR)/design.json: $(DESIGN_JSON) $(RTL_PATHS) $(wildcard $(GAE_ROOT
 	mv $@.new $@
 
 eco-sources: $(ECO_SOURCE_DIR)/design.json
+
+# The mutant of the patched APB slave whose load enable of the request data is stuck at 1 (second mutant draw),
+# proved to give the slave's outputs under the APB3 protocol except PRDATA after an APB reset that cuts a request,
+# the case that the bench's cut writes test, with a cover run and a control run that must fail
+eco-request-proof: eco-sources
+	$(GAE_ROOT)/eco/request_hold.sh $(ECO_SOURCE_DIR)/rtl $(ECO_BUILD_DIR)/request_hold
 
 # SYNTHESIS OF THE PATCHED RTL
 # The same synthesis as the base flow's, on the patched copy. Its netlist is the reference of the ECO's
