@@ -174,4 +174,4 @@ On the 1.2 sources the draw gives the same totals. It takes two mutants from the
 A second draw (``signoff run signoff/gae_eco.toml --only mutants --seed 2``) was run as a probe on the 1.2 sources. It takes four mutants from the APB slave. The first bench of 1.2 caught the three of them that lie in the decode or the access control, and the load enable of the request data stuck at 1 survived. With it the request registers follow ``apb_paddr``, ``apb_pwrite`` and ``apb_pwdata`` in every cycle. ``eco/request_hold.sh`` proves with SymbiYosys that the mutant's outputs equal the slave's under the APB3 protocol, except ``apb_prdata`` after an APB reset that falls while a request is high: the master in reset drops ``apb_pwrite``, and the mutant can then complete a cut write as a read and load ``apb_prdata`` from the core's read data, until the synchronized reset reaches the slave. Its cover run reaches that case, and a control run without the master's hold of address and data fails. The bench now checks every change of ``apb_prdata`` and cuts writes after an APB reset has cleared it, and the ``reset_apb`` run catches the mutant (``apb_prdata changed from 00000000 to 0253090e outside the completion of a read``). The draw then gives 29 of 30 caught over all modules and 19 of 20 in control logic, with two mutants that the command proved equivalent. Its two survivors are in 1.1 logic and have no test yet:
 
 - the bit 19 term of the sticky bit of alignment lane 1 stuck at 1 (``gae_align_lane``, ``sticky_next | mantissa[i]``), so the sticky bit is set whenever that lane shifts right by 21 bits or more. Only a pair that lane 1 shifts that far, with the bits that it shifts out below bit 20 all zero and a tie for rounding, could show it, and no run of the bench catches it;
-- the reset term of the clock gate of operand chain 19 stuck at 1 (``gae_value_chain``, ``enable | rst``), so its registers load in every cycle. It is of the same kind as the first survivor of the main draw above, and is argued the same way, not proved.
+- the reset term of the clock gate of operand chain 19 stuck at 1 (``gae_value_chain``, ``enable | rst``), so its registers load in every cycle. It is of the same kind as the first survivor of the main draw above, but whether its source holds in the same way has not been analysed.
