@@ -1,14 +1,7 @@
 #!/bin/bash
-# Proves with SymbiYosys that the mutant "load enable of the request data stuck at 1" of the patched APB slave gives
-# the same outputs as the slave under the APB3 protocol, but for PRDATA after an APB reset that cuts a request
-# (eco/request_hold.sv says what is assumed and proved). Then it runs the control, the same proof without the
-# master's hold of address and data, which must fail, and a cover run, which must reach a completed read and write,
-# a refused access and the exception under the same assumptions.
-# Usage: eco/request_hold.sh PATCHED_RTL_DIR WORK_DIR. Exits 0 only if the proof passes, the control fails and the
-# cover run reaches all three statements.
 set -u
-rtl=$(cd "${1:?patched RTL folder}" && pwd) || exit 1
-work=$(mkdir -p "${2:?work folder}" && cd "$2" && pwd) || exit 1
+rtl=$(cd "${1:?usage: request_hold.sh PATCHED_RTL_DIR WORK_DIR}" && pwd) || exit 1
+work=$(mkdir -p "${2:?usage: request_hold.sh PATCHED_RTL_DIR WORK_DIR}" && cd "$2" && pwd) || exit 1
 here=$(cd "$(dirname "$0")" && pwd)
 for tool in sby yosys yices-smt2; do
   command -v "$tool" >/dev/null || { echo "request hold: missing tool $tool"; exit 1; }
@@ -19,7 +12,7 @@ done
 rm -rf "$work"
 mkdir -p "$work"
 
-# The mutant: the condition of the request data's load replaced by 1, once, in a copy named gae_apb_mutant
+# MUTANT
 python3 - "$rtl/gae_apb.sv" "$work/gae_apb_mutant.sv" <<'PY' || exit 1
 import re, sys
 text = open(sys.argv[1]).read()
@@ -59,7 +52,9 @@ write_sby proof prove 12 ""
 write_sby control prove 12 "-DNO_HOLD"
 write_sby reach cover 40 ""
 
-# Runs one task and prints the result that SymbiYosys gives it: PASS, FAIL, ERROR, UNKNOWN or none
+# PROOF, CONTROL AND COVER
+# The proof must pass, the control without the master's hold must fail, and the cover must reach all three
+# statements. Anything else, a time-out or a missing result included, fails the script.
 run_task() {
   (cd "$work" && timeout 600 sby -f "$1.sby" > "$1.log" 2>&1)
   grep -o "DONE (PASS\|DONE (FAIL\|DONE (ERROR\|DONE (UNKNOWN" "$work/$1.log" | tail -1 | sed 's/DONE (//'

@@ -1,18 +1,4 @@
-// Proof about a mutant of the APB slave of release 1.2 that the second mutant draw (--seed 2) takes: the load enable
-// of the request data held at 1, which the first bench of 1.2 left alive. The original slave and the mutant share
-// every input and the reset synchronizer of the APB side. The core-side inputs are free at every cycle, and so is
-// apb_presetn. The master follows the APB3 protocol (AMBA APB Protocol Specification, Operating states): a setup
-// phase is followed by an access phase, the access phase lasts until PREADY, and PSEL, PADDR, PWRITE and PWDATA stay
-// as they are from the setup phase until the transfer ends. A master in reset drives PSEL and PENABLE low and
-// anything on the rest.
-//
-// Proved: every output is equal at every cycle, except PRDATA after a cut, that is after apb_presetn falls while a
-// request is high and until the synchronized reset reaches the slave. The request data are equal whenever the
-// request is high and no cut has come. The cover run shows that the exception is real: after a cut the mutant's
-// PRDATA can differ, while the master is in reset, for the cycles until the slave's reset clears PRDATA. That case is
-// what the bench's writes cut by an APB reset, in the reset_apb run, test.
-// With NO_HOLD defined the master may change the address and data in the middle of a transfer, and the proof must
-// fail: that is the control run of eco/request_hold.sh.
+// Equivalence of the APB slave and its request-data mutant under the APB3 protocol.
 module request_hold (
   input  logic        clk,
   input  logic        presetn,
@@ -49,14 +35,17 @@ module request_hold (
     .core_ack(core_ack), .core_rdata(core_rdata), .core_running(core_running)
   );
 
-  // The synchronizers have no reset: apb_presetn is held low for the first four cycles, long enough for the slave's
-  // reset to arrive and for both copies to hold the same state, and nothing is judged before that.
+  // STARTUP
+  // The synchronizers have no reset, so apb_presetn is held low for four cycles and nothing is judged before.
   logic [2:0] age = 3'd0;
   always_ff @(posedge clk) if (age != 3'd4) age <= age + 3'd1;
   wire started = age == 3'd4;
   always_comb if (!started) assume (!presetn);
 
-  // APB3 master
+  // APB3 MASTER
+  // Setup then access, wait states until PREADY, and address, direction and data held for the whole transfer (AMBA
+  // APB Protocol Specification, Operating states). A master in reset drives PSEL low and anything else. NO_HOLD drops
+  // the hold for the control run, which must fail.
   logic past_valid = 1'b0;
   logic past_psel, past_penable, past_pready, past_pwrite;
   logic [11:0] past_paddr;
@@ -82,15 +71,17 @@ module request_hold (
 `endif
   end
 
-  // A cut: apb_presetn low while a request is high, until the slave's reset clears the request and PRDATA
+  // CUT REQUESTS
+  // apb_presetn low while a request is high, until the synchronized reset clears the request and PRDATA
   logic cut = 1'b0;
   always_ff @(posedge clk) begin
     if (rst) cut <= 1'b0;
     else if (!presetn && request_ref) cut <= 1'b1;
   end
 
-  // The last assertion is the invariant that makes the proof inductive: outside a cut and a reset of the master, a
-  // request is high only inside a transfer whose address and data the original holds.
+  // EQUIVALENCE
+  // PRDATA may differ after a cut, which the cover below reaches. The last assertion keeps the induction to reachable
+  // states, since outside a cut a request is high only inside a transfer whose address and data the original holds.
   always_comb if (started) begin
     assert (request_mut == request_ref);
     assert (pready_mut == pready_ref);
@@ -105,8 +96,7 @@ module request_hold (
     end
   end
 
-  // Reachability, judged by the cover run: a read and a write each completed without error, an access refused with
-  // PSLVERR, and the exception, a PRDATA that differs after a cut
+  // REACHABILITY
   logic read_done = 1'b0, write_done = 1'b0;
   always_ff @(posedge clk) begin
     if (started && pready_ref && !pslverr_ref && !past_pwrite) read_done <= 1'b1;
