@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 SIGNOFF_CONFIG = signoff/gae.toml
 
-.PHONY: all ci cases model-test latency signoff-bench eco-signoff-bench signoff-early signoff signoff-eco signoff-release
+.PHONY: all ci formal-sn01 cases model-test latency signoff-bench eco-signoff-bench signoff-early signoff signoff-eco signoff-release
 
 all: place
 
@@ -22,6 +22,10 @@ signoff-bench:
 
 latency:
 	scripts/latency_check.sh
+
+# The Sn01 operand copies with their gate held open, the first known survivor of the mutant draw
+formal-sn01:
+	formal/sn01_copies.sh rtl sim/models build/formal/sn01
 
 # The patched copy of release 1.2, with its bench and mutants
 eco-signoff-bench: eco-sources
@@ -67,11 +71,11 @@ signoff-release:
 # CI
 # Two sides run side by side, each one job at a time: the layout side (the flow through global placement with its
 # own checks, then the early sign-off run) and the function side (the model, the function checks of both releases
-# and the proof about the request-data mutant of 1.2). The layout side is the longer. Each writes its own log, which is
+# and the proofs about two mutants). The layout side is the longer. Each writes its own log, which is
 # printed when it ends, and CI fails when either side fails.
 .PHONY: ci-layout ci-function
 ci-layout: ci-flow signoff-early
-ci-function: model-test signoff-bench eco-signoff-bench eco-request-proof latency
+ci-function: model-test signoff-bench eco-signoff-bench formal-sn01 eco-request-proof latency
 
 ci:
 	@mkdir -p build/logs; echo "ci: the layout side writes build/logs/ci_layout.log, the function side build/logs/ci_function.log"; \

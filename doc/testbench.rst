@@ -166,12 +166,12 @@ The sign-off mutant check draws its mutants from the RTL and counts those that s
 
 With these the draw gives 30 of 30 caught over all modules and 18 of 20 in control logic. We know of two survivors that no test can catch, because no input sequence makes an output differ:
 
-- The clock-gate enable of the Sn01 operand copies stuck at 1, so the copies load in every cycle. Their source is the S normalization register, which loads only in the cycle before the copies' own load edge and then holds. The first copy therefore loads the same value in every cycle, and the schedule reads the second copy only in the first cycle after its load edge, when it still holds the same value. During a reset the gate is open in both cases.
+- The clock-gate enable of the Sn01 operand copies stuck at 1, so the copies load in every cycle. Their source is the S normalization register, which loads only in the cycle before the copies' own load edge and then holds. The first copy therefore loads the same value in every cycle, and the schedule reads the second copy only in the first cycle after its load edge, when it still holds the same value. During a reset the gate is open in both cases. ``formal/sn01_copies.sh`` (``make formal-sn01``) proves this with SymbiYosys for the chain as built beside the mutant chain, behind the S normalization and the slot ring: copy 0 is equal from 9 cycles after a reset and copy 1 in every slot 7 from 18 cycles, before any pair can read them. The read slots (copy 0 in slots 7 and 8, copy 1 in slot 7 only) were taken by hand from the schedule tables, and that nothing else reads the copies is argued, not proved. Two control runs, which judge copy 0 right after a reset and copy 1 in slot 8, must fail, and a cover run must reach copy 1 differing outside its read slot.
 - The reset term of the clock gate of the c22 sign register stuck at 0, so the register is not loaded during a reset. The register has no reset and only carries the sign of each pair's own cofactor, which is loaded in every round before the pair reads it. The value that it holds after a reset reaches only the status of slots with no accepted pair, and neither the residual stream (``res_tdata`` is zero while ``res_tvalid`` is low) nor the sums (loaded only for an accepted pair) use that status. The first pair after a core reset can be accepted only after an APB write, many rounds after the register has been loaded again.
 
 On the 1.2 sources the draw gives the same totals. It takes two mutants from the new address decode of the APB slave (``readable`` stuck at 1 and ``refused`` stuck at 0), and the ``map`` run catches both.
 
-A second draw (``signoff run signoff/gae_eco.toml --only mutants --seed 2``) was run as a probe on the 1.2 sources. It takes four mutants from the APB slave. The first bench of 1.2 caught the three of them that lie in the decode or the access control, and the load enable of the request data stuck at 1 survived. With it the request registers follow ``apb_paddr``, ``apb_pwrite`` and ``apb_pwdata`` in every cycle. ``eco/request_hold.sh`` proves with SymbiYosys that the mutant's outputs equal the slave's under the APB3 protocol, except ``apb_prdata`` after an APB reset that falls while a request is high: the master in reset drops ``apb_pwrite``, and the mutant can then complete a cut write as a read and load ``apb_prdata`` from the core's read data, until the synchronized reset reaches the slave. Its cover run reaches that case, and a control run without the master's hold of address and data fails. The bench now checks every change of ``apb_prdata`` and cuts writes after an APB reset has cleared it, and the ``reset_apb`` run catches the mutant (``apb_prdata changed from 00000000 to 0253090e outside the completion of a read``). The draw then gives 29 of 30 caught over all modules and 19 of 20 in control logic, with two mutants that the command proved equivalent. Its two survivors are in 1.1 logic and have no test yet:
+A second draw (``signoff run signoff/gae_eco.toml --only mutants --seed 2``) was run as a probe on the 1.2 sources. It takes four mutants from the APB slave. The first bench of 1.2 caught the three of them that lie in the decode or the access control, and the load enable of the request data stuck at 1 survived. With it the request registers follow ``apb_paddr``, ``apb_pwrite`` and ``apb_pwdata`` in every cycle. ``formal/request_hold.sh`` proves with SymbiYosys that the mutant's outputs equal the slave's under the APB3 protocol, except ``apb_prdata`` after an APB reset that falls while a request is high: the master in reset drops ``apb_pwrite``, and the mutant can then complete a cut write as a read and load ``apb_prdata`` from the core's read data, until the synchronized reset reaches the slave. Its cover run reaches that case, and a control run without the master's hold of address and data fails. The bench now checks every change of ``apb_prdata`` and cuts writes after an APB reset has cleared it, and the ``reset_apb`` run catches the mutant (``apb_prdata changed from 00000000 to 0253090e outside the completion of a read``). The draw then gives 29 of 30 caught over all modules and 19 of 20 in control logic, with two mutants that the command proved equivalent. Its two survivors are in 1.1 logic, and no input sequence that we know of makes an output differ:
 
-- the bit 19 term of the sticky bit of alignment lane 1 stuck at 1 (``gae_align_lane``, ``sticky_next | mantissa[i]``), so the sticky bit is set whenever that lane shifts right by 21 bits or more. Only a pair that lane 1 shifts that far, with the bits that it shifts out below bit 20 all zero and a tie for rounding, could show it, and no run of the bench catches it;
-- the reset term of the clock gate of operand chain 19 stuck at 1 (``gae_value_chain``, ``enable | rst``), so its registers load in every cycle. It is of the same kind as the first survivor of the main draw above, but whether its source holds in the same way has not been analysed.
+- the reset term of the clock gate of operand chain 19 stuck at 1 (``gae_value_chain``, ``enable | rst``). Operand 19 is Sn01, so this is the first survivor of the main draw again, reached through another term, and the proof of ``make formal-sn01`` covers it.
+- the bit 19 term of the sticky bit of alignment lane 1 stuck at 1 (``gae_align_lane``, ``sticky_next | mantissa[i]``), so the sticky bit is set whenever that lane shifts right by 21 bits or more. For the narrow terms of lane 1, bit 19 is a sign bit: when it is 0 the guard bit is 0 too and nothing rounds, and when the value is negative the true sticky bit already holds a set bit 18. The wide terms (H11 and g0) shift right by at most 20, because every pair that passes the positive-definite test has a determinant below 2^34 - 2^16, so the exponent of D is at most 17 and E = eS - eD is at least -20. This was argued, with parts of the determinant bound checked by z3 outside the repository, and is not proved.

@@ -25,7 +25,7 @@ eco-sources: $(ECO_SOURCE_DIR)/design.json
 # proved to give the slave's outputs under the APB3 protocol except PRDATA after an APB reset that cuts a request,
 # the case that the bench's cut writes test, with a cover run and a control run that must fail
 eco-request-proof: eco-sources
-	$(GAE_ROOT)/eco/request_hold.sh $(ECO_SOURCE_DIR)/rtl $(ECO_BUILD_DIR)/request_hold
+	$(GAE_ROOT)/formal/request_hold.sh $(ECO_SOURCE_DIR)/rtl $(ECO_BUILD_DIR)/request_hold
 
 # SYNTHESIS OF THE PATCHED RTL
 # The same synthesis as the base flow's, on the patched copy. Its netlist is the reference of the ECO's

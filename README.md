@@ -26,7 +26,7 @@ Open and known weaknesses:
 - CI takes about 23 minutes with two jobs at a time, a little over its aim of about 20, since it also runs the bench and mutants of the patched sources.
 - the base flow's own ECO stage, which repairs timing, still routes the whole layout again whenever it repairs anything, and the 1.1 layout has no spare cells, so no change to it can be made in metal alone. Both stay open in 1.2.
 - the Liberty models of 1.1 were up to 6.8 ps optimistic at SS and 7.4 ps at FF on some clock-to-output arcs (`map_tready` the worst), which the read-back of 1.1, sampling six ports, did not show. The views of 1.2 are timed flat at each load, and the read-back now compares every port (integration notes, Views).
-- a second mutant draw on the patched sources (`--seed 2`), run as a probe, leaves two mutants of 1.1 logic alive that no run catches: the bit 19 term of the sticky bit of alignment lane 1 stuck at 1, and the reset term of the clock gate of operand chain 19 stuck at 1 (of the same kind as the first known survivor, not analysed). Its APB mutant, the load enable of the request data stuck at 1, which the first bench of 1.2 left alive, is now caught by the `reset_apb` run: the bench checks every change of `apb_prdata` and cuts writes after an APB reset has cleared it, the one case in which `eco/request_hold.sh` finds the mutant's outputs to differ (testbench note, Mutants).
+- a second mutant draw on the patched sources (`--seed 2`), run as a probe, leaves two mutants of 1.1 logic alive. One is the Sn01 copies' clock gate held open again, which `make formal-sn01` proves harmless for the copies that the schedule reads (the read slots themselves taken from the schedule tables by hand). The other, the bit 19 term of the sticky bit of alignment lane 1 stuck at 1, is argued unobservable from a bound on the determinant, not proved. Its APB mutant, the load enable of the request data stuck at 1, which the first bench of 1.2 left alive, is now caught by the `reset_apb` run: the bench checks every change of `apb_prdata` and cuts writes after an APB reset has cleared it, the one case in which `formal/request_hold.sh` finds the mutant's outputs to differ (testbench note, Mutants).
 - the SRAMs' inputs keep 694 hold buffers, because their 50 ps hold time exceeds what a clock one tree level early can take off within the skew budget.
 - the latest clock pins (283.5 ps at SS) are map-store registers in the gap between the SRAM stacks at the north-middle of the die (`u_map_store.map_record[31]` at x = 115 um, y = 156 um), which both trees feed from buffers 40 to 50 um away.
 - the pair capture registers come 32.6 ps before the mean arrival at SS, 2.4 ps inside the 35 ps target for port skew.
@@ -112,7 +112,7 @@ Release 1.0 is the layout of run `signoff_rc1` (`make signoff` from a clean clon
 
 ## Tools
 
-The project needs the tools of this machine's image: Yosys with read_slang, OpenROAD and OpenROAD-flow-scripts (in `$FLOW_HOME`) with the ASAP7 platform, KLayout, Verilator 5, Icarus Verilog, z3, SymbiYosys with Yices (for `eco/request_hold.sh`), Python 3.11 (the standard library, NumPy for `eco/logic_diff.py`, and matplotlib for the pictures of `scripts/overview_picture.py` and `scripts/ir_map.py`), `patch`, and the `signoff` command, which is the project's sign-off. Only a run of `signoff` that ends in SIGNOFF PASS is signed off.
+The project needs the tools of this machine's image: Yosys with read_slang, OpenROAD and OpenROAD-flow-scripts (in `$FLOW_HOME`) with the ASAP7 platform, KLayout, Verilator 5, Icarus Verilog, z3, SymbiYosys with Yices (for the proofs in `formal/`), Python 3.11 (the standard library, NumPy for `eco/logic_diff.py`, and matplotlib for the pictures of `scripts/overview_picture.py` and `scripts/ir_map.py`), `patch`, and the `signoff` command, which is the project's sign-off. Only a run of `signoff` that ends in SIGNOFF PASS is signed off.
 
 ## Commands
 
