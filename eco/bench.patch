@@ -18,7 +18,7 @@
    int multipliers = 0;
    int interval = 0;
    int latency = 0;
-@@ -691,13 +695,43 @@
+@@ -691,13 +695,44 @@
    int      apb_last_cycles = 0;
    int      apb_max_cycles = 0;
    realtime apb_release_time = 0.0;
@@ -35,7 +35,8 @@
 +  // PRDATA is loaded only where the slave completes a read OKAY, and cleared by the APB reset (interface note,
 +  // Registers). Sampled in the middle of each apb_pclk cycle, a change must come with PREADY high and PSLVERR low while
 +  // the last access that the master began was a read, which an APB reset may have cut, or be a change to 0 within
-+  // four cycles of apb_presetn low.
++  // four cycles of apb_presetn low. The watch starts when the first APB reset ends, because a netlist run starts its
++  // flops at random values and the slave's outputs move before the synchronized reset arrives.
 +  bit          apb_begun_write = 1'b0;
 +  logic [31:0] prdata_seen = 'x;
 +  int          apb_reset_age = 0;
@@ -45,7 +46,7 @@
 +      apb_reset_age = 0;
 +    else if (apb_reset_age < 4)
 +      apb_reset_age++;
-+    if (!$isunknown(prdata_seen) && apb_prdata !== prdata_seen) begin
++    if (apb_release_time > 0.0 && !$isunknown(prdata_seen) && apb_prdata !== prdata_seen) begin
 +      checks++;
 +      if (!(apb_pready === 1'b1 && apb_pslverr === 1'b0 && !apb_begun_write) &&
 +          !(apb_prdata === 32'd0 && apb_reset_age < 4))
@@ -63,7 +64,7 @@
  
    request_t     request_kind = REQUEST_RAW;
    bit           request_write = 1'b0;
-@@ -750,8 +784,23 @@
+@@ -750,8 +785,23 @@
      apb_request(REQUEST_EXPECT, 1'b0, address, expected, mask, what, 1'b0);
    endtask
  
@@ -87,7 +88,7 @@
      case (request_kind)
        REQUEST_READ:
          if (response != APB_OKAY)
-@@ -765,6 +814,17 @@
+@@ -765,6 +815,17 @@
          else if ((response_data & request_mask) !== (request_data & request_mask))
            fail($sformatf("%s: register %h expected %h (mask %h), seen %h", request_what, request_address, request_data,
                           request_mask, response_data));
@@ -105,7 +106,7 @@
        default: ;
      endcase
    endfunction
-@@ -788,11 +848,13 @@
+@@ -788,11 +849,13 @@
        apb_psel = 1'b1;
        apb_penable = 1'b0;
        apb_pwrite = request_write;
@@ -119,7 +120,7 @@
        @(negedge apb_pclk);
        apb_penable = 1'b1;
  
-@@ -805,6 +867,9 @@
+@@ -805,6 +868,9 @@
          if (apb_pready) begin
            response_data = apb_prdata;
            outcome = apb_pslverr ? APB_SLVERR : APB_OKAY;
@@ -129,7 +130,7 @@
            @(posedge apb_pclk);
            apb_last_cycles = int'(apb_edges - apb_setup_edge) + 1;
            if (apb_last_cycles > apb_max_cycles)
-@@ -1042,11 +1107,12 @@
+@@ -1042,11 +1108,12 @@
      if (first_after_reset)
        read_after_core_reset(ADDR_ID, 32'd0, "ID", 1'b0);
      reg_read(ADDR_ID, id);
@@ -143,7 +144,7 @@
      expect_true(multipliers >= 12 && multipliers <= 22, $sformatf("ID gives %0d multipliers, outside 12 to 22", multipliers));
      expect_true(interval >= 1, "ID gives II = 0");
      expect_true(latency >= 1 && latency <= LATENCY_LIMIT, $sformatf("ID gives L = %0d, over %0d", latency, LATENCY_LIMIT));
-@@ -1237,6 +1303,43 @@
+@@ -1237,6 +1304,43 @@
      clear_done();
    endtask
  
@@ -187,7 +188,7 @@
    // TESTS
    task automatic bring_up();
      rst_n = 1'b0;
-@@ -1255,7 +1358,10 @@
+@@ -1255,7 +1359,10 @@
    task automatic test_registers();
      logic [31:0] value;
      logic [31:0] pose_values [12];
@@ -198,7 +199,7 @@
  
      // reset values
      status_expect(32'd0, 32'hffff_ffff, "after reset");
-@@ -1297,14 +1403,18 @@
+@@ -1297,14 +1404,18 @@
      shadow_half = 1'b1;
      status_expect(32'd0, 32'hffff_ffff, "after CTRL writes without a command");
  
@@ -221,7 +222,7 @@
      reg_write(ADDR_STATUS, 32'hffff_ffff);
      status_expect(32'd0, 32'hffff_ffff, "after writing ones with nothing set");
  
-@@ -1337,19 +1447,28 @@
+@@ -1337,19 +1448,28 @@
      status_expect(32'd0, 32'hffff_ffff, "after ERR_MAP is cleared");
      model_error = 1'b0;
  
@@ -259,7 +260,7 @@
      $display("longest access %0d cycles of apb_pclk", apb_max_cycles);
    endtask
  
-@@ -1559,6 +1678,8 @@
+@@ -1559,6 +1679,8 @@
      if (map_beats.size() != 0 || !map_presenting || held_since_edge == 0)
        fail($sformatf("a record for the half that frame %0d reads was not held at beat 2", f));
      status_expect(status_word(1, 0, 0, 1, 0, 0, 0), 32'hffff_ffff, "with a record held");
@@ -268,7 +269,7 @@
      pair_hold = 1'b0;
      write_edge = last_write_edge;
      wait_source_idle(real'(frame_pairs(f)) * real'(interval) * clk_period * 4.0 + 20000.0, "held record");
-@@ -1822,23 +1943,66 @@
+@@ -1822,23 +1944,66 @@
          sweep_access(which, write[0], offset);
    endtask
  
@@ -343,7 +344,7 @@
        if (!apb_presetn || !rst_n)
          wait (apb_presetn && rst_n);
        #(real'(random_below(40)));
-@@ -1921,24 +2085,58 @@
+@@ -1921,24 +2086,58 @@
  
      // accesses during a long reset have no effect
      fork
@@ -403,7 +404,7 @@
    task automatic test_reset_apb();
      int f;
      logic [31:0] data;
-@@ -1971,6 +2169,9 @@
+@@ -1971,6 +2170,9 @@
      check_results(f, "APB resets in a frame");
      clear_done();
  
@@ -413,7 +414,7 @@
      // sweep, with map traffic running in the core
      map_gap_percent = 50;
      push_half(0);
-@@ -1978,6 +2179,7 @@
+@@ -1978,6 +2180,7 @@
      reset_sweep(SWEEP_APB);
      wait_map_idle(100000.0);
      status_expect(32'd0, 32'hffff_ffff, "after the APB reset sweep");
@@ -421,7 +422,7 @@
      run_frame(1, "after the APB reset sweep");
    endtask
  
-@@ -1988,6 +2190,7 @@
+@@ -1988,6 +2191,7 @@
      pair_gap_percent = 20;
      run_frame(1, "after both resets");
      reset_sweep(SWEEP_BOTH);
