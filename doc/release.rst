@@ -21,10 +21,22 @@ Release 1.2 is a functional ECO of the 1.1 layout. The APB slave refuses an unma
    * - ``eco_rc2``
      - ``signoff run signoff/gae_eco.toml --release``
      - SIGNOFF PASS, 30 checks passed with the record compared (``runs/release.rst``)
+   * - ``signoff_rc6``, at 3a46358
+     - ``make signoff`` from a clean clone: 1.1 rebuilt and signed off, then the ECO, its sign-off and our own checks
+     - SIGNOFF PASS for ``gae`` (28 checks) and ``gae_eco`` (29 checks); our own checks passed; the read-back ended with no error; the final DEF and netlist of both layouts byte for byte those of ``signoff_rc4`` and ``eco_rc2``
+   * - ``signoff_rc6``
+     - ``make signoff-release``
+     - SIGNOFF PASS, 30 checks passed with the record compared
+   * - ``signoff_rc6b``, at f19738c
+     - ``signoff run signoff/gae_eco.toml --record`` with the new 1.2 testbench, on the build of ``signoff_rc6``
+     - SIGNOFF FAIL on gatesim alone, the new PRDATA watch tripping on the random start values of a netlist run
+   * - ``signoff_rc6b``, at 23013a6
+     - the same, with the watch starting after the first APB reset, then ``--release``
+     - SIGNOFF PASS, 29 checks passed, and ``--release`` SIGNOFF PASS, 30 checks passed with the record compared
 
 The ECO added 19 cells and routed 39 nets, as the logic difference gave. No cell of 1.1 moved, and the ports, pins, pin order, outline and clock tree are those of 1.1. Setup at SS is +31.6 ps against +31.7 ps in 1.1, hold at FF +9.0 ps as before, with the same worst paths in both modes, and power is 75.4 mW as before. ``runs/eco_12.rst`` is the record.
 
-Release 1.2 was not built by one ``make signoff`` from a clean clone of one commit. Its ECO half ran on the build folder of ``signoff_rc4``, which ``make signoff`` had built from a clean clone of 383d717. The files that build the 1.1 database are the same at d345a34, except for one line of ``flow/eco.tcl`` that gives a copied database the present time. A clean clone of 3b5779f (``signoff_rc5``) stopped in detailed routing when it ran out of memory, while the ECO trials shared the machine, and was not restarted. That run stays open.
+Release 1.2 is the layout of ``signoff_rc6``, built by one ``make signoff`` from a clean clone of 3a46358 (``runs/signoff_rc6.rst``), with the testbench of 23013a6. The testbench changed after that run, to catch a mutant of the APB slave that a second mutant draw had left alive, and ``signoff_rc6b`` signed the same layout off with it. No file that builds either database changed between the two commits.
 
 The patched RTL is ``rtl/`` with ``eco/rtl.patch``, and ``make eco-sources`` builds it. ``make`` at any later commit still builds the final database of 1.1, because ``rtl/``, ``constraints/`` and the flow scripts that build it stay as they were. 1.1 itself is rebuilt by ``make signoff`` at 383d717, and 1.0 by ``make signoff`` at ac65452.
 

@@ -66,7 +66,7 @@ Runs
      - Six rounds from a random state: a random frame with random gaps, map traffic and register traffic, cut at a random time by a core, APB or combined reset of the minimum length or up to 300 ns longer. A final frame checks the engine.
      - 34,100
 
-The register traffic that a reset may cut, in the reset runs, sends every fourth access to an unmapped word, starting with the first. The twelve runs take about 29 s of processor time together on the RTL on a shared machine, of which the long run takes 17 to 18 s.
+The register traffic that a reset may cut, in the reset runs, sends every fourth access to an unmapped word, starting with the first. The sign-off command timed the twelve runs on the RTL at 21.8 s with the first 1.2 bench (``rtl_simulation_s``, run ``signoff_rc6``) and at 22.2 s with the PRDATA watch and the cut writes (``signoff_rc6b``).
 
 Checks
 ------

@@ -1,7 +1,7 @@
 The functional ECO of release 1.2
 =================================
 
-Runs ``eco_rc1`` and ``eco_rc2`` were ``make signoff-eco FLOW_THREADS=8`` on the build folder of ``signoff_rc4``, which holds the final database of release 1.1 (commit 383d717): ``eco_rc1`` at commit 74dc51a, ``eco_rc2`` at d345a34. This is the ECO half of ``make signoff``: the patched copy of the sources, the synthesis of the patched RTL, the logic difference, the ECO stage on the 1.1 final database, the ECO layout's timing, GDS and views, ``signoff run signoff/gae_eco.toml --record`` and our own checks. The 1.1 half of ``make signoff`` (rebuild and ``signoff run signoff/gae.toml``) was not repeated at these commits, so neither is the single clean-clone run that a release asks for. The last section says why.
+Runs ``eco_rc1`` and ``eco_rc2`` were ``make signoff-eco FLOW_THREADS=8`` on the build folder of ``signoff_rc4``, which holds the final database of release 1.1 (commit 383d717): ``eco_rc1`` at commit 74dc51a, ``eco_rc2`` at d345a34. This is the ECO half of ``make signoff``: the patched copy of the sources, the synthesis of the patched RTL, the logic difference, the ECO stage on the 1.1 final database, the ECO layout's timing, GDS and views, ``signoff run signoff/gae_eco.toml --record`` and our own checks. The 1.1 half of ``make signoff`` (rebuild and ``signoff run signoff/gae.toml``) was not repeated at these commits. The single clean-clone run that a release asks for came later, as ``signoff_rc6`` (``runs/signoff_rc6.rst``).
 
 The change
 ----------
@@ -144,7 +144,7 @@ Our own checks passed on the ECO layout: clock tree in both modes at SS and FF, 
 What was not run
 ----------------
 
-- The 1.1 half of ``make signoff`` at these commits. A clean clone of 3b5779f (run ``signoff_rc5``), whose files that build the 1.1 database equal those of d345a34, rebuilt 1.1 through global routing, and its detailed routing was killed for lack of memory at 80% (``Error 137``) while the view sessions of ``eco_rc1`` shared the machine. It was not restarted. The 1.1 database of both ECO runs is that of ``signoff_rc4``, built from a clean clone of 383d717 and signed off there. ``signoff/pending`` lists the clean-clone run as owed.
+- The 1.1 half of ``make signoff`` at these commits. A clean clone of 3b5779f (run ``signoff_rc5``) was killed for lack of memory in detailed routing while the view sessions of ``eco_rc1`` shared the machine. The single clean-clone run was made later, as ``signoff_rc6`` at 3a46358 (``runs/signoff_rc6.rst``), and built the same ECO layout.
 - ``eco_rc2`` kept the synthesis, logic difference and placement of ``eco_rc1``, whose inputs had not changed. Its own checks ran the sub-make of 0d80ad6, which copies the 1.1 floorplan database for the floorplan check, because that commit came in while the run was in its view sessions.
 - ``logic_diff.py`` pairs the four registers that synthesis left without a name in creation order and does not compare their next-state functions. Sign-off's equivalence check covers them.
 - The ECO's own DRC check covers the touched nets and 3 um around them. The rest of the layout is judged by sign-off's routing check alone.

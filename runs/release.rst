@@ -4,7 +4,32 @@ Release runs
 Release 1.2
 -----------
 
-Release 1.2 is the ECO layout of run ``eco_rc2``, ``make signoff-eco`` at commit d345a34 on the build folder of ``signoff_rc4``. Its release run was ``make signoff-release`` (``signoff run signoff/gae_eco.toml --release --out build/signoff/release``) after the sign-off run that wrote the ``gae_eco`` rows of ``runs/signoff.csv``. It shared the machine with that run's own checks and took 21 minutes:
+Release 1.2 is the ECO layout of run ``signoff_rc6``, ``make signoff`` from a clean clone of commit 3a46358, and the same layout as that of ``eco_rc2``. Its testbench is that of commit 23013a6, whose sign-off on the same build is ``signoff_rc6b`` (``runs/signoff_rc6.rst``). The release run there was ``signoff run signoff/gae_eco.toml --release`` after the sign-off run that wrote the ``gae_eco`` rows of ``runs/signoff.csv``. It shared the machine with the release run of ``signoff_rc6`` and took 30 minutes:
+
+::
+
+    PASS  frozen       6 of 6 items passed, 295 s
+    PASS  routing      6 of 6 items passed, 1636 s
+    PASS  drc          3 of 3 items passed, 1663 s
+    PASS  mutants      2 of 2 items passed, 1733 s
+    PASS  gatesim      24 of 24 items passed, 1773 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS gae_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The release run of ``signoff_rc6`` itself was ``make signoff-release`` (``signoff run signoff/gae_eco.toml --release --out build/signoff/release``) at 3a46358, after its sign-off run. It shared the machine with the release run of ``signoff_rc6b`` and took 33 minutes:
+
+::
+
+    PASS  routing      6 of 6 items passed, 1481 s
+    PASS  drc          3 of 3 items passed, 1636 s
+    PASS  mutants      2 of 2 items passed, 1710 s
+    PASS  gatesim      24 of 24 items passed, 1984 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS gae_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The ECO layout of ``eco_rc2``, ``make signoff-eco`` at commit d345a34 on the build folder of ``signoff_rc4``, had passed its release run before, in 21 minutes:
 
 ::
 

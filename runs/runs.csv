@@ -44,3 +44,7 @@ eco_rc1,74dc51a,eco,31.6,0,9.0,,0,83030,,functional ECO of 1.2 on signoff_rc4's 
 eco_rc1,74dc51a,final,31.58,0,9.04,,4,83030,,SIGNOFF FAIL gae_eco on routing alone: 4 M3 corner-spacing faults between new and held wires; floorplan own check could not read the 1.1 floorplan database
 eco_rc2,d345a34,eco,31.6,0,9.0,,0,83030,,routing in rounds: 8 faults naming a touched net after round 1 and none after round 2; about 17 min on 8 threads with placement taken from eco_rc1
 eco_rc2,d345a34,final,31.58,0,9.04,,0,83030,,SIGNOFF PASS gae_eco (29 passed): 19 cells added; 0 moved; 39 nets rerouted; own checks passed; power 75.36 mW
+signoff_rc6,3a46358,final,31.66,0,9.04,,0,83011,,make signoff from a clean clone of 3a46358: 1.1 rebuilt with DEF and netlist byte for byte those of signoff_rc4; SIGNOFF PASS gae (28 passed); final database 1 h 49 min after the start
+signoff_rc6,3a46358,eco,31.58,0,9.04,,0,83030,,ECO half of the same run: SIGNOFF PASS gae_eco (29 passed); ECO DEF and netlist byte for byte those of eco_rc2; own checks and read-back passed; make signoff exit 0 after 3 h 23 min
+signoff_rc6b,f19738c,eco,31.58,0,9.04,,0,83030,,gae_eco sign-off with the new 1.2 bench on signoff_rc6's build: SIGNOFF FAIL on gatesim alone; the PRDATA watch saw random start values before the first APB reset
+signoff_rc6b,23013a6,eco,31.58,0,9.04,,0,83030,,the same with the watch starting after the first APB reset: SIGNOFF PASS gae_eco (29 passed) and --release PASS (30 passed)

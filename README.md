@@ -4,23 +4,22 @@ Gormanite-GAE is a generalized-ICP correspondence engine for lidar odometry, bui
 
 ![Layout overview](runs/overview_eco.png)
 
-The picture shows the final layout of release 1.2 (run `eco_rc2`): the eight SRAMs in a row along the north side, the standard-cell density around them, the M8 and M9 supply straps, the signal pins by interface on the west, north and south edges, and the 19 cells that the ECO of 1.2 added, ringed, beside the APB pins (`scripts/overview_picture.py`). The routed wiring of the 1.1 layout is in `runs/routed.png`.
+The picture shows the final layout of release 1.2 (run `eco_rc2`, whose DEF `signoff_rc6` rebuilt byte for byte): the eight SRAMs in a row along the north side, the standard-cell density around them, the M8 and M9 supply straps, the signal pins by interface on the west, north and south edges, and the 19 cells that the ECO of 1.2 added, ringed, beside the APB pins (`scripts/overview_picture.py`). The routed wiring of the 1.1 layout is in `runs/routed.png`.
 
 ## Status
 
-**Release 1.2 signed off as an ECO of release 1.1, with one open item in how it was run.** Release 1.2 refuses an unmapped APB access, and a write to a read-only register, with PSLVERR, and reads revision 0x02 in ID (`doc/interface.rst`). It is a functional ECO on the final database of release 1.1: 19 cells added, no cell of 1.1 moved or removed, 39 nets routed (`runs/eco_12.rst`). Run `eco_rc2` was `make signoff-eco FLOW_THREADS=8` at commit d345a34 (its own checks with the floorplan-database rule of 0d80ad6) on the build folder of `signoff_rc4`, and ended in `SIGNOFF PASS gae_eco: 29 passed`. Our own checks passed on the ECO layout, and the read-back of its views, now over every port, ended with no error. `signoff run signoff/gae_eco.toml --release` on its build ended in `SIGNOFF PASS gae_eco: 30 passed`, with the record compared (`runs/release.rst`).
+**Release 1.2 signed off as an ECO of release 1.1.** Release 1.2 refuses an unmapped APB access, and a write to a read-only register, with PSLVERR, and reads revision 0x02 in ID (`doc/interface.rst`). It is a functional ECO on the final database of release 1.1: 19 cells added, no cell of 1.1 moved or removed, 39 nets routed (`runs/eco_12.rst`). Run `signoff_rc6` was `make signoff FLOW_THREADS=8` from a clean clone of commit 3a46358 (`runs/signoff_rc6.rst`). It rebuilt 1.1 with the final DEF and netlist of `signoff_rc4` byte for byte, ended in `SIGNOFF PASS gae: 28 passed`, ran the ECO to the layout of `eco_rc2` (again byte for byte in DEF and netlist), and ended in `SIGNOFF PASS gae_eco: 29 passed`, with our own checks passing and the read-back of the views ending with no error. Both sign-off runs wrote figures equal to those already in `runs/signoff.csv`. `make signoff-release` on its build ended in `SIGNOFF PASS gae_eco: 30 passed` with the record compared.
 
-What is still open: release 1.2 was not built by one `make signoff` from a clean clone of one commit. The 1.1 half of that target was not repeated at these commits. Its database is that of `signoff_rc4` (a clean clone of 383d717, `SIGNOFF PASS gae: 28 passed`), and the files that build it are unchanged since then except for one line of `flow/eco.tcl` (93987b8, which gives a copied database the present time). A clean clone of 3b5779f (run `signoff_rc5`) had rebuilt 1.1 through global routing when its detailed routing was killed for lack of memory, while the ECO trials and `eco_rc1` shared the machine. It was not restarted.
+The 1.2 testbench then gained a check of every change of `apb_prdata` and writes cut by an APB reset, to catch a mutant that a second mutant draw had left alive (commits f19738c and 23013a6). Run `signoff_rc6b` signed the ECO layout of `signoff_rc6` off again with that testbench at 23013a6: `SIGNOFF PASS gae_eco: 29 passed`, and `--release` ended in `SIGNOFF PASS gae_eco: 30 passed` with the record compared (`runs/release.rst`). No file that builds either database changed between 3a46358 and 23013a6, and our own checks, which do not read the testbench, were not run again.
 
 Release 1.1 stays signed off as before: `make signoff FLOW_THREADS=8` from a clean clone of commit 383d717 (run `signoff_rc4`) ended in `SIGNOFF PASS gae: 28 passed`, and `--release` in `SIGNOFF PASS gae: 29 passed`. Release 1.0 is the layout of `signoff_rc1` and `signoff_rc2` (commit ac65452). `doc/release.rst` says how each release is rebuilt.
 
 The RTL of 1.1 is frozen at commit b2ee3cf, and the RTL of 1.2 is that RTL with `eco/rtl.patch`. The frozen outline is a die of 219.024 x 168.480 um (36,901 um²), with a core of 213.408 x 164.160 um from 53.1% utilization at 1.300:1, and the specification's limits hold the die area.
 
-Closed on the layout of `eco_rc2`: setup and hold in both modes at SS, TT and FF, slew and load, clocks and port skew, the function checks on the patched sources (bench 16 of 16 items, coverage 100% of lines and 97.3% of branches, mutants 30 of 30, and 18 of 20 in control logic with the same two survivors as in 1.1, gate-level simulation of the synthesized patched RTL and of the ECO netlist), equivalence of the ECO netlist with the synthesized patched RTL, the RTL check, structure, crossings, constraints and exceptions, the frozen check against the 1.1 final database (ports, pins, pin order, outline, placement and clock tree unchanged), placement, macros, the grid, routing, the static IR drop, power, DRC and LVS, and the goals of the ECO (19 cells added, 0 moved, 39 nets rerouted) and of the specification. The run wrote the records of both configurations into `runs/signoff.csv`. Antenna rules do not exist in the kit, so that check is not applicable. Our own checks passed on the ECO layout: clock insertion and skew at every flop and SRAM clock pin in both modes at SS and FF, the SLVT share, fanout with the list of cloned registers, the floorplan, the scan shift through all nine chains and the four-state simulation. The pending list holds one row of our own, for the clean-clone run that is still owed.
+Closed on the layout of `signoff_rc6`, with the function checks of `signoff_rc6b`: setup and hold in both modes at SS, TT and FF, slew and load, clocks and port skew, the function checks on the patched sources (bench 16 of 16 items, coverage 100% of lines and 97.3% of branches, mutants 30 of 30, and 18 of 20 in control logic with the same two survivors as in 1.1, gate-level simulation of the synthesized patched RTL and of the ECO netlist), equivalence of the ECO netlist with the synthesized patched RTL, the RTL check, structure, crossings, constraints and exceptions, the frozen check against the 1.1 final database (ports, pins, pin order, outline, placement and clock tree unchanged), placement, macros, the grid, routing, the static IR drop, power, DRC and LVS, and the goals of the ECO (19 cells added, 0 moved, 39 nets rerouted) and of the specification. The run wrote the records of both configurations into `runs/signoff.csv`. Antenna rules do not exist in the kit, so that check is not applicable. Our own checks passed on the ECO layout: clock insertion and skew at every flop and SRAM clock pin in both modes at SS and FF, the SLVT share, fanout with the list of cloned registers, the floorplan, the scan shift through all nine chains and the four-state simulation. The pending list is empty.
 
 Open and known weaknesses:
 
-- release 1.2 was not built by one `make signoff` from a clean clone, as said above.
 - the ECO left one cell without a load: `_131643_`, the AND3 that drove the D input of `u_apb.error_wait` in 1.1, because the frozen placement keeps every cell of 1.1.
 - the router does not check corner spacing against the wires that the ECO holds, so the ECO checks the layout around the change after each routing round and repairs what it finds there (two rounds in `eco_rc2`). Only sign-off's check of the whole layout covers the rest.
 - CI took 23 minutes in its last clean-clone run, over its aim of about 20. The layout side (the flow through global placement) sets the time, and that run shared the machine with a sign-off run, so CI has not been timed on an idle machine since it was split into two sides.
@@ -33,7 +32,7 @@ Open and known weaknesses:
 - the GDS fault that `flow/stream_def.py` removes was seen on a layout without patches. On the release layouts the copy drops nothing.
 - the SRAMs have typical-only timing models and empty layouts, so their paths are estimates and the SoC stream-out must supply their cells, and the macro was checked in R0 only.
 
-Figures of the 1.2 layout (`eco_rc2`); the rows that the ECO cannot change come from the 1.1 layout of `signoff_rc3`, which `signoff_rc4` repeated.
+Figures of the 1.2 layout (`eco_rc2`, which `signoff_rc6` rebuilt with the same sign-off figures); the rows that the ECO cannot change come from the 1.1 layout of `signoff_rc3`, which `signoff_rc4` and `signoff_rc6` repeated.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -84,7 +83,7 @@ The targets of release 1.1, against release 1.0 (`runs/signoff_rc3.rst` has the 
 
 ## Release 1.2
 
-Release 1.2 is the ECO layout of run `eco_rc2` (`make signoff-eco` at commit d345a34 on the build folder of `signoff_rc4`), made from the final database of release 1.1 by the ECO stage (`eco/`) with the patch of the RTL and testbench in `eco/rtl.patch` and `eco/bench.patch`. `make eco-views` builds its hand-off views into `build/views_eco/`. `signoff/gae_eco.toml` signs it off with the locked limits, the frozen 1.1 layout and the ECO's goals. The release note in `doc/` lists what stays open.
+Release 1.2 is the ECO layout of run `signoff_rc6` (`make signoff` from a clean clone of commit 3a46358), the same layout as that of `eco_rc2`, made from the final database of release 1.1 by the ECO stage (`eco/`) with the patch of the RTL and testbench in `eco/rtl.patch` and `eco/bench.patch`. Its testbench is that of commit 23013a6 (`signoff_rc6b`). `make eco-views` builds its hand-off views into `build/views_eco/`. `signoff/gae_eco.toml` signs it off with the locked limits, the frozen 1.1 layout and the ECO's goals. The release note in `doc/` lists what stays open.
 
 ## Release 1.1
 
@@ -122,4 +121,4 @@ The test command, which CI runs, is
 
 It runs two sides side by side, each one job at a time. The layout side runs the flow from synthesis through global placement with its checks, then `signoff run --early` on the placed database. The function side runs the model's unit tests, `signoff run signoff/gae.toml --only lock,design,bench,coverage,mutants`, the patched copy of release 1.2 with `signoff run signoff/gae_eco.toml --only lock,design,bench,mutants`, the two proofs in `formal/` and the latency check at 12 and 22 multipliers. Each side's log is printed when it ends. In a clean clone of f19738c with an empty HOME, while a sign-off run shared the machine, CI took 23 min 4 s. The function side took 12 min 46 s and the layout side the whole time, with global placement taking 10 minutes under that load.
 
-Other targets: `make bench` (our own Verilator runs of the testbench), `make cases` (regenerates the test cases), `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final` (each restarts from the database of the stage before, and reruns when its inputs' content changes; the routing stages count the thread count `FLOW_THREADS` among their inputs, so later targets must be given the build's count, 8 by default), `make views` (GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC in `build/views/`), `make views-readback` (reads each view back with the tool that consumes it), `make run-record` (the per-stage table, the layout and IR-drop pictures and the hold-buffer classes of a finished run, into `build/record/`), `make own-checks` (our own checks on the final layout) and `make signoff` (everything from a clean build folder: 1.1 to its GDS and its sign-off, then `make signoff-eco`). The ECO of 1.2 has its own targets, each on the 1.1 build folder: `make eco-sources` (the patched copy), `make eco-synth`, `make eco-diff` (the logic difference), `make eco-layout` (the ECO stage and its timing in both modes at SS, TT and FF), `make eco-views`, `make eco-views-readback`, `make eco-own-checks`, `make eco-record` (the tables and the picture of an ECO run) and `make signoff-eco` (all of them, the sign-off command and our own checks); `make signoff-release` runs `--release` on a finished build. `make signoff` took 3 hours 20 minutes on 8 threads in run `signoff_rc1`, of which the ECO stage took an hour, because it routes the whole layout again whenever it repairs anything. In run `signoff_rc3` the ECO stage had nothing to repair, and the flow reached the final database in 1 hour 38 minutes, with the views, the sign-off command and our own checks adding about 40 minutes. Detailed routing peaks at about 34 GB. `make signoff-eco` took 51 minutes in run `eco_rc2`, with the synthesis, logic difference and placement of the ECO kept from `eco_rc1` (about 10 minutes more without them), of which the sign-off command took about 20 minutes and our own checks and the read-back about 17. The ECO's router session holds about 7 GB. `make signoff` records the main figures of both sign-off configurations in `runs/signoff.csv`.
+Other targets: `make bench` (our own Verilator runs of the testbench), `make cases` (regenerates the test cases), `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final` (each restarts from the database of the stage before, and reruns when its inputs' content changes; the routing stages count the thread count `FLOW_THREADS` among their inputs, so later targets must be given the build's count, 8 by default), `make views` (GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC in `build/views/`), `make views-readback` (reads each view back with the tool that consumes it), `make run-record` (the per-stage table, the layout and IR-drop pictures and the hold-buffer classes of a finished run, into `build/record/`), `make own-checks` (our own checks on the final layout) and `make signoff` (everything from a clean build folder: 1.1 to its GDS and its sign-off, then `make signoff-eco`). The ECO of 1.2 has its own targets, each on the 1.1 build folder: `make eco-sources` (the patched copy), `make eco-synth`, `make eco-diff` (the logic difference), `make eco-layout` (the ECO stage and its timing in both modes at SS, TT and FF), `make eco-views`, `make eco-views-readback`, `make eco-own-checks`, `make eco-record` (the tables and the picture of an ECO run) and `make signoff-eco` (all of them, the sign-off command and our own checks); `make signoff-release` runs `--release` on a finished build. `make signoff` took 3 hours 23 minutes on 8 threads in run `signoff_rc6`, with the 1.1 final database after 1 hour 49 minutes and the ECO half (`make signoff-eco`) in 1 hour 11 minutes. It took 3 hours 20 minutes in run `signoff_rc1`, of which the ECO stage took an hour, because it routes the whole layout again whenever it repairs anything. In run `signoff_rc3` the ECO stage had nothing to repair, and the flow reached the final database in 1 hour 38 minutes, with the views, the sign-off command and our own checks adding about 40 minutes. Detailed routing peaks at about 34 GB. `make signoff-eco` took 51 minutes in run `eco_rc2`, with the synthesis, logic difference and placement of the ECO kept from `eco_rc1` (about 10 minutes more without them), of which the sign-off command took about 20 minutes and our own checks and the read-back about 17. The ECO's router session holds about 7 GB. `make signoff` records the main figures of both sign-off configurations in `runs/signoff.csv`.
