@@ -3,7 +3,7 @@ Release 1.2 from a clean clone
 
 Run ``signoff_rc6`` was ``make signoff FLOW_THREADS=8`` in a clean clone of commit 3a46358, with an empty build folder under ``/var/cache``. It rebuilt release 1.1 from the RTL, signed it off, ran the ECO of release 1.2 on that database, signed the ECO layout off and ran our own checks and the read-back of its views. The target ended with exit 0 after 3 h 23 min. ``make signoff-release`` followed on the same build.
 
-The 1.2 testbench then changed, at commits f19738c and 23013a6, so that it catches a mutant that an extra mutant draw had left alive (testbench note, Mutants). The layout does not depend on the testbench, so the sign-off of ``gae_eco`` was run again at 23013a6 on the build of ``signoff_rc6``. That run is ``signoff_rc6b`` below.
+The 1.2 testbench then changed, at commits 7b5c37b and 23013a6, so that it catches a mutant that an extra mutant draw had left alive (testbench note, Mutants). The layout does not depend on the testbench, so the sign-off of ``gae_eco`` was run again at 23013a6 on the build of ``signoff_rc6``. That run is ``signoff_rc6b`` below.
 
 Release 1.1 half
 ----------------
@@ -114,7 +114,7 @@ Release run
 The testbench of 23013a6
 ------------------------
 
-Run ``signoff_rc6b`` was ``signoff run signoff/gae_eco.toml --record`` in a clean clone of 23013a6, with its patched sources from ``make eco-sources`` and every other file of the ECO build folder taken from ``signoff_rc6`` (``-D build`` and ``-D eco`` as ``make signoff-eco`` passes them). It ended in ``SIGNOFF PASS gae_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record`` after 20 minutes, with the figures in ``runs/signoff.csv`` unchanged. The bench passed all 12 runs, the mutant check gave 30 of 30 over all modules and 18 of 20 in control logic as before, and the gate-level simulations passed on both netlists. ``signoff run ... --release`` on the same folders ended in ``SIGNOFF PASS gae_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults`` after 30 minutes, with the record compared, while the release run of ``signoff_rc6`` shared the machine.
+Run ``signoff_rc6b`` was ``signoff run signoff/gae_eco.toml --record`` in a clone at 23013a6 with no local change, with its patched sources from ``make eco-sources`` and every other file of the ECO build folder taken from ``signoff_rc6`` (``-D build`` and ``-D eco`` as ``make signoff-eco`` passes them). It ended in ``SIGNOFF PASS gae_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record`` after 20 minutes, with the figures in ``runs/signoff.csv`` unchanged. The bench passed all 12 runs, the mutant check gave 30 of 30 over all modules and 18 of 20 in control logic as before, and the gate-level simulations passed on both netlists. ``signoff run ... --release`` on the same folders ended in ``SIGNOFF PASS gae_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults`` after 30 minutes, with the record compared, while the release run of ``signoff_rc6`` shared the machine.
 
 .. code-block:: text
 
@@ -122,11 +122,11 @@ Run ``signoff_rc6b`` was ``signoff run signoff/gae_eco.toml --record`` in a clea
    PASS  mutants      2 of 2 items passed, 880 s
    PASS  gatesim      24 of 24 items passed, 1185 s
 
-Its first attempt, at f19738c, ended in ``SIGNOFF FAIL gae_eco (not signed off): 28 passed; failed: gatesim``. Every gate-level run failed at 10.9 ns, before the first APB reset had taken hold, with ``apb_prdata changed from b8071c60 to bbeadabf outside the completion of a read``. A netlist run starts its flops at random values, so the slave's outputs move before the synchronized reset reaches it, while an RTL run starts them unknown and the watch skipped them. Commit 23013a6 starts the watch when the first APB reset ends. The mutant that the watch was written for is still caught there by the ``reset_apb`` run (``--seed 2``, 29 of 30 and 19 of 20 caught, the same two survivors as at f19738c).
+Its first attempt, at f19738c, ended in ``SIGNOFF FAIL gae_eco (not signed off): 28 passed; failed: gatesim``. Every gate-level run failed at 10.9 ns, before the first APB reset had taken hold, with ``apb_prdata changed from b8071c60 to bbeadabf outside the completion of a read``. A netlist run starts its flops at random values, so the slave's outputs move before the synchronized reset reaches it, while an RTL run starts them unknown and the watch skipped them. Commit 23013a6 starts the watch when the first APB reset ends. The mutant that the watch was written for is still caught there by the ``reset_apb`` run (``--seed 2``, 29 of 30 and 19 of 20 caught, the same two survivors as with the first version of the watch).
 
 What was not run
 ----------------
 
-- The 1.1 half was not repeated at 23013a6. Between 3a46358 and 23013a6 no file that builds the 1.1 or the ECO database changed: the commits touch the 1.2 testbench patch, the formal proofs, the CI target and the documents.
+- The 1.1 half was not repeated at 23013a6. Between 3a46358 and 23013a6 no file that builds the 1.1 or the ECO database changed: the commits touch the 1.2 testbench patch, the formal proofs, the CI targets, the output folder of ``make signoff-early`` and the documents.
 - Our own checks and the views were not run again at 23013a6, because they do not read the testbench.
 - CI was not timed on an idle machine. Its last clean-clone run, at f19738c, shared the machine with this run's sign-off and took 23 min 4 s.

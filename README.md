@@ -10,7 +10,7 @@ The picture shows the final layout of release 1.2 (run `eco_rc2`, whose DEF `sig
 
 **Release 1.2 signed off as an ECO of release 1.1.** Release 1.2 refuses an unmapped APB access, and a write to a read-only register, with PSLVERR, and reads revision 0x02 in ID (`doc/interface.rst`). It is a functional ECO on the final database of release 1.1: 19 cells added, no cell of 1.1 moved or removed, 39 nets routed (`runs/eco_12.rst`). Run `signoff_rc6` was `make signoff FLOW_THREADS=8` from a clean clone of commit 3a46358 (`runs/signoff_rc6.rst`). It rebuilt 1.1 with the final DEF and netlist of `signoff_rc4` byte for byte, ended in `SIGNOFF PASS gae: 28 passed`, ran the ECO to the layout of `eco_rc2` (again byte for byte in DEF and netlist), and ended in `SIGNOFF PASS gae_eco: 29 passed`, with our own checks passing and the read-back of the views ending with no error. Both sign-off runs wrote figures equal to those already in `runs/signoff.csv`. `make signoff-release` on its build ended in `SIGNOFF PASS gae_eco: 30 passed` with the record compared.
 
-The 1.2 testbench then gained a check of every change of `apb_prdata` and writes cut by an APB reset, to catch a mutant that a second mutant draw had left alive (commits f19738c and 23013a6). Run `signoff_rc6b` signed the ECO layout of `signoff_rc6` off again with that testbench at 23013a6: `SIGNOFF PASS gae_eco: 29 passed`, and `--release` ended in `SIGNOFF PASS gae_eco: 30 passed` with the record compared (`runs/release.rst`). No file that builds either database changed between 3a46358 and 23013a6, and our own checks, which do not read the testbench, were not run again.
+The 1.2 testbench then gained a check of every change of `apb_prdata` and writes cut by an APB reset, to catch a mutant that a second mutant draw had left alive (commits 7b5c37b and 23013a6). Run `signoff_rc6b` signed the ECO layout of `signoff_rc6` off again with that testbench at 23013a6: `SIGNOFF PASS gae_eco: 29 passed`, and `--release` ended in `SIGNOFF PASS gae_eco: 30 passed` with the record compared (`runs/release.rst`). No file that builds either database changed between 3a46358 and 23013a6, and our own checks, which do not read the testbench, were not run again.
 
 Release 1.1 stays signed off as before: `make signoff FLOW_THREADS=8` from a clean clone of commit 383d717 (run `signoff_rc4`) ended in `SIGNOFF PASS gae: 28 passed`, and `--release` in `SIGNOFF PASS gae: 29 passed`. Release 1.0 is the layout of `signoff_rc1` and `signoff_rc2` (commit ac65452). `doc/release.rst` says how each release is rebuilt.
 
