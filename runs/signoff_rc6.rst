@@ -129,4 +129,4 @@ What was not run
 
 - The 1.1 half was not repeated at 23013a6. Between 3a46358 and 23013a6 no file that builds the 1.1 or the ECO database changed: the commits touch the 1.2 testbench patch, the formal proofs, the CI targets, the output folder of ``make signoff-early`` and the documents.
 - Our own checks and the views were not run again at 23013a6, because they do not read the testbench.
-- CI was not timed on an idle machine. Its last clean-clone run, at f19738c, shared the machine with this run's sign-off and took 23 min 4 s.
+- A CI run in a clean clone at f19738c shared the machine with this run's sign-off and took 23 min 4 s. On the idle machine afterwards, at 799fcde, it took 16 min 27 s.

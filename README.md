@@ -22,7 +22,7 @@ Open and known weaknesses:
 
 - the ECO left one cell without a load: `_131643_`, the AND3 that drove the D input of `u_apb.error_wait` in 1.1, because the frozen placement keeps every cell of 1.1.
 - the router does not check corner spacing against the wires that the ECO holds, so the ECO checks the layout around the change after each routing round and repairs what it finds there (two rounds in `eco_rc2`). Only sign-off's check of the whole layout covers the rest.
-- CI took 23 minutes in its last clean-clone run, over its aim of about 20. The layout side (the flow through global placement) sets the time, and that run shared the machine with a sign-off run, so CI has not been timed on an idle machine since it was split into two sides.
+- CI takes about 16 minutes on an idle machine and about 23 when a sign-off run shares it, because the layout side (the flow through global placement) sets the time and slows under load.
 - the base flow's own ECO stage, which repairs timing, still routes the whole layout again whenever it repairs anything, and the 1.1 layout has no spare cells, so no change to it can be made in metal alone. Both stay open in 1.2.
 - the Liberty models of 1.1 were up to 6.8 ps optimistic at SS and 7.4 ps at FF on some clock-to-output arcs (`map_tready` the worst), which the read-back of 1.1, sampling six ports, did not show. The views of 1.2 are timed flat at each load, and the read-back now compares every port (integration notes, Views).
 - a second mutant draw on the patched sources (`--seed 2`), run as a probe, leaves two mutants of 1.1 logic alive. One is the Sn01 copies' clock gate held open again, which `make formal-sn01` proves harmless for the copies that the schedule reads (the read slots themselves taken from the schedule tables by hand). The other, the bit 19 term of the sticky bit of alignment lane 1 stuck at 1, is argued unobservable from a bound on the determinant, not proved. Its APB mutant, the load enable of the request data stuck at 1, which the first bench of 1.2 left alive, is now caught by the `reset_apb` run: the bench checks every change of `apb_prdata` and cuts writes after an APB reset has cleared it, the one case in which `formal/request_hold.sh` finds the mutant's outputs to differ (testbench note, Mutants).
@@ -119,6 +119,6 @@ The test command, which CI runs, is
 
     make ci
 
-It runs two sides side by side, each one job at a time. The layout side runs the flow from synthesis through global placement with its checks, then `signoff run --early` on the placed database. The function side runs the model's unit tests, `signoff run signoff/gae.toml --only lock,design,bench,coverage,mutants`, the patched copy of release 1.2 with `signoff run signoff/gae_eco.toml --only lock,design,bench,mutants`, the two proofs in `formal/` and the latency check at 12 and 22 multipliers. Each side's log is printed when it ends. In a clean clone of f19738c with an empty HOME, while a sign-off run shared the machine, CI took 23 min 4 s. The function side took 12 min 46 s and the layout side the whole time, with global placement taking 10 minutes under that load.
+It runs two sides side by side, each one job at a time. The layout side runs the flow from synthesis through global placement with its checks, then `signoff run --early` on the placed database. The function side runs the model's unit tests, `signoff run signoff/gae.toml --only lock,design,bench,coverage,mutants`, the patched copy of release 1.2 with `signoff run signoff/gae_eco.toml --only lock,design,bench,mutants`, the two proofs in `formal/` and the latency check at 12 and 22 multipliers. Each side's log is printed when it ends. In a clean clone of 799fcde with an empty HOME, on an otherwise idle machine, CI took 16 min 27 s. The function side took 8 min 11 s and the layout side the whole time. An earlier run at f19738c, while a sign-off run shared the machine, took 23 min 4 s.
 
 Other targets: `make bench` (our own Verilator runs of the testbench), `make cases` (regenerates the test cases), `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final` (each restarts from the database of the stage before, and reruns when its inputs' content changes; the routing stages count the thread count `FLOW_THREADS` among their inputs, so later targets must be given the build's count, 8 by default), `make views` (GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC in `build/views/`), `make views-readback` (reads each view back with the tool that consumes it), `make run-record` (the per-stage table, the layout and IR-drop pictures and the hold-buffer classes of a finished run, into `build/record/`), `make own-checks` (our own checks on the final layout) and `make signoff` (everything from a clean build folder: 1.1 to its GDS and its sign-off, then `make signoff-eco`). The ECO of 1.2 has its own targets, each on the 1.1 build folder: `make eco-sources` (the patched copy), `make eco-synth`, `make eco-diff` (the logic difference), `make eco-layout` (the ECO stage and its timing in both modes at SS, TT and FF), `make eco-views`, `make eco-views-readback`, `make eco-own-checks`, `make eco-record` (the tables and the picture of an ECO run) and `make signoff-eco` (all of them, the sign-off command and our own checks); `make signoff-release` runs `--release` on a finished build. `make signoff` took 3 hours 23 minutes on 8 threads in run `signoff_rc6`, with the 1.1 final database after 1 hour 49 minutes and the ECO half (`make signoff-eco`) in 1 hour 11 minutes. It took 3 hours 20 minutes in run `signoff_rc1`, of which the ECO stage took an hour, because it routes the whole layout again whenever it repairs anything. In run `signoff_rc3` the ECO stage had nothing to repair, and the flow reached the final database in 1 hour 38 minutes, with the views, the sign-off command and our own checks adding about 40 minutes. Detailed routing peaks at about 34 GB. `make signoff-eco` took 51 minutes in run `eco_rc2`, with the synthesis, logic difference and placement of the ECO kept from `eco_rc1` (about 10 minutes more without them), of which the sign-off command took about 20 minutes and our own checks and the read-back about 17. The ECO's router session holds about 7 GB. `make signoff` records the main figures of both sign-off configurations in `runs/signoff.csv`.
