@@ -64,7 +64,7 @@ The power at TT on the workload test (14 multipliers, 0.889 ns) is 75.4 mW in ru
 Views
 -----
 
-The hand-off views of release 1.2 come from the ECO layout: ``make eco-views`` writes them into ``build/views_eco/``, and ``make eco-views-readback`` reads each one back with the tool that consumes it. ``make views`` and ``make views-readback`` do the same for the 1.1 layout, into ``build/views/``.
+``make views`` writes the hand-off views of the final layout into ``build/views/``, and ``make views-readback`` reads each one back with the tool that consumes it.
 
 .. list-table::
    :header-rows: 1

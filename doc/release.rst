@@ -1,10 +1,42 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 is in progress, and this section is a placeholder until it is signed off.
+
+Rebuilding a release
+--------------------
+
+Every release is rebuilt from a clean clone of its commit with the tools of the machine image. The rebuild must end in the verdicts of the run that it repeats.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - commit
+     - command
+     - run that it repeats
+   * - 1.0
+     - ac65452
+     - ``make signoff``
+     - ``signoff_rc2``, which rebuilt the layout of ``signoff_rc1``
+   * - 1.1
+     - 383d717
+     - ``make signoff FLOW_THREADS=8``, then ``signoff run signoff/gae.toml --release``
+     - ``signoff_rc4``
+   * - 1.2
+     - 2fe9273
+     - ``make signoff FLOW_THREADS=8``, then ``make signoff-release``
+     - ``signoff_rc6``, with the testbench of ``signoff_rc6b``
+
+Release 1.2 is rebuilt at its last commit, 2fe9273, and not at 3a46358, where ``signoff_rc6`` ran, because 2fe9273 holds the testbench of 23013a6 that ``signoff_rc6b`` signed off. No file that builds either database differs between the two commits. At 2fe9273, ``make signoff`` rebuilds 1.1 first and then runs the ECO of 1.2, because the 1.2 RTL and testbench are patches in ``eco/`` at that commit.
+
 Release 1.2
 -----------
 
-Release 1.2 is a functional ECO of the 1.1 layout. The APB slave refuses an unmapped word, and a write to ID, SUM0 to SUM27 or PAIRS, with PSLVERR after the four cycles of a refusal, and ID reads revision 0x02 (interface note, Registers). The 1.1 RTL, constraints and flow stay as they are, so ``make`` still builds the 1.1 final database. The change is a patch in ``eco/`` that ``make eco-sources`` applies to a copy in the build folder, and the ECO stage (``eco/eco_place.tcl``, ``eco/eco_route.tcl``, ``eco/eco_final.tcl``) edits a copy of the 1.1 final database: 19 cells added, none of the start cells moved, and only the 39 touched nets routed. ``signoff/gae_eco.toml`` includes the same locked limits, holds the ports, pins, pin order, outline, placement and clock tree of 1.1 by its ``[frozen]`` table, and bounds the cells added, moved and the nets rerouted.
+Release 1.2 is a functional ECO of the 1.1 layout. The APB slave refuses an unmapped word, and a write to ID, SUM0 to SUM27 or PAIRS, with PSLVERR after the four cycles of a refusal, and ID reads revision 0x02 (interface note, Registers). The 1.1 RTL, constraints and flow stayed as they were through the release. The change was a patch of the RTL and testbench in ``eco/``, which ``make eco-sources`` applied to a copy in the build folder, and the ECO stage (``eco/eco_place.tcl``, ``eco/eco_route.tcl``, ``eco/eco_final.tcl``) edited a copy of the 1.1 final database. It added 19 cells, moved none of the start cells and routed only the 39 touched nets. ``signoff/gae_eco.toml`` included the same locked limits, held the ports, pins, pin order, outline, placement and clock tree of 1.1 by its ``[frozen]`` table, and bounded the cells added and moved and the nets rerouted.
 
 .. list-table::
    :header-rows: 1
@@ -38,7 +70,7 @@ The ECO added 19 cells and routed 39 nets, as the logic difference gave. No cell
 
 Release 1.2 is the layout of ``signoff_rc6``, built by one ``make signoff`` from a clean clone of 3a46358 (``runs/signoff_rc6.rst``), with the testbench of 23013a6. The testbench changed after that run, to catch a mutant of the APB slave that a second mutant draw had left alive, and ``signoff_rc6b`` signed the same layout off with it. No file that builds either database changed between the two commits.
 
-The patched RTL is ``rtl/`` with ``eco/rtl.patch``, and ``make eco-sources`` builds it. ``make`` at any later commit still builds the final database of 1.1, because ``rtl/``, ``constraints/`` and the flow scripts that build it stay as they were. 1.1 itself is rebuilt by ``make signoff`` at 383d717, and 1.0 by ``make signoff`` at ac65452.
+Up to 2fe9273 the 1.2 RTL was ``rtl/`` with ``eco/rtl.patch``, and ``make`` built the final database of 1.1, because ``rtl/``, ``constraints/`` and the flow scripts that build it stayed as they were. After 2fe9273, ``rtl/`` and ``tb/`` hold the 1.2 RTL and testbench. The patches no longer apply to them, so ``eco/`` and ``signoff/gae_eco.toml`` were removed, and the ECO of 1.2 can only be rebuilt at 2fe9273 (see Rebuilding a release above).
 
 These weaknesses stay with 1.2, besides those of 1.1 below:
 

@@ -130,6 +130,73 @@ The eight macros stand in a row along the north edge, because the map stream ent
 
 Signals use M1 to M7. M8 and M9 carry power only. The grid has rails on M1 and M2 and straps up to M9, a macro grid on M5 over the SRAMs' M4 pins, and its block pins on M9. Macros get halos, and the channels between them get soft blockages, because the placer otherwise packs their mouths.
 
+Spare cells
+-----------
+
+The layout carries islands of spare cells, so that a later fix can be made in metal alone. The islands are placed by the floorplan stage, fixed before global placement, and stand in the cell rows. None lies in the macros' halos, in the side pin channels or in the pin mouths of the loader gap, which are kept for the macros' pin wires. The middle of the loader gap holds the map loader's logic, so it gets islands like any other cell area.
+
+The rule is that every placed standard cell has a spare of each kind within 30 um, centre to centre. The islands follow a staggered lattice with columns 28 um apart and rows 24 um apart, every other row shifted by 14 um, which leaves no point farther than about 17 um from a lattice point. A lattice point inside a macro or its halo is dropped, and any other moves to the nearest place where a whole island fits. Where that leaves a point of the core farther than 24 um from every island, which happens beside the macro row and in the pin channels, the point gets an island of its own at the nearest place. The 6 um between 24 and 30 um cover the distance from an island's middle to its cells, which is at most 2 um. On the 1.3 floorplan this gives 51 islands, 37 from the lattice.
+
+An island holds the cells that small fixes take, at the drive that the design uses most and at LVT. The functional ECO of release 1.2 is one sample: its 19 cells were AND2, AND3, OR3, OR5, AO21, OA21, OA211, OA22, NAND2, XNOR2 and inverters, and the wider gates among them are built from the two-input spares and the AO21 and OA21.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - per island
+     - area per island (um²)
+   * - inverter
+     - INVx1_ASAP7_75t_L
+     - 4
+     - 0.175
+   * - buffer
+     - BUFx2_ASAP7_75t_L
+     - 4
+     - 0.292
+   * - NAND2
+     - NAND2x1_ASAP7_75t_L
+     - 4
+     - 0.350
+   * - NOR2
+     - NOR2x1_ASAP7_75t_L
+     - 4
+     - 0.350
+   * - AND2
+     - AND2x2_ASAP7_75t_L
+     - 2
+     - 0.175
+   * - OR2
+     - OR2x2_ASAP7_75t_L
+     - 2
+     - 0.175
+   * - AND-OR
+     - AO21x1_ASAP7_75t_L
+     - 3
+     - 0.262
+   * - OR-AND
+     - OA21x2_ASAP7_75t_L
+     - 3
+     - 0.306
+   * - XOR
+     - XOR2x2_ASAP7_75t_L
+     - 2
+     - 0.321
+   * - scan flip-flop
+     - SDFHx1_ASAP7_75t_L
+     - 3
+     - 1.094
+   * - tie low
+     - TIELOx1_ASAP7_75t_L
+     - 5
+     - 0.219
+
+An island thus has 31 spares and 5 tie cells in four rows, 3.72 um² in all. The 51 islands hold 1,581 spares and 255 tie cells, 189.6 um², which is about 1.5% of the standard-cell area.
+
+Every input of a spare is tied low through a tie cell of its own island, with at most 16 loads on a tie cell, and every output is left open. Spares and their ties are named ``spare_<island>_<kind>_<index>`` and ``spare_<island>_tie_<index>``, are placed FIRM and carry dont_touch, as do the tie nets, so that resizing, buffering, timing repair and legalization leave them alone. The counts of cloned registers and of hold buffers find cells by other names, and the placed-cell figures count the spares apart.
+
+A spare flip-flop has its clock, data, scan input and scan enable tied low. It is in no chain and on no clock tree until an ECO brings it into use. Full scan covers every flip-flop with a function, and a spare has none. On the tree the 153 spare flops would be 153 more sinks for the skew budget and the 350 ps insertion cap, and each would toggle its clock pin every cycle, while tied off they cost leakage alone. An ECO that uses a spare flop connects its clock to the nearest leaf net of its own clock (a clock-gate copy or leaf buffer of ``clk``, or the ``apb_pclk`` tree) and its scan enable to the nearest branch of the scan-enable tree, and splices it into the nearest chain of the same clock between two neighbours, moving the chain's entry in the chain report. The clock-tree and scan-shift checks then cover it like any other flop.
+
 Clock tree
 ----------
 

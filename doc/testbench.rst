@@ -3,7 +3,7 @@ Testbench
 
 The testbench ``gae_tb`` (``tb/gae_tb.sv``) stands ``gae`` once, as ``dut``, and checks it only at its ports. It was written from the interface note and the Arithmetic section of the specification, and every expected value comes from the reference model through the case files in ``tests/cases``. It sets no parameter of the design and reads nothing inside it. The sign-off command builds it with Verilator and runs it once for each run below, with ``+period_ns`` of ``clk`` added.
 
-Release 1.2 changes the APB slave by a patch, and its bench is ``tb/gae_tb.sv`` with ``eco/bench.patch`` applied to a copy in the build folder (``make eco-sources``). This note describes that bench. The unpatched bench is the one of release 1.1, which reads revision 0x01 and expects an unmapped access to complete OKAY with zero data.
+This note describes the bench of release 1.2, which checks the refusals of the APB slave and revision 0x02. Release 1.2 itself applied it as a patch (``eco/bench.patch``) to a copy of the 1.1 bench, which reads revision 0x01 and expects an unmapped access to complete OKAY with zero data. Since release 1.3 began, ``tb/gae_tb.sv`` is the 1.2 bench.
 
 Structure
 ---------

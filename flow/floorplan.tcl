@@ -162,5 +162,8 @@ source $root_dir/flow/pdn.tcl
 # SCAN FLOPS
 source $root_dir/flow/scan_swap.tcl
 
+# SPARE CELLS
+source $root_dir/flow/spares.tcl
+
 write_db $build_dir/2_floorplan.odb
 report_design_area

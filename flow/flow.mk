@@ -35,12 +35,12 @@ export GAE_MIN_CLOCK_LAYER = M4
 export GAE_UTILIZATION = 0.53
 export GAE_ASPECT = 1.3
 
-FLOOR_SCRIPTS = $(addprefix $(GAE_ROOT)/flow/,setup.tcl floorplan.tcl pdn.tcl scan_swap.tcl)
+FLOOR_SCRIPTS = $(addprefix $(GAE_ROOT)/flow/,setup.tcl floorplan.tcl pdn.tcl scan_swap.tcl spares.tcl)
 PLACE_SCRIPTS = $(addprefix $(GAE_ROOT)/flow/,setup.tcl place.tcl scan_common.tcl scan_stitch.tcl)
 CTS_SCRIPTS = $(addprefix $(GAE_ROOT)/flow/,setup.tcl cts.tcl scan_common.tcl scan_order.tcl)
 GRT_SCRIPTS = $(addprefix $(GAE_ROOT)/flow/,setup.tcl global_route.tcl)
 ROUTE_SCRIPTS = $(addprefix $(GAE_ROOT)/flow/,setup.tcl route.tcl)
-ECO_SCRIPTS = $(addprefix $(GAE_ROOT)/flow/,setup.tcl eco.tcl)
+ECO_SCRIPTS = $(addprefix $(GAE_ROOT)/flow/,setup.tcl eco.tcl eco_apply.tcl eco_route.tcl eco_check.tcl)
 FINAL_SCRIPTS = $(addprefix $(GAE_ROOT)/flow/,setup.tcl final.tcl)
 SDC_FILES = $(GAE_ROOT)/constraints/func.sdc
 LAYER_SETTINGS = $(GAE_DONT_USE) $(GAE_MIN_SIGNAL_LAYER) $(GAE_MIN_CLOCK_LAYER) $(GAE_MAX_SIGNAL_LAYER)
@@ -55,7 +55,7 @@ define inputs_list
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
-.PHONY: synth floorplan place cts global-route route eco final gds views views-readback run-record own-checks own-checks-run ci-flow flow-checks check-floorplan FORCE
+.PHONY: synth floorplan place cts global-route route eco final gds views views-readback run-record own-checks own-checks-run ci-flow flow-checks check-floorplan spare-reach check-floorplan-fault FORCE
 FORCE:
 .DELETE_ON_ERROR:
 
@@ -125,13 +125,37 @@ $(GAE_BUILD_DIR)/5_route.odb: $(GAE_BUILD_DIR)/stamps/route.inputs
 route: $(GAE_BUILD_DIR)/5_route.odb
 
 # ECO ON THE ROUTED LAYOUT
-# Extraction, repair of what misses there, and routing of the touched nets only.
+# Extraction and repair of what misses there (flow/eco.tcl). With nothing to repair the routed database goes on as it
+# is. Otherwise the repair is made in place on the routed database (flow/eco_apply.tcl), and only the touched nets are
+# routed again, around every other wire: each round routes in one session (flow/eco_route.tcl) and checks the layout
+# around the change in the next (flow/eco_check.tcl), which writes the stage's database when it finds no fault. A
+# fault asks for another round, four at most. A trial may set GAE_ECO_SETUP_MARGIN and GAE_ECO_HOLD_MARGIN (ps).
+GAE_ECO_SETUP_MARGIN ?= 5
+GAE_ECO_HOLD_MARGIN ?= 8
+export GAE_ECO_SETUP_MARGIN GAE_ECO_HOLD_MARGIN
+ECO_ROUTE = GAE_ECO_DIR=$(GAE_BUILD_DIR)/eco $(RUN_OPENROAD)
+
 $(GAE_BUILD_DIR)/stamps/eco.inputs: $(GAE_BUILD_DIR)/5_route.odb FORCE
-	$(call inputs_list,$(GAE_BUILD_DIR)/5_route.odb $(ECO_SCRIPTS) $(SDC_FILES),$(LAYER_SETTINGS) $(FLOW_THREADS))
+	$(call inputs_list,$(GAE_BUILD_DIR)/5_route.odb $(ECO_SCRIPTS) $(SDC_FILES),$(LAYER_SETTINGS) $(FLOW_THREADS) $(GAE_ECO_SETUP_MARGIN) $(GAE_ECO_HOLD_MARGIN))
 
 $(GAE_BUILD_DIR)/5_3_eco.odb: $(GAE_BUILD_DIR)/stamps/eco.inputs
 	@mkdir -p $(GAE_BUILD_DIR)/logs $(GAE_BUILD_DIR)/reports
+	rm -rf $(GAE_BUILD_DIR)/eco
 	set -o pipefail; $(RUN_OPENROAD) $(GAE_ROOT)/flow/eco.tcl 2>&1 | tee $(GAE_BUILD_DIR)/logs/5_3_eco.log
+	@if [ ! -f $(GAE_BUILD_DIR)/eco/eco_changes.tcl ]; then \
+	  test -f $@ || { echo "the ECO stage wrote neither a database nor a change list"; exit 1; }; \
+	  echo "ECO stage: nothing to repair"; exit 0; \
+	fi; \
+	set -o pipefail; $(RUN_OPENROAD) $(GAE_ROOT)/flow/eco_apply.tcl 2>&1 | tee $(GAE_BUILD_DIR)/logs/5_3_eco_apply.log || exit 1; \
+	for round in 1 2 3 4; do \
+	  echo "ECO routing round $$round"; \
+	  ECO_ROUND=$$round $(ECO_ROUTE) $(GAE_ROOT)/flow/eco_route.tcl 2>&1 | tee $(GAE_BUILD_DIR)/logs/5_3_eco_route_$$round.log || exit 1; \
+	  ECO_ROUND=$$round $(ECO_ROUTE) $(GAE_ROOT)/flow/eco_check.tcl 2>&1 | tee $(GAE_BUILD_DIR)/logs/5_3_eco_check_$$round.log; \
+	  status=$${PIPESTATUS[0]}; \
+	  if [ $$status -eq 0 ]; then test -f $@ || exit 1; exit 0; fi; \
+	  if [ $$status -ne 3 ]; then exit 1; fi; \
+	done; \
+	exit 1
 
 eco: $(GAE_BUILD_DIR)/5_3_eco.odb
 
@@ -202,7 +226,8 @@ run-record:
 	@for file in $(GAE_BUILD_DIR)/6_final.odb $(GAE_SIGNOFF_DIR)/report.json; do test -f $$file || { echo "missing $$file"; exit 1; }; done
 	@mkdir -p $(GAE_RECORD_DIR)/hold
 	$(PYTHON) $(GAE_ROOT)/scripts/stage_table.py $(GAE_BUILD_DIR) --signoff $(GAE_SIGNOFF_DIR)/report.json > $(GAE_RECORD_DIR)/stages.rst
-	$(PYTHON) $(GAE_ROOT)/scripts/overview_picture.py $(GAE_BUILD_DIR)/6_final.odb $(GAE_RECORD_DIR)/overview.png
+	$(PYTHON) $(GAE_ROOT)/scripts/overview_picture.py $(GAE_BUILD_DIR)/6_final.odb $(GAE_RECORD_DIR)/overview.png \
+	  --spares $(GAE_BUILD_DIR)/reports/spares.txt
 	cd $(GAE_BUILD_DIR) && klayout -zz -r $(GAE_ROOT)/scripts/routed_picture.py -rd def=6_final.def -rd tech=klayout.lyt \
 	  -rd out=$(GAE_RECORD_DIR)/routed.png
 	$(PYTHON) $(GAE_ROOT)/scripts/ir_map.py $(GAE_SIGNOFF_DIR)/ir/VSS.voltage.csv 0 $(GAE_RECORD_DIR)/ir_vss.png --scale-mv 16.2
@@ -249,4 +274,36 @@ flow-checks: $(GAE_BUILD_DIR)/3_place.odb
 check-floorplan: $(GAE_BUILD_DIR)/3_place.odb
 	set -o pipefail; $(RUN_OPENROAD) $(GAE_ROOT)/scripts/check_floorplan.tcl 2>&1 | tee $(GAE_BUILD_DIR)/logs/check_floorplan.log
 
-ci-flow: flow-checks check-floorplan
+ci-flow: flow-checks check-floorplan check-floorplan-fault
+
+# SPARE REACH
+# The report reads the final layout and builds nothing, like the run record.
+spare-reach:
+	@test -f $(GAE_BUILD_DIR)/6_final.odb || { echo "missing $(GAE_BUILD_DIR)/6_final.odb"; exit 1; }
+	@mkdir -p $(GAE_BUILD_DIR)/reports $(GAE_BUILD_DIR)/logs
+	set -o pipefail; SPARE_ODB=$(GAE_BUILD_DIR)/6_final.odb SPARE_REACH_OUT=$(GAE_BUILD_DIR)/reports/spare_reach.txt \
+	  $(RUN_OPENROAD) $(GAE_ROOT)/scripts/spare_reach.tcl 2>&1 | tee $(GAE_BUILD_DIR)/logs/spare_reach.log
+
+# FLOORPLAN CHECK ON A FAULTY COPY
+# scripts/spare_fault.tcl puts spare faults into a copy of the placed database and prints each one as the words the
+# floorplan check must use. The target passes only when the check fails on the copy and names every fault.
+SPARE_FAULT_DIR ?= $(abspath $(GAE_BUILD_DIR)/../spare_fault)
+
+check-floorplan-fault: $(GAE_BUILD_DIR)/3_place.odb
+	rm -rf $(SPARE_FAULT_DIR)
+	@mkdir -p $(SPARE_FAULT_DIR)/reports $(SPARE_FAULT_DIR)/logs
+	cp $(GAE_BUILD_DIR)/2_floorplan.odb $(SPARE_FAULT_DIR)/2_floorplan.odb
+	cp $(GAE_BUILD_DIR)/reports/spares.txt $(SPARE_FAULT_DIR)/reports/spares.txt
+	set -o pipefail; SPARE_ODB=$(GAE_BUILD_DIR)/3_place.odb SPARE_FAULT_ODB=$(SPARE_FAULT_DIR)/3_place.odb \
+	  $(RUN_OPENROAD) $(GAE_ROOT)/scripts/spare_fault.tcl 2>&1 | tee $(SPARE_FAULT_DIR)/logs/spare_fault.log
+	@log=$(SPARE_FAULT_DIR)/logs/check_floorplan.log; \
+	GAE_BUILD_DIR=$(SPARE_FAULT_DIR) $(RUN_OPENROAD) $(GAE_ROOT)/scripts/check_floorplan.tcl > $$log 2>&1; status=$$?; \
+	grep -E '^(FAIL|floorplan check)' $$log; \
+	if [ $$status -eq 0 ]; then echo "check-floorplan-fault: the check passed on the faulty copy"; exit 1; fi; \
+	faults=$$(sed -n 's/^fault: //p' $(SPARE_FAULT_DIR)/logs/spare_fault.log); \
+	test -n "$$faults" || { echo "check-floorplan-fault: the fault script listed no fault"; exit 1; }; \
+	missed=0; \
+	while IFS= read -r fault; do \
+	  grep -qF "FAIL: $$fault" $$log || { echo "check-floorplan-fault: the check does not name: $$fault"; missed=1; }; \
+	done <<< "$$faults"; \
+	test $$missed -eq 0 && echo "check-floorplan-fault: the check fails on the faulty copy and names every fault"

@@ -67,7 +67,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 
 # CELL MIX
 # The specification allows SLVT on at most 28% of the cells.
-set counts {cells 0 slvt 0 taps 0 scan_flops 0 buffers 0}
+set counts {cells 0 slvt 0 taps 0 scan_flops 0 buffers 0 spares 0}
 set area 0.0
 set dbu [$block getDefUnits]
 foreach inst [$block getInsts] {
@@ -76,6 +76,7 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} continue
   set name [$master getName]
   if {[string match TAPCELL* $name]} { dict incr counts taps; continue }
+  if {[string match spare_* [$inst getName]]} { dict incr counts spares; continue }
   dict incr counts cells
   if {[string match *_ASAP7_75t_SL $name]} { dict incr counts slvt }
   if {[string match SDF* $name]} { dict incr counts scan_flops }

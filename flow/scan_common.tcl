@@ -71,6 +71,8 @@ proc scan_domains {block} {
   set members {clk {} apb_pclk {}}
   foreach inst [$block getInsts] {
     if {![string match SDF* [[$inst getMaster] getName]]} continue
+    # Spare flops stand on no chain until an ECO brings one into use (specification, Spare cells).
+    if {[string match spare_* [$inst getName]]} continue
     set root [clock_root $inst]
     if {$root ni {clk apb_pclk}} {
       utl::error FLW 20 "scan flop [$inst getName] is clocked from '$root', not from clk or apb_pclk"

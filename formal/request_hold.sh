@@ -1,7 +1,7 @@
 #!/bin/bash
 set -u
-rtl=$(cd "${1:?usage: formal/request_hold.sh PATCHED_RTL_DIR WORK_DIR}" && pwd) || exit 1
-work=$(mkdir -p "${2:?usage: formal/request_hold.sh PATCHED_RTL_DIR WORK_DIR}" && cd "$2" && pwd) || exit 1
+rtl=$(cd "${1:?usage: formal/request_hold.sh RTL_DIR WORK_DIR}" && pwd) || exit 1
+work=$(mkdir -p "${2:?usage: formal/request_hold.sh RTL_DIR WORK_DIR}" && cd "$2" && pwd) || exit 1
 here=$(cd "$(dirname "$0")" && pwd)
 . "$here/sby_task.sh"
 check_inputs "request hold" "$rtl/gae_apb.sv" "$rtl/gae_sync.sv" "$rtl/gae_reset_sync.sv"

@@ -32,6 +32,8 @@ if {$mode eq "shift"} { unset_case_analysis [get_ports scan_en] }
 # SINKS
 set flops [get_cells -hierarchical -filter "ref_name =~ SDF*"]
 set flops [concat $flops [get_cells -hierarchical -filter "ref_name =~ DFF*"]]
+# Spare flops have their clock tied low until an ECO brings one into use, so they are no sinks.
+set flops [lmap flop $flops { if {[string match spare_* [get_full_name $flop]]} continue; set flop }]
 set sinks [get_pins -of_objects $flops -filter "name == CLK"]
 set srams [get_cells -hierarchical -filter "ref_name =~ fakeram*"]
 set sinks [concat $sinks [get_pins -of_objects $srams -filter "name == clk"]]

@@ -24,23 +24,37 @@ if {![info exists ::env(GAE_BUILD_DIR)]} {
 set build_dir $::env(GAE_BUILD_DIR)
 
 # STARTING UTILIZATION
-# The floorplan's database holds the scan netlist before placement adds buffers.
+# The floorplan's database holds the scan netlist before placement adds buffers. The core is sized before the spare
+# islands go in, so the spares and their ties are counted apart.
+set floorplan_file $build_dir/2_floorplan.odb
+if {![file exists $floorplan_file]} {
+  puts "FAIL: $floorplan_file is missing"
+  exit 1
+}
 set floorplan_db [odb::dbDatabase_create]
-odb::read_db $floorplan_db $build_dir/2_floorplan.odb
+odb::read_db $floorplan_db $floorplan_file
 set floorplan [[$floorplan_db getChip] getBlock]
 set dbu [$floorplan getDefUnits]
 set area 0
+set spare_area 0
 foreach inst [$floorplan getInsts] {
   set master [$inst getMaster]
   if {[string match TAPCELL* [$master getName]]} continue
-  set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+  set cell_area [expr {double([$master getWidth]) * [$master getHeight]}]
+  if {[string match spare_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + $cell_area}]
+  } else {
+    set area [expr {$area + $cell_area}]
+  }
 }
 set core [$floorplan getCoreArea]
-set utilization [expr {$area / (double([$core dx]) * [$core dy])}]
+set core_area [expr {double([$core dx]) * [$core dy]}]
+set utilization [expr {$area / $core_area}]
 if {abs($utilization - $utilization_target) > 0.005} {
   fail [format "starting utilization is %.4f, the target is %.2f" $utilization $utilization_target]
 }
-puts [format "starting utilization %.4f (scan netlist and macros over the core)" $utilization]
+puts [format "starting utilization %.4f (scan netlist and macros over the core), spares and ties %.1f um2 (%.4f) besides" \
+  $utilization [expr {$spare_area / ($dbu * $dbu)}] [expr {$spare_area / $core_area}]]
 
 # OUTLINE
 # CI checks the placed database. With CHECK_LAYOUT=final the same checks run on the final layout, with the routed
@@ -120,6 +134,212 @@ foreach blockage [$block getBlockages] {
 }
 if {$soft < 4} { fail "expected soft blockages over the two side channels and the loader gap's pin edges, found $soft" }
 
+# SPARE CELLS
+# The mix of every island (kind, master, count), its tie cells last. Each tie cell takes 16 loads at most, and every
+# placed standard cell must have a spare of each kind within 30 um, centre to centre.
+set spare_mix {
+  inv   INVx1_ASAP7_75t_L   4
+  buf   BUFx2_ASAP7_75t_L   4
+  nand2 NAND2x1_ASAP7_75t_L 4
+  nor2  NOR2x1_ASAP7_75t_L  4
+  and2  AND2x2_ASAP7_75t_L  2
+  or2   OR2x2_ASAP7_75t_L   2
+  ao21  AO21x1_ASAP7_75t_L  3
+  oa21  OA21x2_ASAP7_75t_L  3
+  xor2  XOR2x2_ASAP7_75t_L  2
+  sdff  SDFHx1_ASAP7_75t_L  3
+  tie   TIELOx1_ASAP7_75t_L 5
+}
+set spare_tie_loads 16
+set spare_halo [expr {round(2.16 * $dbu)}]  ;# the halo the rows are cut with, wider than the keep-out above
+set spare_reach 30.0
+
+# Only the first few failures of a group are listed, then their number.
+set group_failures {}
+proc fail_group {group message} {
+  dict incr ::group_failures $group
+  if {[dict get $::group_failures $group] <= 4} { fail $message }
+}
+
+# Islands
+set spare_masters {}
+foreach {kind master count} $spare_mix { dict set spare_masters $kind $master }
+set island_insts {}
+set spare_kinds {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match spare_* $name]} continue
+  if {![regexp {^spare_(\d\d)_([a-z0-9]+)_\d+$} $name -> island kind] || ![dict exists $spare_masters $kind]} {
+    fail_group naming "$name is named like no spare or tie cell"
+    continue
+  }
+  dict lappend island_insts $island $inst
+  dict set spare_kinds $inst $kind
+}
+set island_count [dict size $island_insts]
+set numbers [lsort -integer [lmap island [dict keys $island_insts] { scan $island %d }]]
+if {$island_count < 1} {
+  fail "the layout holds no spare islands"
+} elseif {[lindex $numbers 0] != 0 || [lindex $numbers end] != $island_count - 1} {
+  fail "the islands are not numbered 00 to [format %02d [expr {$island_count - 1}]] without a gap"
+}
+set spare_report $build_dir/reports/spares.txt
+if {[file exists $spare_report]} {
+  set handle [open $spare_report]
+  set reported ""
+  while {[gets $handle line] >= 0} {
+    if {[string match #* $line] || [string trim $line] eq ""} continue
+    regexp {^islands (\d+) } $line -> reported
+    break
+  }
+  close $handle
+  if {$reported eq ""} {
+    fail "$spare_report has no island count on its first line"
+  } elseif {$reported != $island_count} {
+    fail "$spare_report lists $reported islands, the layout holds $island_count"
+  }
+}
+
+# Mix
+dict for {island insts} $island_insts {
+  set found {}
+  foreach inst $insts {
+    set kind [dict get $spare_kinds $inst]
+    dict incr found $kind
+    set master [[$inst getMaster] getName]
+    if {$master ne [dict get $spare_masters $kind]} {
+      fail_group master "[$inst getName] is $master, not [dict get $spare_masters $kind]"
+    }
+  }
+  foreach {kind master count} $spare_mix {
+    set have [expr {[dict exists $found $kind] ? [dict get $found $kind] : 0}]
+    if {$have != $count} { fail_group mix "island $island has $have $kind cells, the mix asks for $count" }
+  }
+}
+
+# Fixed and dont_touch
+dict for {inst kind} $spare_kinds {
+  if {[$inst getPlacementStatus] ne "FIRM"} { fail_group FIRM "[$inst getName] is [$inst getPlacementStatus], not FIRM" }
+  if {![$inst isDoNotTouch]} { fail_group dont_touch "[$inst getName] is not dont_touch" }
+}
+
+# Tie-offs
+dict for {inst kind} $spare_kinds {
+  regexp {^spare_(\d\d)_} [$inst getName] -> island
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    set pin "[$inst getName]/[$mterm getName]"
+    set net [$iterm getNet]
+    if {$kind eq "tie"} {
+      set expected [regsub {_tie_} [$inst getName] {_tie_net_}]
+      if {$net eq "NULL" || [$net getName] ne $expected} { fail_group "tie driver" "$pin does not drive $expected" }
+    } elseif {[$mterm getIoType] eq "INPUT"} {
+      if {$net eq "NULL"} {
+        fail_group "open input" "spare input $pin is open, not on a tie net"
+      } elseif {![regexp "^spare_${island}_tie_net_\\d+\$" [$net getName]]} {
+        fail_group "input tie" "spare input $pin is on [$net getName], not on a tie net of island $island"
+      }
+    } elseif {$net ne "NULL"} {
+      fail_group output "spare output $pin drives [$net getName], it must stay open"
+    }
+  }
+}
+set tie_nets 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![string match spare_* $name]} continue
+  incr tie_nets
+  if {![regexp {^spare_(\d\d)_tie_net_(\d+)$} $name -> island index]} {
+    fail_group naming "net $name is named like no tie net"
+    continue
+  }
+  if {![$net isDoNotTouch]} { fail_group dont_touch "tie net $name is not dont_touch" }
+  if {[llength [$net getBTerms]]} { fail_group "tie load" "tie net $name reaches a port" }
+  set drivers {}
+  set loads 0
+  foreach iterm [$net getITerms] {
+    set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set load [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      lappend drivers $pin
+    } elseif {![dict exists $spare_kinds $load] || [dict get $spare_kinds $load] eq "tie" || ![string match spare_${island}_* [$load getName]]} {
+      fail_group "tie load" "tie net $name has the load $pin from outside island $island"
+    } else {
+      incr loads
+    }
+  }
+  if {$drivers ne [list spare_${island}_tie_$index/L]} { fail_group "tie driver" "tie net $name is driven by {$drivers}, not spare_${island}_tie_$index/L alone" }
+  if {$loads > $spare_tie_loads} { fail_group "tie fanout" "tie net $name has $loads loads, more than $spare_tie_loads" }
+}
+
+# Rows and keep-outs
+set row_spans {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+}
+set keep_out {}
+foreach macro $macros {
+  set box [$macro getBBox]
+  lappend keep_out [list "[$macro getName] with its halo" [expr {[$box xMin] - $spare_halo}] [expr {[$box yMin] - $spare_halo}] \
+    [expr {[$box xMax] + $spare_halo}] [expr {[$box yMax] + $spare_halo}]]
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend keep_out [list "the blockage at ([expr {[$box xMin] / double($dbu)}], [expr {[$box yMin] / double($dbu)}]) um" \
+    [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+dict for {inst kind} $spare_kinds {
+  set box [$inst getBBox]
+  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+  set in_row 0
+  if {$y1 - $y0 == $row_height && [dict exists $row_spans $y0]} {
+    foreach span [dict get $row_spans $y0] {
+      lassign $span row_x0 row_x1 row_orient
+      if {$x0 >= $row_x0 && $x1 <= $row_x1 && [$inst getOrient] eq $row_orient} { set in_row 1 }
+    }
+  }
+  if {!$in_row} { fail_group row "[$inst getName] stands in no row segment with the row's orientation" }
+  foreach area $keep_out {
+    lassign $area what area_x0 area_y0 area_x1 area_y1
+    if {$x0 < $area_x1 && $x1 > $area_x0 && $y0 < $area_y1 && $y1 > $area_y0} { fail_group keep-out "[$inst getName] overlaps $what" }
+  }
+}
+
+# Reach
+source [file dirname [info script]]/spare_common.tcl
+set spots {}
+dict for {inst kind} $spare_kinds {
+  set box [$inst getBBox]
+  dict lappend spots $kind [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+}
+set bucket [expr {10 * $dbu}]
+set buckets {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$inst isPlaced] || [string match spare_* [$inst getName]]} continue
+  if {[$master getType] in {CORE_WELLTAP CORE_SPACER} || [string match ENDCAP* [$master getType]]} continue
+  if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  dict lappend buckets [expr {int(floor($x / $bucket))}],[expr {int(floor($y / $bucket))}] $inst $x $y
+}
+if {![dict size $buckets]} { fail "no placed standard cell to measure the spare reach from" }
+foreach {kind master count} $spare_mix {
+  if {$kind eq "tie" || ![dict size $buckets]} continue
+  if {![dict exists $spots $kind]} { fail "the layout holds no $kind spare"; continue }
+  lassign [farthest_cell $buckets [dict get $spots $kind] $bucket [expr {$spare_reach * $dbu}]] worst inst far
+  set worst [expr {$worst / $dbu}]
+  puts [format "spare reach %-5s %6.2f um (%s)" $kind $worst [$inst getName]]
+  if {$far} { fail [format "%d cells lie farther than %.0f um from every %s spare, %s at %.2f um" $far $spare_reach $kind [$inst getName] $worst] }
+}
+puts "spare cells: $island_count islands, [dict size $spare_kinds] cells with their ties, $tie_nets tie nets"
+dict for {group count} $group_failures {
+  if {$count > 4} { fail "[expr {$count - 4}] more failures of the spare $group check" }
+}
+
 # PINS
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
@@ -192,7 +412,7 @@ proc clock_root {inst} {
 
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} { incr scan_flops }
+  if {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} { incr scan_flops }
 }
 set stitched 0
 set seen {}
@@ -279,4 +499,4 @@ if {[llength $failures]} {
   puts "floorplan check: [llength $failures] failures"
   exit 1
 }
-puts "floorplan check: utilization, aspect, keep-outs, pin edges, macros, scan chains and layers match the targets"
+puts "floorplan check: utilization, aspect, keep-outs, pin edges, macros, scan chains, spare cells and layers match the targets"

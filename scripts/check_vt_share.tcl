@@ -21,6 +21,8 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {[$master isBlock]} continue
   set name [$master getName]
   if {[regexp {^(TAPCELL|FILLER|DECAP)} $name]} continue
+  # Spare cells and their ties are all LVT and take no part in the logic, so they count on neither side.
+  if {[string match spare_* [$inst getName]]} continue
   incr cells
   if {[string match *_ASAP7_75t_SL $name]} {
     incr slvt

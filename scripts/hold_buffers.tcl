@@ -451,7 +451,7 @@ foreach {kind flag} {"same leaf" 1 "different leaves" 0} {
 # Every QN to SI hop, with or without hold buffers.
 set hops {}
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
   set driver [driver_of [[$inst findITerm SI] getNet]]
   set buffered 0
   for {set depth 0} {$depth < 32 && $driver ne "" && ![is_port $driver] && [is_plain_buffer [$driver getInst]]} {incr depth} {

@@ -194,7 +194,18 @@ def read_marks(path):
     return marks
 
 
-def draw(layout, title, path, width, marks=None):
+def read_islands(path):
+    islands = []
+    for line in open(path):
+        fields = line.split()
+        if fields and fields[0] == "island":
+            islands.append((float(fields[2]), float(fields[3])))
+    if not islands:
+        sys.exit(f"{path} lists no spare-cell islands")
+    return islands
+
+
+def draw(layout, title, path, width, marks=None, islands=None):
     die, core = layout["die"], layout["core"]
     figure = plt.figure(figsize=(width / 100, width / 100 * 0.95), dpi=100)
     axes = figure.add_axes([0.01, 0.115, 0.98, 0.85])
@@ -241,6 +252,11 @@ def draw(layout, title, path, width, marks=None):
         xs, ys = zip(*marks)
         axes.scatter(xs, ys, s=28, facecolors="none", edgecolors="#d00000", linewidths=1.2, zorder=8)
 
+    # SPARE-CELL ISLANDS
+    if islands:
+        xs, ys = zip(*islands)
+        axes.scatter(xs, ys, s=22, marker="s", facecolors="#00a0ff", edgecolors="#003060", linewidths=0.8, zorder=8)
+
     # SCALE BAR
     length = 50
     y = die[1] - 9
@@ -265,6 +281,9 @@ def draw(layout, title, path, width, marks=None):
     if marks:
         handles.append(Line2D([], [], color="none", marker="o", markeredgecolor="#d00000", markerfacecolor="none",
                               label=f"cells added by the ECO ({len(marks)})"))
+    if islands:
+        handles.append(Line2D([], [], color="none", marker="s", markeredgecolor="#003060", markerfacecolor="#00a0ff",
+                              label=f"spare-cell islands ({len(islands)})"))
     figure.legend(handles=handles, loc="lower left", bbox_to_anchor=(0.01, 0.005), ncol=2, fontsize=8.5,
                   frameon=False, handlelength=2.2, columnspacing=1.5)
     bar = figure.add_axes([0.62, 0.075, 0.3, 0.022])
@@ -284,11 +303,13 @@ def main():
     parser.add_argument("png")
     parser.add_argument("--width", type=int, default=900, help="picture width in pixels")
     parser.add_argument("--mark", help="record of an ECO whose 'cell NAME MASTER X Y' lines are marked")
+    parser.add_argument("--spares", help="spare-cell report whose 'island NUMBER X Y' lines are marked")
     arguments = parser.parse_args()
     layout = read(dump(arguments.database))
     marks = read_marks(arguments.mark) if arguments.mark else None
+    islands = read_islands(arguments.spares) if arguments.spares else None
     draw(layout, f"gae layout overview ({os.path.basename(arguments.database)})", arguments.png, arguments.width,
-         marks)
+         marks, islands)
 
 
 if __name__ == "__main__":

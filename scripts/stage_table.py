@@ -18,6 +18,7 @@ class MissingFigure(Exception):
 class Log:
     def __init__(self, build, name):
         self.path = os.path.join(build, "logs", name)
+        self.build = build
         self.name = "logs/" + name
         if not os.path.isfile(self.path):
             raise MissingFigure(f"{self.path} is missing")
@@ -153,19 +154,21 @@ ECO_WRITTEN = "nothing to repair: the routed database is written unchanged"
 
 
 def eco_outcome(eco, routed_at):
-    """What the ECO stage did, as its log says: ("copied", None), ("written", None) or ("rerouted", changed cells).
+    """What the ECO stage did, as its logs say: ("copied", None), ("written", None) or ("repaired", changed cells).
 
     flow/eco.tcl prints FLW-0071 when it finds nothing to repair and copies 5_route.odb (before commit 383d717 it
-    wrote its own session's database instead), and FLW-0072 with the count of changed cells when it repairs, after
-    which it routes the whole layout again. A log with neither, with both, or with a line of either that does not
-    parse tells nothing certain, so it stops the table.
+    wrote its own session's database instead), and FLW-0072 with the cells added, resized, moved and removed when it
+    repairs. The repair is then made in place by flow/eco_apply.tcl (FLW-0127 in logs/5_3_eco_apply.log), and the
+    last round's check (logs/5_3_eco_check_N.log) must find no fault around the change (FLW-0101). A log with
+    neither line, with both, or with a line of either that does not parse tells nothing certain, so it stops the
+    table.
     """
     kept = [index for index, line in enumerate(eco.lines) if "FLW-0071" in line]
     repaired = [index for index, line in enumerate(eco.lines) if "FLW-0072" in line]
     if len(kept) + len(repaired) != 1:
         found = f"{len(kept)} FLW-0071 and {len(repaired)} FLW-0072 lines"
         raise MissingFigure(f"{eco.name}: {found}, so the log does not tell whether the ECO stage copied the routed "
-                            "database or repaired and routed it again (one line of the two is expected)")
+                            "database or repaired it (one line of the two is expected)")
     index = (kept or repaired)[0]
     if index < routed_at:
         raise MissingFigure(f"{eco.name}:{index + 1}: the stage's outcome comes before its FLW-0070 timing")
@@ -179,11 +182,18 @@ def eco_outcome(eco, routed_at):
             raise MissingFigure(f"{eco.name}: FLW-0071 says the stage found nothing to repair, yet a repair, "
                                 f"placement or routing message follows it: {later}")
         return ("copied" if outcome == ECO_COPIED else "written"), None
-    changed = int(eco.parse(index, r"\[INFO FLW-0072\] (\d+) cells new, resized or moved").group(1))
-    if "[INFO DRT-0198] Complete detail routing." not in after:
-        raise MissingFigure(f"{eco.name}: FLW-0072 says the stage repaired {changed} cells, but no 'Complete detail "
-                            "routing' (DRT-0198) line follows it, so the reroute did not finish in this log")
-    return "rerouted", changed
+    counts = eco.parse(index, r"\[INFO FLW-0072\] (\d+) cells added, (\d+) resized, (\d+) moved, (\d+) removed")
+    changed = sum(int(counts.group(number)) for number in range(1, 5))
+    rounds = sorted((name for name in os.listdir(os.path.join(eco.build, "logs"))
+                     if re.fullmatch(r"5_3_eco_check_\d+\.log", name)), key=lambda name: int(re.findall(r"\d+", name)[-1]))
+    if not rounds:
+        raise MissingFigure(f"{eco.name}: FLW-0072 says the stage repaired {changed} cells, but no "
+                            "logs/5_3_eco_check_N.log exists, so its routing did not finish")
+    last = Log(eco.build, rounds[-1])
+    verdict = next((line for line in last.lines if "FLW-0101" in line), None)
+    if verdict is None or not re.search(r"round \d+: 0 of \d+ faults in \d+ boxes around the change name a touched net", verdict):
+        raise MissingFigure(f"{last.name}: no FLW-0101 line with 0 faults, so the stage did not end clean")
+    return "repaired", changed
 
 
 # SIGN-OFF REPORT
@@ -259,7 +269,7 @@ def table(build, signoff):
     routed = eco.parse(index, rf"\[INFO FLW-0070\] routed and extracted: setup ({NUMBER}) ps, hold ({NUMBER}) ps, "
                        r"\d+ slew and \d+ load violations")
     outcome, changed = eco_outcome(eco, index)
-    if outcome == "rerouted":
+    if outcome == "repaired":
         from_eco = "Taken from the first FLW-0070 line of logs/5_3_eco.log, which times the routed and extracted " \
                    "layout before the ECO stage repairs it."
     else:
@@ -276,9 +286,9 @@ def table(build, signoff):
 
     final = repaired_stage(build, notes, "final extraction", "6_final.log", "6_final", r"final timing, func mode",
                            "'final timing, func mode'", final_cells)
-    if outcome == "rerouted":
-        done = f"The ECO stage changed {changed:,} cells (FLW-0072 in logs/5_3_eco.log) and routed the whole layout " \
-               "again, and its log prints no timing after the reroute and no design area."
+    if outcome == "repaired":
+        done = f"The ECO stage changed {changed:,} cells (FLW-0072 in logs/5_3_eco.log) and routed the touched nets " \
+               "again in place, and its logs print no design area."
     elif outcome == "copied":
         done = "The ECO stage found nothing to repair (FLW-0071 in logs/5_3_eco.log) and copied the routed database " \
                "unchanged, without repair or reroute, so its log prints no timing after FLW-0070 and no design area."

@@ -20,9 +20,10 @@ foreach net [$block getNets] {
 if {[dict size $touched] == 0} { utl::error FLW 98 "the placed database holds no guides" }
 
 # REPAIR ROUNDS
-# The router does not check corner spacing against the held wires, and sign-off found four such faults between new
-# and held wires after the first round. A later round routes every touched net again, with an obstruction over each
-# fault of the rounds before that names a touched net, which keeps the new wires off those corners. Faults between
+# The router does not check corner spacing against the held wires, and in the functional ECO of release 1.2
+# sign-off found four such faults between new and held wires after the first round. A later round routes every
+# touched net again, with an obstruction over each fault of the rounds before that names a touched net, which keeps
+# the new wires off those corners. Faults between
 # untouched nets alone come from the edge of the checked box, and are left to sign-off's check of the whole layout.
 set routed_again $touched
 set obstructions {}

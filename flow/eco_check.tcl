@@ -1,0 +1,126 @@
+set corners {ss ff}
+set ::clock_tree_built 1
+source $::env(GAE_ROOT)/flow/setup.tcl
+set eco_dir $::env(GAE_ECO_DIR)
+set round $::env(ECO_ROUND)
+read_db $eco_dir/eco_routed.odb
+read_sdc $root_dir/constraints/func.sdc
+source $platform_dir/setRC.tcl
+
+set block [ord::get_db_block]
+set reports $eco_dir/reports
+
+# DRC AROUND THE CHANGE
+# The router's own check over the touched nets and a margin, as sign-off checks the whole layout. A fault after one
+# of the first three rounds asks for a repair round (exit status 3).
+set touched {}
+set handle [open $reports/eco_changes.txt]
+foreach line [split [read $handle] \n] {
+  if {[regexp {^net (\S+)$} $line -> name]} { dict set touched $name 1 }
+}
+close $handle
+# Each touched net's pins with a 3 um margin make a box, and overlapping boxes merge. One box around the whole
+# change took 42.7 GB for a repair spread over the die, so each merged box is checked on its own.
+set margin 3000
+set boxes {}
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { utl::error FLW 104 "touched net $name is not in the routed layout" }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  lappend boxes [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
+                      [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
+}
+set merged 1
+while {$merged} {
+  set merged 0
+  set result {}
+  foreach box $boxes {
+    set joined 0
+    for {set index 0} {$index < [llength $result]} {incr index} {
+      lassign [lindex $result $index] x0 y0 x1 y1
+      lassign $box bx0 by0 bx1 by1
+      if {$bx0 <= $x1 && $bx1 >= $x0 && $by0 <= $y1 && $by1 >= $y0} {
+        lset result $index [list [expr {min($x0, $bx0)}] [expr {min($y0, $by0)}] [expr {max($x1, $bx1)}] [expr {max($y1, $by1)}]]
+        set joined 1
+        set merged 1
+        break
+      }
+    }
+    if {!$joined} { lappend result $box }
+  }
+  set boxes $result
+}
+
+# A fault between untouched nets alone comes from the edge of a box (93 of 101 in the first trial of the 1.2 ECO),
+# so only the faults that name a touched net count. The reports of all boxes make the round's report, which the
+# next round reads for its obstructions.
+set all 0
+set faults 0
+set text ""
+set index 0
+foreach box $boxes {
+  set file $reports/eco_check_${round}_box_$index.rpt
+  drt::check_drc -box $box -output_file $file -marker_name eco_check_$index
+  set handle [open $file]
+  set box_text [read $handle]
+  close $handle
+  append text $box_text
+  set count 0
+  foreach {-> names} [regexp -all -inline {srcs: ([^\n]*)} $box_text] {
+    incr count
+    foreach source $names {
+      if {[regexp {^net:(.+)$} $source -> name] && [dict exists $touched $name]} { incr faults; break }
+    }
+  }
+  if {$count != [[$block findMarkerCategory eco_check_$index] getMarkerCount]} {
+    utl::error FLW 103 "read $count of [[$block findMarkerCategory eco_check_$index] getMarkerCount] faults from $file"
+  }
+  incr all $count
+  incr index
+}
+set handle [open $reports/eco_check_$round.rpt w]
+puts -nonewline $handle $text
+close $handle
+utl::info FLW 101 "round $round: $faults of $all faults in [llength $boxes] boxes around the change name a touched net"
+if {$faults} {
+  if {$round < 4} { exit 3 }
+  utl::error FLW 102 "$faults faults remain after the repair round, see $reports/eco_check_$round.rpt"
+}
+
+check_antennas -report_file $reports/eco_antennas.rpt
+
+check_antennas -report_file $reports/eco_antennas.rpt
+
+# ROUTED DATABASE
+# Written ahead of extraction, which drops the router's patches from the database. The final stage fills it.
+write_db $build_dir/5_3_eco.odb
+
+# TIMING AFTER THE ECO
+# The figures that the final stage reads again after fill, here to end the stage when the repair fell short.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $eco_dir/5_3_eco_after.spef
+read_spef -corner ss $eco_dir/5_3_eco_after.spef
+read_spef -corner ff $eco_dir/5_3_eco_after.spef
+set setup [sta::worst_slack -max]
+set hold [sta::worst_slack -min]
+set slew [sta::max_slew_violation_count]
+set cap [sta::max_capacitance_violation_count]
+utl::info FLW 86 [format "after the ECO, func mode: setup %.1f ps, hold %.1f ps, %d slew and %d load violations" $setup $hold $slew $cap]
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $reports/eco_after_setup.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -corner ff > $reports/eco_after_hold.rpt
+if {$setup < 0 || $hold < 0 || $slew || $cap} {
+  file delete $build_dir/5_3_eco.odb
+  utl::error FLW 87 "the ECO layout misses timing or electrical limits in func mode, see $reports/eco_after_*.rpt"
+}

@@ -104,8 +104,8 @@ Release 1.0 is the layout of run `signoff_rc1` (`make signoff` from a clean clon
 | `sim/models/` | behavioural models of the kit's clock gate and SRAMs, for our own simulations only |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | synthesis settings and our own Tcl stages from floorplan to GDS |
-| `eco/` | release 1.2: the patches of the RTL and testbench, the logic difference, the ECO stage and its make rules |
-| `signoff/` | sign-off configurations of 1.1 (`gae.toml`) and of the 1.2 ECO (`gae_eco.toml`), their shared part, the specification's limits and the pending list |
+| `signoff/` | sign-off configuration (`gae.toml`), its shared part, the specification's limits and the pending list |
+| `formal/` | SymbiYosys proofs about two mutants that no test catches, with their control and cover runs |
 | `scripts/` | our own checks that the sign-off command does not make, the view read-back, and the generators of the run tables and pictures |
 | `runs/` | the run table, run records and layout pictures |
 
@@ -119,6 +119,15 @@ The test command, which CI runs, is
 
     make ci
 
-It runs two sides side by side, each one job at a time. The layout side runs the flow from synthesis through global placement with its checks, then `signoff run --early` on the placed database. The function side runs the model's unit tests, `signoff run signoff/gae.toml --only lock,design,bench,coverage,mutants`, the patched copy of release 1.2 with `signoff run signoff/gae_eco.toml --only lock,design,bench,mutants`, the two proofs in `formal/` and the latency check at 12 and 22 multipliers. Each side's log is printed when it ends. In a clean clone of 799fcde with an empty HOME, on an otherwise idle machine, CI took 16 min 27 s. The function side took 8 min 11 s and the layout side the whole time. An earlier run at f19738c, while a sign-off run shared the machine, took 23 min 4 s.
+It runs two sides side by side, each one job at a time. The layout side runs the flow from synthesis through global placement with its checks, then `signoff run --early` on the placed database. The function side runs the model's unit tests, `signoff run signoff/gae.toml --only lock,design,bench,coverage,mutants`, the two proofs in `formal/` (`make formal-sn01` and `make request-proof`) and the latency check at 12 and 22 multipliers. Each side's log is printed when it ends. In a clean clone of 799fcde with an empty HOME, on an otherwise idle machine, CI took 16 min 27 s. The function side, which then also checked the patched copy of release 1.2, took 8 min 11 s, and the layout side the whole time. An earlier run at f19738c, while a sign-off run shared the machine, took 23 min 4 s.
 
-Other targets: `make bench` (our own Verilator runs of the testbench), `make cases` (regenerates the test cases), `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final` (each restarts from the database of the stage before, and reruns when its inputs' content changes; the routing stages count the thread count `FLOW_THREADS` among their inputs, so later targets must be given the build's count, 8 by default), `make views` (GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC in `build/views/`), `make views-readback` (reads each view back with the tool that consumes it), `make run-record` (the per-stage table, the layout and IR-drop pictures and the hold-buffer classes of a finished run, into `build/record/`), `make own-checks` (our own checks on the final layout) and `make signoff` (everything from a clean build folder: 1.1 to its GDS and its sign-off, then `make signoff-eco`). The ECO of 1.2 has its own targets, each on the 1.1 build folder: `make eco-sources` (the patched copy), `make eco-synth`, `make eco-diff` (the logic difference), `make eco-layout` (the ECO stage and its timing in both modes at SS, TT and FF), `make eco-views`, `make eco-views-readback`, `make eco-own-checks`, `make eco-record` (the tables and the picture of an ECO run) and `make signoff-eco` (all of them, the sign-off command and our own checks); `make signoff-release` runs `--release` on a finished build. `make signoff` took 3 hours 23 minutes on 8 threads in run `signoff_rc6`, with the 1.1 final database after 1 hour 49 minutes and the ECO half (`make signoff-eco`) in 1 hour 11 minutes. It took 3 hours 20 minutes in run `signoff_rc1`, of which the ECO stage took an hour, because it routes the whole layout again whenever it repairs anything. In run `signoff_rc3` the ECO stage had nothing to repair, and the flow reached the final database in 1 hour 38 minutes, with the views, the sign-off command and our own checks adding about 40 minutes. Detailed routing peaks at about 34 GB. `make signoff-eco` took 51 minutes in run `eco_rc2`, with the synthesis, logic difference and placement of the ECO kept from `eco_rc1` (about 10 minutes more without them), of which the sign-off command took about 20 minutes and our own checks and the read-back about 17. The ECO's router session holds about 7 GB. `make signoff` records the main figures of both sign-off configurations in `runs/signoff.csv`.
+The sign-off of a layout is
+
+    make signoff
+    make signoff-release
+
+`make signoff` empties the build and views folders and builds the layout to its GDS. It then runs `signoff run signoff/gae.toml --record` on the build folder, with its log in `build/gae/logs/signoff.log`, followed by our own checks (`make own-checks`), the read-back of the views (`make views-readback`) and the reach of the spare cells (`make spare-reach`). Every step after the GDS runs even when one before it failed, and the target fails if any of them did. The sign-off command records the run's main figures in `runs/signoff.csv`. `make signoff-release` runs the same configuration with `--release` on the build folder of a finished `make signoff`, into `build/signoff/release/`.
+
+Other targets: `make bench` (our own Verilator runs of the testbench), `make cases` (regenerates the test cases), `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final` (each restarts from the database of the stage before, and reruns when its inputs' content changes; the routing stages count the thread count `FLOW_THREADS` among their inputs, so later targets must be given the build's count, 8 by default), `make views` (GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC in `build/views/`), `make views-readback` (reads each view back with the tool that consumes it), `make run-record` (the per-stage table, the layout and IR-drop pictures and the hold-buffer classes of a finished run, into `build/record/`), `make own-checks` (our own checks on the final layout) and the two proofs, `make formal-sn01` and `make request-proof` (work folders in `build/formal/`).
+
+Detailed routing peaks at about 34 GB. In run `signoff_rc6`, which still built release 1.1 and then the ECO of 1.2, `make signoff` took 3 hours 23 minutes on 8 threads, with the 1.1 final database after 1 hour 49 minutes. In run `signoff_rc3` the ECO stage had nothing to repair, and the flow reached the final database in 1 hour 38 minutes, with the views, the sign-off command and our own checks adding about 40 minutes. In run `signoff_rc1` the ECO stage took an hour of the 3 hours 20 minutes, because it then routed the whole layout again whenever it repaired anything.
