@@ -304,6 +304,6 @@ check-floorplan-fault: $(GAE_BUILD_DIR)/3_place.odb
 	test -n "$$faults" || { echo "check-floorplan-fault: the fault script listed no fault"; exit 1; }; \
 	missed=0; \
 	while IFS= read -r fault; do \
-	  grep -qF "FAIL: $$fault" $$log || { echo "check-floorplan-fault: the check does not name: $$fault"; missed=1; }; \
+	  grep '^FAIL: ' $$log | grep -qF -- "$$fault" || { echo "check-floorplan-fault: the check does not name: $$fault"; missed=1; }; \
 	done <<< "$$faults"; \
 	test $$missed -eq 0 && echo "check-floorplan-fault: the check fails on the faulty copy and names every fault"

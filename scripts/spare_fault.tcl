@@ -52,5 +52,13 @@ lappend released $net
 $inst setDoNotTouch 1
 puts "fault: tie net spare_03_tie_net_4 has the load spare_04_inv_0/A from outside island 03"
 
+# NO SPARE FLOPS ALONG THE SOUTH EDGE
+# Islands 02 to 07 are the lattice's first row east of island 01. Without their flops the cells along the south edge
+# lie more than 30 um from every spare flop.
+foreach island {02 03 04 05 06 07} {
+  foreach index {0 1 2} { odb::dbInst_destroy [release spare_${island}_sdff_$index] }
+}
+puts "fault: farther than 30 um from every sdff spare"
+
 foreach net $released { $net setDoNotTouch 1 }
 write_db $::env(SPARE_FAULT_ODB)

@@ -1,0 +1,34 @@
+Timing ECO stage in place
+=========================
+
+Up to release 1.2 the ECO stage of the base flow repaired the extracted routed layout and then removed every signal wire and routed the whole layout again, because a fresh detailed router took every net's global route as its guide and ignored the wires in the database. That took about an hour in ``signoff_rc1``. From release 1.3 the stage reuses the incremental method of the 1.2 functional ECO and works in five kinds of session:
+
+- ``flow/eco.tcl`` extracts the routed layout and repairs slew, load, setup at SS and hold at FF to its margins (5 and 8 ps). Extraction drops the router's patches from the wires, so this session never writes its database. It legalizes the new and resized cells around the locked others, moves each new cell clear of the M2 wires of untouched nets, and writes the repair as a change list. With nothing to repair it copies the routed database, as before.
+- ``flow/eco_apply.tcl`` makes the changes on the routed database as the router left it, removes the wires of the touched nets only, reroutes them globally, drops every other guide and finds the access points.
+- Each round of ``flow/eco_route.tcl`` holds every untouched net as special wires and routes the touched nets around them. ``flow/eco_check.tcl`` then runs the router's own check over a box around each touched net and writes the stage's database when no fault names a touched net. A fault starts another round with an obstruction over it, four rounds at most.
+
+Trial on the 1.1 layout
+-----------------------
+
+We tried the stage on the routed database of ``signoff_rc6`` (release 1.1), which meets both margins, with the margins raised to 35 ps for setup and 12 ps for hold so that it had something to repair, on 6 threads while a placement ran beside it. Three faults of the first version showed up, and each was fixed before the next attempt.
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - what happened
+     - fix
+   * - 1
+     - 11 hold buffers added and one flop swapped to SLVT, 27 nets touched. The router ended with a short on M2 between a new buffer's net (``net15013``) and the held wire of ``_011166_`` after 64 iterations (FLW-0089)
+     - new cells move clear of untouched M2 wires, as in the 1.2 ECO
+   * - 2
+     - the move took the resized flop off its row (DPL-0004, placed-in-rows check)
+     - candidate places must lie inside a row segment, and a resized cell with no M2 wire over it stays where legalization put it
+   * - 3
+     - round 1 routed with 0 violations, and the check found 4 corner-spacing faults on touched nets among 1,350 in one box around the whole change. Round 2 routed under 4 obstructions with 0 violations. Its check was killed by the kernel at 42.7 GB
+     - each touched net's pins with a 3 um margin make a box, overlapping boxes merge, and each box is checked on its own
+   * - 3, check again
+     - round 2's check over 5 boxes: 0 of 119 faults name a touched net, 7.1 GB peak, 3 min 4 s
+     -
+
+After the stage the layout read +36.5 ps setup and +12.0 ps hold in func mode, with no slew or load violation (FLW-0086), against +31.7 ps and +9.0 ps before. The sessions of the third attempt took 3 min 35 s (repair and change list), 5 min 37 s (changes and pin access, of which 4 min 32 s was pin access), 2 min 37 s and 2 min 29 s (the two routing rounds) and 4 min 44 s and 3 min 4 s (the checks, the first with one box), about 22 minutes in all on 6 threads. Sign-off was not run on this trial layout, which was a development copy of 1.1. The trial on the 1.3 layout below carries sign-off's verdict.
