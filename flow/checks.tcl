@@ -18,15 +18,29 @@ source $platform_dir/setRC.tcl
 # CONSTRAINED ENDPOINTS
 # check_setup writes nothing when every endpoint is constrained, every register is clocked, every port has its
 # delay and no loop is left.
+# The spare flops' clocks are tied low until an ECO uses one, so their CLK pins are the only unclocked pins allowed.
 check_setup -verbose > $reports/ci_check_setup.rpt
 set setup_report [open $reports/ci_check_setup.rpt]
+set warning ""
+set spare_clocks 0
 foreach line [split [read $setup_report] \n] {
-  if {[string match Warning:* $line]} { lappend failures "check_setup: $line" }
+  if {[string match Warning:* $line]} {
+    set warning $line
+    if {![string match "*unclocked register/latch pins*" $line]} { lappend failures "check_setup: $line" }
+  } elseif {[regexp {^\s+(\S+)$} $line -> pin] && [string match "*unclocked register/latch pins*" $warning]} {
+    if {[regexp {^spare_\d+_sdff_\d+/CLK$} $pin]} {
+      incr spare_clocks
+    } else {
+      lappend failures "check_setup: $pin is an unclocked register pin"
+    }
+  } elseif {[regexp {^\s+\S+$} $line] && $warning ne ""} {
+    continue
+  } elseif {[string trim $line] ne ""} {
+    lappend failures "check_setup: unexpected line: $line"
+  }
 }
 close $setup_report
-if {[file size $reports/ci_check_setup.rpt] > 0 && ![llength $failures]} {
-  lappend failures "check_setup reports something unexpected, see $reports/ci_check_setup.rpt"
-}
+utl::info FLW 32 "$spare_clocks unclocked clock pins of spare flops"
 
 # MACROS
 set core [$block getCoreArea]
