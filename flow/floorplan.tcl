@@ -34,15 +34,13 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# Rows are 0.27 um and sites 0.054 um. The height is a whole number of row pairs and the width a whole number of
-# sites, and the margins keep the die at the core's aspect ratio.
-set utilization $::env(GAE_UTILIZATION)
-set aspect $::env(GAE_ASPECT)
+# The outline was derived once, from the frozen 1.1 netlist at 53% utilization and 1.3:1, and is held since: a core
+# of 213.408 x 164.160 um (a whole number of row pairs and of sites) in a die of 219.024 x 168.480 um. Deriving it
+# again from the 1.2 netlist gave a die 237 um2 larger, which the specification's die-area limit refuses.
 set row_height 0.27
 set site_width 0.054
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {round(sqrt($core_target / $aspect) / (2 * $row_height)) * 2 * $row_height}]
-set core_width [expr {round($aspect * $core_height / $site_width) * $site_width}]
+set core_width 213.408
+set core_height 164.160
 set margin_y [expr {8 * $row_height}]
 set margin_x [expr {52 * $site_width}]
 set die_width [expr {$core_width + 2 * $margin_x}]
