@@ -4,7 +4,21 @@ Releases
 Release 1.3
 -----------
 
-Release 1.3 is in progress, and this section is a placeholder until it is signed off.
+Release 1.3 is a new layout of the 1.2 function. The RTL and testbench are those of 1.2, now in ``rtl/`` and ``tb/``, and ID keeps revision 0x02. The outline, pins, macro places, constraints and limits stay as they are. The layout adds islands of spare cells, placed and fixed at the floorplan (specification, Spare cells), and the base flow's timing ECO stage now repairs the routed layout in place and routes only the touched nets (``runs/eco_stage.rst``).
+
+Release 1.3 is not signed off yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - command
+     - verdict
+   * - ``signoff_rc7``, at 6377a55
+     - ``make signoff FLOW_THREADS=8`` from a clean clone
+     - SIGNOFF FAIL on goals alone, the die area of 37,138 um² over the specification's 36,902 um², because the floorplan stage derived the core from the larger 1.2 netlist. Every other check passed (``runs/signoff_rc7.rst``)
+
+Commit 0a838d7 sets the frozen core directly. A clean-clone ``make signoff`` after it, with our own checks, the read-back of the views and ``make signoff-release``, is what remains before 1.3 can be declared.
 
 Rebuilding a release
 --------------------
@@ -76,7 +90,7 @@ These weaknesses stay with 1.2, besides those of 1.1 below:
 
 - the cell that drove the D input of ``u_apb.error_wait`` in 1.1 (``_131643_``) has no load now, because the frozen placement keeps it;
 - the router does not check corner spacing against held wires, and the ECO's own check covers only the change and a 3 um margin around it. Sign-off checks the whole layout;
-- the base flow's timing ECO stage still routes the whole layout again whenever it repairs anything, and the layout has no spare cells, so no later change can be made in metal alone.
+- the base flow's timing ECO stage still routed the whole layout again whenever it repaired anything, and the layout has no spare cells, so no later change to it can be made in metal alone. Release 1.3 addresses both.
 
 Release 1.1
 -----------

@@ -94,7 +94,7 @@ Floorplan
 
 The outline is a rectangle 1.3 times as wide as high, at 53% utilization, which counts the standard cells of the synthesized scan netlist plus the macros over the core area. It is fixed at RTL freeze. The macro area is 4 x 16.72 x 84.0 + 4 x 8.93 x 42.0 = 7,118 um². With about 9,000 um² of standard cells the core is (9,000 + 7,118) / 0.53 = 30,400 um², or about 199 x 153 um.
 
-The RTL is frozen at commit b2ee3cf, and every layout since has been built from it. Later RTL changes need a reason from a report, a review or a failing test. The outline that the frozen RTL gives, and that is held from now on, is:
+The RTL was frozen at commit b2ee3cf, and every layout of 1.0 and 1.1 was built from it. Release 1.3 is built from the 1.2 RTL, which adds the APB slave's error responses. Later RTL changes need a reason from a report, a review or a failing test. The outline that the frozen RTL gives, and that is held from now on, is:
 
 .. list-table::
    :header-rows: 1
@@ -112,7 +112,7 @@ The RTL is frozen at commit b2ee3cf, and every layout since has been built from 
      - 164.160
      - 35,033
 
-The core comes from the synthesized scan netlist's 11,488 um² of standard cells and the 7,118 um² of macros at 53.1% utilization (floorplan log of run flow_n14_r2), with an aspect of 1.300. This is larger than the estimate above because the design came out at 14 multipliers and about 80,000 placed cells (see Size).
+The core comes from the synthesized scan netlist's 11,488 um² of standard cells and the 7,118 um² of macros at 53.1% utilization (floorplan log of run flow_n14_r2), with an aspect of 1.300. This is larger than the estimate above because the design came out at 14 multipliers and about 80,000 placed cells (see Size). The floorplan stage sets this core directly. The 1.2 RTL synthesizes to 11,549 um² of scan-netlist cells, which the frozen core holds at 53.3%.
 
 The eight macros stand in a row along the north edge, because the map stream enters there and every macro takes the same write data. They are oriented so that their clock, address and control pins face the logic. Each pair of 256x34 macros stacks two high, the height of one 256x128, beside the 256x128 macros of its banks. The map loader sits under the map pins in the middle of the row, and the read select and its register sit under the row. The pair input register and the transform group of multipliers take the west side, beside the pair pins. The inverse and normal-equation groups follow eastward along the south half, and the accumulators and register file sit in the south-east near the APB pins. The residual register sits at the west edge, with the residual pins.
 
@@ -135,7 +135,7 @@ Spare cells
 
 The layout carries islands of spare cells, so that a later fix can be made in metal alone. The islands are placed by the floorplan stage, fixed before global placement, and stand in the cell rows. None lies in the macros' halos, in the side pin channels or in the pin mouths of the loader gap, which are kept for the macros' pin wires. The middle of the loader gap holds the map loader's logic, so it gets islands like any other cell area.
 
-The rule is that every placed standard cell has a spare of each kind within 30 um, centre to centre. The islands follow a staggered lattice with columns 28 um apart and rows 24 um apart, every other row shifted by 14 um, which leaves no point farther than about 17 um from a lattice point. A lattice point inside a macro or its halo is dropped, and any other moves to the nearest place where a whole island fits. Where that leaves a point of the core farther than 24 um from every island, which happens beside the macro row and in the pin channels, the point gets an island of its own at the nearest place. The 6 um between 24 and 30 um cover the distance from an island's middle to its cells, which is at most 2 um. On the 1.3 floorplan this gives 51 islands, 37 from the lattice.
+The rule is that every placed standard cell has a spare of each kind within 30 um, centre to centre. The islands follow a staggered lattice with columns 28 um apart and rows 24 um apart, every other row shifted by 14 um, which leaves no point farther than about 17 um from a lattice point. A lattice point inside a macro or its halo is dropped, and any other moves to the nearest place where a whole island fits. Where that leaves a point of the core farther than 24 um from every island, which happens beside the macro row and in the pin channels, the point gets an island of its own at the nearest place. The 6 um between 24 and 30 um cover the distance from an island's middle to its cells, which is at most 2 um. On the 1.3 floorplan this gives 49 islands, 37 from the lattice.
 
 An island holds the cells that small fixes take, at the drive that the design uses most and at LVT. The functional ECO of release 1.2 is one sample: its 19 cells were AND2, AND3, OR3, OR5, AO21, OA21, OA211, OA22, NAND2, XNOR2 and inverters, and the wider gates among them are built from the two-input spares and the AO21 and OA21.
 
@@ -191,11 +191,11 @@ An island holds the cells that small fixes take, at the drive that the design us
      - 5
      - 0.219
 
-An island thus has 31 spares and 5 tie cells in four rows, 3.72 um² in all. The 51 islands hold 1,581 spares and 255 tie cells, 189.6 um², which is about 1.5% of the standard-cell area.
+An island thus has 31 spares and 5 tie cells in four rows, 3.72 um² in all. The 49 islands hold 1,519 spares and 245 tie cells, 182.2 um², which is about 1.5% of the standard-cell area.
 
 Every input of a spare is tied low through a tie cell of its own island, with at most 16 loads on a tie cell, and every output is left open. Spares and their ties are named ``spare_<island>_<kind>_<index>`` and ``spare_<island>_tie_<index>``, are placed FIRM and carry dont_touch, as do the tie nets, so that resizing, buffering, timing repair and legalization leave them alone. The counts of cloned registers and of hold buffers find cells by other names, and the placed-cell figures count the spares apart.
 
-A spare flip-flop has its clock, data, scan input and scan enable tied low. It is in no chain and on no clock tree until an ECO brings it into use. Full scan covers every flip-flop with a function, and a spare has none. On the tree the 153 spare flops would be 153 more sinks for the skew budget and the 350 ps insertion cap, and each would toggle its clock pin every cycle, while tied off they cost leakage alone. An ECO that uses a spare flop connects its clock to the nearest leaf net of its own clock (a clock-gate copy or leaf buffer of ``clk``, or the ``apb_pclk`` tree) and its scan enable to the nearest branch of the scan-enable tree, and splices it into the nearest chain of the same clock between two neighbours, moving the chain's entry in the chain report. The clock-tree and scan-shift checks then cover it like any other flop.
+A spare flip-flop has its clock, data, scan input and scan enable tied low. It is in no chain and on no clock tree until an ECO brings it into use. Full scan covers every flip-flop with a function, and a spare has none. On the tree the 147 spare flops would be 147 more sinks for the skew budget and the 350 ps insertion cap, and each would toggle its clock pin every cycle, while tied off they cost leakage alone. An ECO that uses a spare flop connects its clock to the nearest leaf net of its own clock (a clock-gate copy or leaf buffer of ``clk``, or the ``apb_pclk`` tree) and its scan enable to the nearest branch of the scan-enable tree, and splices it into the nearest chain of the same clock between two neighbours, moving the chain's entry in the chain report. The clock-tree and scan-shift checks then cover it like any other flop.
 
 Clock tree
 ----------

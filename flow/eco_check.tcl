@@ -19,47 +19,56 @@ foreach line [split [read $handle] \n] {
   if {[regexp {^net (\S+)$} $line -> name]} { dict set touched $name 1 }
 }
 close $handle
-# Each touched net's pins with a 3 um margin make a box, and overlapping boxes merge. One box around the whole
-# change took 42.7 GB for a repair spread over the die, so each merged box is checked on its own.
-set margin 3000
-set boxes {}
+# Each touched net's pins and wire shapes mark tiles of 20 um, and each run of up to three marked tiles along a
+# row of tiles is checked as one box, with a 2 um margin. One box around the whole change took 42.7 GB for a repair
+# spread over the die, and one box around each touched net still took 35 GB where the repair had moved flops and so
+# touched their clock nets, so the box size is bounded.
+set tile 20000
+set margin 2000
+set marked {}
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+proc mark {x0 y0 x1 y1} {
+  global marked tile
+  for {set column [expr {$x0 / $tile}]} {$column <= $x1 / $tile} {incr column} {
+    for {set row [expr {$y0 / $tile}]} {$row <= $y1 / $tile} {incr row} { dict set marked $row $column 1 }
+  }
+}
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
   if {$net eq "NULL"} { utl::error FLW 104 "touched net $name is not in the routed layout" }
-  set xs {}
-  set ys {}
   foreach iterm [$net getITerms] {
     set box [[$iterm getInst] getBBox]
-    lappend xs [$box xMin] [$box xMax]
-    lappend ys [$box yMin] [$box yMax]
+    mark [$box xMin] [$box yMin] [$box xMax] [$box yMax]
   }
   foreach bterm [$net getBTerms] {
     set box [$bterm getBBox]
-    lappend xs [$box xMin] [$box xMax]
-    lappend ys [$box yMin] [$box yMax]
+    mark [$box xMin] [$box yMin] [$box xMax] [$box yMax]
   }
-  lappend boxes [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
-                      [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
-}
-set merged 1
-while {$merged} {
-  set merged 0
-  set result {}
-  foreach box $boxes {
-    set joined 0
-    for {set index 0} {$index < [llength $result]} {incr index} {
-      lassign [lindex $result $index] x0 y0 x1 y1
-      lassign $box bx0 by0 bx1 by1
-      if {$bx0 <= $x1 && $bx1 >= $x0 && $by0 <= $y1 && $by1 >= $y0} {
-        lset result $index [list [expr {min($x0, $bx0)}] [expr {min($y0, $by0)}] [expr {max($x1, $bx1)}] [expr {max($y1, $by1)}]]
-        set joined 1
-        set merged 1
-        break
-      }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { utl::error FLW 105 "touched net $name has no wire after routing" }
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      mark [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
     }
-    if {!$joined} { lappend result $box }
   }
-  set boxes $result
+}
+set boxes {}
+dict for {row columns} $marked {
+  set run {}
+  foreach column [lsort -integer [dict keys $columns]] {
+    if {[llength $run] && ($column != [lindex $run end] + 1 || [llength $run] == 3)} {
+      lappend boxes [list [expr {[lindex $run 0] * $tile - $margin}] [expr {$row * $tile - $margin}] \
+                          [expr {([lindex $run end] + 1) * $tile + $margin}] [expr {($row + 1) * $tile + $margin}]]
+      set run {}
+    }
+    lappend run $column
+  }
+  lappend boxes [list [expr {[lindex $run 0] * $tile - $margin}] [expr {$row * $tile - $margin}] \
+                      [expr {([lindex $run end] + 1) * $tile + $margin}] [expr {($row + 1) * $tile + $margin}]]
 }
 
 # A fault between untouched nets alone comes from the edge of a box (93 of 101 in the first trial of the 1.2 ECO),

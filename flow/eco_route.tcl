@@ -113,7 +113,25 @@ foreach {net wire} $held {
 set counts [regexp -all -inline {Number of violations = (\d+)} $route_text]
 if {![llength $counts]} { utl::error FLW 94 "the router printed no violation count, see $route_log" }
 set violations [lindex $counts end]
-if {$violations} { utl::error FLW 89 "the routed ECO has $violations violations, see $reports/eco_drc.rpt" }
+
+# A violation against one of this round's obstructions alone goes when the obstruction does, so it is left to the
+# check of the layout around the change. On a trial of 1.3 an obstruction over a corner fault at a pin left the
+# router with a short against it that it could not clear.
+set real 0
+set against 0
+if {$violations} {
+  set handle [open $reports/eco_drc.rpt]
+  set drc_text [read $handle]
+  close $handle
+  foreach {-> sources} [regexp -all -inline {srcs: ([^\n]*)} $drc_text] {
+    if {[string match *obstruction* $sources]} { incr against } else { incr real }
+  }
+  if {$real + $against != $violations} {
+    utl::error FLW 106 "read [expr {$real + $against}] of $violations violations from $reports/eco_drc.rpt"
+  }
+}
+if {$real} { utl::error FLW 89 "the routed ECO has $real violations, see $reports/eco_drc.rpt" }
+if {$against} { utl::warn FLW 107 "$against violations against this round's obstructions only, left to the check" }
 foreach obstruction $obstructions { odb::dbObstruction_destroy $obstruction }
 
 # Guides are put back from the placed database, so that a later round finds the touched nets.

@@ -48,3 +48,9 @@ signoff_rc6,3a46358,final,31.66,0,9.04,,0,83011,,make signoff from a clean clone
 signoff_rc6,3a46358,eco,31.58,0,9.04,,0,83030,,ECO half of the same run: SIGNOFF PASS gae_eco (29 passed); ECO DEF and netlist byte for byte those of eco_rc2; own checks and read-back passed; make signoff exit 0 after 3 h 23 min
 signoff_rc6b,f19738c,eco,31.58,0,9.04,,0,83030,,gae_eco sign-off with the new 1.2 bench on signoff_rc6's build: SIGNOFF FAIL on gatesim alone; the PRDATA watch saw random start values before the first APB reset
 signoff_rc6b,23013a6,eco,31.58,0,9.04,,0,83030,,the same with the watch starting after the first APB reset: SIGNOFF PASS gae_eco (29 passed) and --release PASS (30 passed)
+eco_stage_11,6377a55,eco,36.5,,12.0,,0,,,in-place ECO stage on the 1.1 routed layout of signoff_rc6 with margins raised to 35 and 12 ps: 11 hold buffers added and one flop swapped to SLVT; 27 nets rerouted in two rounds; about 22 min on 6 threads after two fixed faults and a check killed at 42.7 GB
+signoff_rc7,6377a55,placement,13.73,0,19.85,,,77615,,first 1.3 build; make signoff from a clean clone; 51 islands on a derived outline; cells without the 1836 spares and ties
+signoff_rc7,6377a55,cts,29.81,0,8.70,,,,,
+signoff_rc7,6377a55,grt,25.73,0,14.94,0,,83228,,after two repair rounds
+signoff_rc7,6377a55,eco,44.2,0,8.64,,0,,,ECO stage repaired in place: 5 buffers added for 4 slew pins and hold 3.7 ps; 9 nets rerouted in one round; 13 min 35 s; flow to the final database 1 h 56 min
+signoff_rc7,6377a55,signoff,44.20,,10.05,,0,85069,37138,SIGNOFF FAIL gae on goals alone (die area 37138 over 36902); 27 checks passed; the outline was derived from the 1.2 netlist; fixed in 0a838d7

@@ -182,7 +182,7 @@ def eco_outcome(eco, routed_at):
             raise MissingFigure(f"{eco.name}: FLW-0071 says the stage found nothing to repair, yet a repair, "
                                 f"placement or routing message follows it: {later}")
         return ("copied" if outcome == ECO_COPIED else "written"), None
-    counts = eco.parse(index, r"\[INFO FLW-0072\] (\d+) cells added, (\d+) resized, (\d+) moved, (\d+) removed")
+    counts = eco.parse(index, r"\[INFO FLW-0072\] (\d+) cells added, (\d+) resized, (\d+) moved, (\d+) removed, \d+ pins reconnected")
     changed = sum(int(counts.group(number)) for number in range(1, 5))
     rounds = sorted((name for name in os.listdir(os.path.join(eco.build, "logs"))
                      if re.fullmatch(r"5_3_eco_check_\d+\.log", name)), key=lambda name: int(re.findall(r"\d+", name)[-1]))
