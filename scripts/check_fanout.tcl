@@ -59,29 +59,38 @@ proc sink_count {net} {
   }
   return $sinks
 }
+# Buffers are passed through without counting, because hold repair can put a chain of them ahead of a copy (three
+# on pose_clone[177] of the first 1.3 build).
 proc source_register {inst} {
   set frontier {}
   foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getName] eq "D" && [$iterm getNet] ne "NULL"} { lappend frontier [$iterm getNet] }
+    if {[[$iterm getMTerm] getName] eq "D" && [$iterm getNet] ne "NULL"} { lappend frontier [list [$iterm getNet] 0] }
   }
-  for {set depth 0} {$depth < 5 && [llength $frontier]} {incr depth} {
-    set next {}
-    foreach net $frontier {
-      foreach driver [$net getITerms] {
-        if {![$driver isOutputSignal]} continue
-        set cell [$driver getInst]
-        set master [[$cell getMaster] getName]
-        if {[regexp {^(SDF|DFF)} $master]} { return [$cell getName] }
-        if {[string match TIE* $master]} continue
-        foreach input [$cell getITerms] {
-          if {[$input isInputSignal] && [$input getNet] ne "NULL" && ![[$input getNet] isSpecial]} {
-            lappend next [$input getNet]
-          }
+  set visited {}
+  while {[llength $frontier]} {
+    set frontier [lassign $frontier entry]
+    lassign $entry net depth
+    if {[dict exists $visited [$net getName]]} continue
+    dict set visited [$net getName] 1
+    if {[llength [$net getBTerms]]} { return "port [[lindex [$net getBTerms] 0] getName]" }
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} continue
+      set cell [$driver getInst]
+      set master [[$cell getMaster] getName]
+      if {[regexp {^(SDF|DFF)} $master]} { return [$cell getName] }
+      if {[string match TIE* $master]} continue
+      set buffer [regexp {^(BUF|HB)} $master]
+      set next_depth [expr {$buffer ? $depth : $depth + 1}]
+      if {$next_depth >= 5} continue
+      foreach input [$cell getITerms] {
+        if {![$input isInputSignal] || [$input getNet] eq "NULL" || [[$input getNet] isSpecial]} continue
+        if {$buffer} {
+          set frontier [linsert $frontier 0 [list [$input getNet] $next_depth]]
+        } else {
+          lappend frontier [list [$input getNet] $next_depth]
         }
       }
-      if {[llength [$net getBTerms]]} { return "port [[lindex [$net getBTerms] 0] getName]" }
     }
-    set frontier $next
   }
   return ""
 }
@@ -109,7 +118,7 @@ foreach inst $cloned {
   } else {
     set source [source_register $inst]
     if {$source eq ""} {
-      lappend failures "$name: no register found within four gates of its D input"
+      lappend failures "$name: no register found within five gates of its D input, buffers aside"
       set source unknown
     }
   }
