@@ -32,3 +32,16 @@ We tried the stage on the routed database of ``signoff_rc6`` (release 1.1), whic
      -
 
 After the stage the layout read +36.5 ps setup and +12.0 ps hold in func mode, with no slew or load violation (FLW-0086), against +31.7 ps and +9.0 ps before. The sessions of the third attempt took 3 min 35 s (repair and change list), 5 min 37 s (changes and pin access, of which 4 min 32 s was pin access), 2 min 37 s and 2 min 29 s (the two routing rounds) and 4 min 44 s and 3 min 4 s (the checks, the first with one box), about 22 minutes in all on 6 threads. Sign-off was not run on this trial layout, which was a development copy of 1.1. The trial on the 1.3 layout below carries sign-off's verdict.
+
+In the first 1.3 build
+----------------------
+
+The stage had work in run ``signoff_rc7`` itself (``runs/signoff_rc7.rst``). The routed layout read +44.1 ps setup, +3.7 ps hold and 4 slew violations. The stage added 4 buffers for the slew and one hold buffer, resized and moved nothing, and touched 9 nets. One round routed them around 84,102 held nets with 0 violations, and the check over 3 boxes found no fault on a touched net. The stage took 13 min 35 s on 8 threads and ended at +44.2 ps setup and +8.6 ps hold. Sign-off passed routing, DRC, LVS and timing in both modes at every corner on the result. The run failed on the die area alone, which the ECO stage does not touch.
+
+Trial on the 1.3 layout with raised margins
+-------------------------------------------
+
+To see the stage on a larger repair, we ran it again on the routed database of ``signoff_rc7`` in a folder of its own, with the margins raised to 50 ps for setup and 12 ps for hold, on 8 threads while the views and own checks of ``signoff_rc7`` ran beside it. The repair added 27 cells, resized 20 and moved 17 of them clear of M2 wires, and touched 122 nets, among them the clock nets of the moved flops. Round 1 routed them with 0 violations.
+
+- The first check, with one box around each touched net, was killed by the kernel at 35.8 GB: the clock nets' boxes merged into one box over most of the die. The check now marks 20 um tiles under each touched net's pins and wire shapes and checks runs of up to three tiles. On the same database it checked 18 boxes in a session of 3 min 50 s and 9.8 GB, and found 21 of 582 faults on touched nets, 17 of them corner spacing on M2 and M3.
+- Round 2, under 21 obstructions, ended its 64 iterations with 2 violations, both shorts between a touched net (``_005676_``) and an obstruction over a fault at its pin. Such a violation goes with the obstruction, so the routing session now leaves violations that name only an obstruction to the check and stops on any other.

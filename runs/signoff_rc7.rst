@@ -93,4 +93,31 @@ Every check but goals passed on this layout: lock, design, bench (16 of 16), cov
      - 36,901 um²
      - 37,138 um², over the limit
 
+Own checks, views and spares
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - clock tree, both modes at SS and FF
+     - passed; ``clk`` 219.3 to 288.2 ps at SS, skew 69.0 ps; ``apb_pclk`` skew 4.2 ps
+   * - SLVT share
+     - passed, 8.43% of 83,233 cells, spares and ties aside
+   * - fanout
+     - FAILED: no source register found for ``u_datapath.g_pose[0].pose_clone[177]`` within the search depth, because three hold buffers (``hold11163``, ``hold11914``, ``hold14157``) stood between it and ``u_regs.pose[9][15]``. Every register-driven net had at most 24 sinks. Commit 320a98a passes buffers through, and the check then passes on this layout
+   * - floorplan, with the spare rules
+     - passed on the final layout; 51 islands, 1,836 cells with their ties
+   * - scan shift through all nine chains
+     - passed, 156 s
+   * - four-state simulation
+     - passed
+   * - read-back of the views
+     - 0 errors, one finding (the SRAMs have no layout in the GDS)
+   * - spare reach (``make spare-reach``)
+     - 24.0 um (nor2) to 25.3 um (sdff), none beyond 30 um; spares 1.448% and ties 0.091% of 12,322 um² of standard cells
+
+The hold buffers of the final layout, counted by ``scripts/hold_buffers.tcl``: 3,490 in all, 1,069 on scan hops, 632 on the SRAMs' write data and address, 1,040 at the ports and 749 others. ``runs/signoff_rc7_stages.rst`` is the per-stage slack table of the run. ``make signoff-release`` was stopped as it started, because the run had already failed.
+
 ``--record`` wrote this run's figures into the clone's ``runs/signoff.csv``. They are not committed, because the run failed.

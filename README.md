@@ -15,7 +15,8 @@ What `signoff_rc7` showed, on its own outline:
 - every other sign-off check passed, and none faulted a spare cell: the function checks on the 1.2 RTL (bench 16 of 16 items, coverage 100% of lines and 97.3% of branches, mutants 100% and 90% in control logic, gate-level runs 24 of 24), equivalence, the RTL check, structure, crossings, placement, macros, the grid, routing, power, the static IR drop, DRC and LVS, and timing in both modes at SS, TT and FF;
 - the flow reached the final database in 1 hour 56 minutes on 8 threads;
 - the ECO stage found 3.7 ps of hold and 4 slew violations on the routed layout, added 5 buffers, rerouted only the 9 touched nets around every other wire in one round, and took 13 minutes 35 seconds (`runs/eco_stage.rst`);
-- the islands held their count, mix, ties and places through every stage.
+- the islands held their count, mix, ties and places through every stage, and the floorplan check with the spare rules passed on the final layout. `make spare-reach` put every placed cell within 25.3 um of a spare of each kind;
+- our own checks passed except the fanout check, which failed to find the source register of one cloned register (`pose_clone[177]`) behind three hold buffers within its search depth. Commit 320a98a passes buffers through, and the check then passes on this layout with the same list of 1,234 clones but that entry. The clock skew at SS was 69.0 ps, inside the 70 ps target by 1 ps, and the read-back of the views ended with no error.
 
 Open and known weaknesses:
 
@@ -35,15 +36,15 @@ The targets of release 1.3 against 1.2, as `signoff_rc7` measured them on its de
 | figure | 1.2 (`eco_rc2`, 1.1 rows from `signoff_rc3`) | target | `signoff_rc7` |
 |---|---|---|---|
 | setup at SS, hold at FF, both modes | +31.6 ps, +9.0 ps (func) | at least 0 | +44.2 ps, +10.0 ps (func) |
-| clock skew at SS, own check | 63.5 ps | at most 70 ps | 63.7 ps (sign-off's figure; our own check not yet run on this layout) |
+| clock skew at SS, own check | 63.5 ps | at most 70 ps | 69.0 ps (sign-off's own figure 63.7 ps) |
 | port skew at SS, sign-off | 32.6 ps | at most 35 ps | 30.2 ps |
 | hold buffers in the final layout | 3,516 | at most 3,700 | 3,490, of which 632 on the SRAMs' inputs |
 | placed cells, spares and their ties aside | 83,030 | at most 84,000 | 83,233 (85,069 less 1,836) |
-| spare cells | none | about 1 to 2% of the standard-cell area, reach of each kind at most 30 um | 1,581 spares and 255 ties, 189.6 um², about 1.5% of the standard-cell area; reach not yet measured on the final layout |
+| spare cells | none | about 1 to 2% of the standard-cell area, reach of each kind at most 30 um | 1,581 spares and 255 ties in 51 islands, 189.6 um², 1.54% of the standard-cell area; reach 24.0 to 25.3 um |
 | timing ECO stage when it repairs, 8 threads | full reroute, about 1 h (`signoff_rc1`) | touched nets only, under 30 minutes | 9 nets, 13 min 35 s; a larger trial is in `runs/eco_stage.rst` |
 | flow to the final database, 8 threads | 1 h 49 min (`signoff_rc6`) | no longer than 2 h | 1 h 56 min |
 | power at TT on the workload | 75.4 mW | at most 2% above 1.2's | 75.0 mW |
-| every limit of the locked file, every own check | pass | pass | die area over its limit; own checks not yet finished |
+| every limit of the locked file, every own check | pass | pass | die area over its limit; the fanout check failed on its own search limit (fixed since, below), every other own check passed |
 
 Release 1.2 stays signed off: run `signoff_rc6` was `make signoff FLOW_THREADS=8` from a clean clone of commit 3a46358, and `signoff_rc6b` signed its layout off again with the testbench of 23013a6 (`SIGNOFF PASS gae_eco: 29 passed`, `--release` 30 passed). Release 1.1 is the layout of `signoff_rc4` (commit 383d717) and release 1.0 that of `signoff_rc1` and `signoff_rc2` (commit ac65452). `doc/release.rst` gives the commit and command that rebuild each release, its figures and what stays open with it.
 
