@@ -45,3 +45,28 @@ To see the stage on a larger repair, we ran it again on the routed database of `
 
 - The first check, with one box around each touched net, was killed by the kernel at 35.8 GB: the clock nets' boxes merged into one box over most of the die. The check now marks 20 um tiles under each touched net's pins and wire shapes and checks runs of up to three tiles. On the same database it checked 18 boxes in a session of 3 min 50 s and 9.8 GB, and found 21 of 582 faults on touched nets, 17 of them corner spacing on M2 and M3.
 - Round 2, under 21 obstructions, ended its 64 iterations with 2 violations, both shorts between a touched net (``_005676_``) and an obstruction over a fault at its pin. Such a violation goes with the obstruction, so the routing session now leaves violations that name only an obstruction to the check and stops on any other.
+- Round 2's check found none of 561 faults on a touched net, and the stage ended at +39.0 ps setup and +12.0 ps hold with no slew or load violation. The setup repair had not reached its raised 50 ps margin.
+
+Sign-off on the trial's final layout (``signoff run signoff/gae.toml``, not recorded) ended in ``SIGNOFF FAIL gae: 28 passed; failed: goals``, the die area that the layout inherits from ``signoff_rc7``. Routing (0 router violations), DRC, LVS, equivalence, gate-level simulation and timing in both modes at every corner passed, at +39.0 ps setup and +12.0 ps hold (func), with a clock skew of 63.8 ps against 63.7 ps before the trial's repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - time
+   * - repair and change list
+     - 4 min 12 s
+   * - changes and pin access
+     - 6 min 58 s
+   * - routing, round 1
+     - 7 min 19 s
+   * - check, round 1 (tiles)
+     - 3 min 50 s
+   * - routing, round 2
+     - 12 min 59 s
+   * - check, round 2, database and timing
+     - 5 min 28 s
+   * - in all
+     - 40 min 46 s
+
+The stage stayed in place: no cell outside the 47 changed ones moved, and only the 122 touched nets were routed again. It took longer than the 30 minutes that the release asks for. Round 2 spent 64 iterations on the two violations against its own obstructions, and the machine ran the views and own checks of ``signoff_rc7``, a second flow through global routing and CI beside it, at a load of about 14 on 15 cores. The first attempt at round 2 and the killed check are left out of the times above. The repair in ``signoff_rc7`` itself, 9 nets, took 13 min 35 s.

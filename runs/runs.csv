@@ -54,3 +54,5 @@ signoff_rc7,6377a55,cts,29.81,0,8.70,,,,,
 signoff_rc7,6377a55,grt,25.73,0,14.94,0,,83228,,after two repair rounds
 signoff_rc7,6377a55,eco,44.2,0,8.64,,0,,,ECO stage repaired in place: 5 buffers added for 4 slew pins and hold 3.7 ps; 9 nets rerouted in one round; 13 min 35 s; flow to the final database 1 h 56 min
 signoff_rc7,6377a55,signoff,44.20,,10.05,,0,85069,37138,SIGNOFF FAIL gae on goals alone (die area 37138 over 36902); 27 checks passed; the outline was derived from the 1.2 netlist; fixed in 0a838d7
+outline_check,0a838d7,grt,42.66,0,14.82,0,,,,frozen outline set directly: die 219.024 x 168.480 um; 49 islands; floorplan check and signoff --early passed; stopped after global route
+eco_trial_13,2b793bf,eco,39.0,0,12.0,,0,85091,37138,in-place ECO stage on the routed database of signoff_rc7 with margins 50 and 12 ps: 27 cells added and 20 resized and moved; 122 nets rerouted in two rounds; 40 min 46 s under load; sign-off 28 passed and failed goals on the inherited die area only

@@ -8,6 +8,8 @@ Cause and fix
 
 Up to 1.2 the floorplan stage derived the core from the scan netlist's cell area at 53% utilization and 1.3:1. Every layout of 1.0 and 1.1 came from the frozen RTL, so the derived core was always the frozen one. The 1.2 RTL synthesizes to 11,549 um² of scan-netlist cells instead of 11,488 um², and the stage derived a core of 214.110 x 164.700 um in a die of 219.726 x 169.020 um. The macro row, the pins and the island lattice moved with it. Commit 0a838d7 sets the frozen core of 213.408 x 164.160 um directly, which holds the 1.2 netlist at 53.3% starting utilization. That commit's floorplan gives 49 islands (37 on the lattice, 12 added at the edges) with 1,519 spares and 245 tie cells, 182.2 um².
 
+We checked the fix through global routing in a clean clone of 0a838d7 (run ``outline_check``, 8 threads, beside the trial below). The floorplan check passed on the placed database with a die of 219.024 x 168.480 um, 53.28% starting utilization, 49 islands and a reach of 23.6 to 24.8 um, and ``signoff run --early`` passed lock, placement, constrained, exceptions and sdc. Timing after the clock tree's repair was +30.5 ps setup and +8.0 ps hold, and after global routing's two rounds +42.7 ps setup and +14.8 ps hold with no overflow. Detailed routing and sign-off were not run on it.
+
 A clean-clone ``make signoff`` at 0a838d7 or later has not been run yet. Until it passes, release 1.3 is not signed off.
 
 Flow

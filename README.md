@@ -23,6 +23,7 @@ Open and known weaknesses:
 - release 1.3 needs a clean-clone `make signoff` on the frozen outline, with our own checks, the read-back of the views and `--release`.
 - the floorplan check carries its own copy of the island mix, so a change of the mix must be made in `flow/spares.tcl` and in `scripts/check_floorplan.tcl`. Once an ECO takes a spare into use, the check's tie-off and mix rules will fail on that layout until it is told which spares are used.
 - an ECO that resizes or moves a flop touches its clock net, and the stage routes that net again after the clock tree was built, so the tree's skew is checked only by sign-off and our own check on the result.
+- a larger timing ECO (122 nets, with moved flops and their clock nets) took 40 minutes in the trial, over the 30-minute target: a routing round spent all 64 iterations on violations against its own obstructions. A round's iteration limit and the obstructions' size are the places to look.
 - the router does not check corner spacing against the wires that the ECO stage holds, so the stage checks the layout around the change after each round and repairs what it finds there. Only sign-off's check of the whole layout covers the rest.
 - the release 1.2 layout keeps one cell without a load (`_131643_`). A new layout of the 1.2 RTL does not have it.
 - a second mutant draw (`--seed 2`), run as a probe on the 1.2 RTL, leaves two mutants of 1.1 logic alive. One is the Sn01 copies' clock gate held open again, which `make formal-sn01` proves harmless for the copies that the schedule reads (the read slots themselves taken from the schedule tables by hand). The other, the bit 19 term of the sticky bit of alignment lane 1 stuck at 1, is argued unobservable from a bound on the determinant, not proved (testbench note, Mutants).
@@ -41,7 +42,7 @@ The targets of release 1.3 against 1.2, as `signoff_rc7` measured them on its de
 | hold buffers in the final layout | 3,516 | at most 3,700 | 3,490, of which 632 on the SRAMs' inputs |
 | placed cells, spares and their ties aside | 83,030 | at most 84,000 | 83,233 (85,069 less 1,836) |
 | spare cells | none | about 1 to 2% of the standard-cell area, reach of each kind at most 30 um | 1,581 spares and 255 ties in 51 islands, 189.6 um², 1.54% of the standard-cell area; reach 24.0 to 25.3 um |
-| timing ECO stage when it repairs, 8 threads | full reroute, about 1 h (`signoff_rc1`) | touched nets only, under 30 minutes | 9 nets, 13 min 35 s; a larger trial is in `runs/eco_stage.rst` |
+| timing ECO stage when it repairs, 8 threads | full reroute, about 1 h (`signoff_rc1`) | touched nets only, under 30 minutes | 9 nets in place, 13 min 35 s, met; a trial with raised margins rerouted 122 nets in place in two rounds and passed sign-off's routing, DRC, LVS and timing, but took 40 min 46 s on a loaded machine, missed |
 | flow to the final database, 8 threads | 1 h 49 min (`signoff_rc6`) | no longer than 2 h | 1 h 56 min |
 | power at TT on the workload | 75.4 mW | at most 2% above 1.2's | 75.0 mW |
 | every limit of the locked file, every own check | pass | pass | die area over its limit; the fanout check failed on its own search limit (fixed since, below), every other own check passed |
@@ -83,7 +84,7 @@ The test command, which CI runs, is
 
     make ci
 
-It runs two sides side by side, each one job at a time. The layout side runs the flow from synthesis through global placement with its checks, the floorplan check (with the spare-cell rules) on the placed database and on a copy of it with four spare faults put in, where the check must fail and name each fault, then `signoff run --early` on the placed database. The function side runs the model's unit tests, `signoff run signoff/gae.toml --only lock,design,bench,coverage,mutants`, the two proofs in `formal/` (`make formal-sn01` and `make request-proof`) and the latency check at 12 and 22 multipliers. Each side's log is printed when it ends. CI at commit 6377a55 failed on the flow check, which then took the spare flops' tied clocks for unclocked registers. Commit b678cf8 allows exactly those pins. CI has not been timed again since.
+It runs two sides side by side, each one job at a time. The layout side runs the flow from synthesis through global placement with its checks, the floorplan check (with the spare-cell rules) on the placed database and on a copy of it with four spare faults put in, where the check must fail and name each fault, then `signoff run --early` on the placed database. The function side runs the model's unit tests, `signoff run signoff/gae.toml --only lock,design,bench,coverage,mutants`, the two proofs in `formal/` (`make formal-sn01` and `make request-proof`) and the latency check at 12 and 22 multipliers. Each side's log is printed when it ends. In a clean clone of 43a81fc with an empty HOME, CI passed in 24 min 17 s while a sign-off run and a flow through global routing shared the machine (about 16 minutes on an idle machine at 799fcde, before the spare-fault copy was added). CI at 6377a55 had failed on the flow check, which then took the spare flops' tied clocks for unclocked registers, and commit b678cf8 allows exactly those pins.
 
 The sign-off of a layout is
 
