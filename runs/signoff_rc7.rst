@@ -15,7 +15,7 @@ A clean-clone ``make signoff`` at 0a838d7 or later has not been run yet. Until i
 Flow
 ----
 
-The flow reached the final database in 1 h 56 min 5 s on 8 threads (start 22:33:17). CI ran at nice 10 beside the first 15 minutes.
+The flow reached the final database in 1 h 56 min 5 s on 8 threads (start 22:33:17). CI ran at nice 10 beside the first 15 minutes. A first start of the same run at 22:01 was stopped during global routing, when its make process was killed by mistake together with a development flow, and the run was started again from an empty build folder.
 
 .. list-table::
    :header-rows: 1

@@ -27,7 +27,7 @@ Open and known weaknesses:
 - the router does not check corner spacing against the wires that the ECO stage holds, so the stage checks the layout around the change after each round and repairs what it finds there. Only sign-off's check of the whole layout covers the rest.
 - the release 1.2 layout keeps one cell without a load (`_131643_`). A new layout of the 1.2 RTL does not have it.
 - a second mutant draw (`--seed 2`), run as a probe on the 1.2 RTL, leaves two mutants of 1.1 logic alive. One is the Sn01 copies' clock gate held open again, which `make formal-sn01` proves harmless for the copies that the schedule reads (the read slots themselves taken from the schedule tables by hand). The other, the bit 19 term of the sticky bit of alignment lane 1 stuck at 1, is argued unobservable from a bound on the determinant, not proved (testbench note, Mutants).
-- the SRAMs' inputs keep about 700 hold buffers, because their 50 ps hold time exceeds what a clock one tree level early can take off within the skew budget.
+- the SRAMs' inputs keep 632 hold buffers in `signoff_rc7`, because their 50 ps hold time exceeds what a clock one tree level early can take off within the skew budget.
 - the latest clock pins are map-store registers in the gap between the SRAM stacks at the north-middle of the die, which both trees feed from buffers 40 to 50 um away.
 - the GDS fault that `flow/stream_def.py` removes was seen on a layout without patches. On the release layouts the copy drops nothing.
 - the SRAMs have typical-only timing models and empty layouts, so their paths are estimates and the SoC stream-out must supply their cells, and the macro was checked in R0 only.
@@ -36,16 +36,16 @@ The targets of release 1.3 against 1.2, as `signoff_rc7` measured them on its de
 
 | figure | 1.2 (`eco_rc2`, 1.1 rows from `signoff_rc3`) | target | `signoff_rc7` |
 |---|---|---|---|
-| setup at SS, hold at FF, both modes | +31.6 ps, +9.0 ps (func) | at least 0 | +44.2 ps, +10.0 ps (func) |
-| clock skew at SS, own check | 63.5 ps | at most 70 ps | 69.0 ps (sign-off's own figure 63.7 ps) |
-| port skew at SS, sign-off | 32.6 ps | at most 35 ps | 30.2 ps |
-| hold buffers in the final layout | 3,516 | at most 3,700 | 3,490, of which 632 on the SRAMs' inputs |
-| placed cells, spares and their ties aside | 83,030 | at most 84,000 | 83,233 (85,069 less 1,836) |
-| spare cells | none | about 1 to 2% of the standard-cell area, reach of each kind at most 30 um | 1,581 spares and 255 ties in 51 islands, 189.6 um², 1.54% of the standard-cell area; reach 24.0 to 25.3 um |
+| setup at SS, hold at FF, both modes | +31.6 ps, +9.0 ps (func) | at least 0 | +44.2 ps, +10.0 ps (func), met |
+| clock skew at SS, own check | 63.5 ps | at most 70 ps | 69.0 ps (sign-off's own figure 63.7 ps), met |
+| port skew at SS, sign-off | 32.6 ps | at most 35 ps | 30.2 ps, met |
+| hold buffers in the final layout | 3,516 | at most 3,700 | 3,490, of which 632 on the SRAMs' inputs, met |
+| placed cells, spares and their ties aside | 83,030 | at most 84,000 | 83,233 (85,069 less 1,836), met |
+| spare cells | none | about 1 to 2% of the standard-cell area, reach of each kind at most 30 um | 1,581 spares and 255 ties in 51 islands, 189.6 um², 1.54% of the standard-cell area; reach 24.0 to 25.3 um, met |
 | timing ECO stage when it repairs, 8 threads | full reroute, about 1 h (`signoff_rc1`) | touched nets only, under 30 minutes | 9 nets in place, 13 min 35 s, met; a trial with raised margins rerouted 122 nets in place in two rounds and passed sign-off's routing, DRC, LVS and timing, but took 40 min 46 s on a loaded machine, missed |
-| flow to the final database, 8 threads | 1 h 49 min (`signoff_rc6`) | no longer than 2 h | 1 h 56 min |
-| power at TT on the workload | 75.4 mW | at most 2% above 1.2's | 75.0 mW |
-| every limit of the locked file, every own check | pass | pass | die area over its limit; the fanout check failed on its own search limit (fixed since, below), every other own check passed |
+| flow to the final database, 8 threads | 1 h 49 min (`signoff_rc6`) | no longer than 2 h | 1 h 56 min, met |
+| power at TT on the workload | 75.4 mW | at most 2% above 1.2's | 75.0 mW, met |
+| every limit of the locked file, every own check | pass | pass | die area over its limit; the fanout check failed on its own search limit (fixed since, above), every other own check passed |
 
 Release 1.2 stays signed off: run `signoff_rc6` was `make signoff FLOW_THREADS=8` from a clean clone of commit 3a46358, and `signoff_rc6b` signed its layout off again with the testbench of 23013a6 (`SIGNOFF PASS gae_eco: 29 passed`, `--release` 30 passed). Release 1.1 is the layout of `signoff_rc4` (commit 383d717) and release 1.0 that of `signoff_rc1` and `signoff_rc2` (commit ac65452). `doc/release.rst` gives the commit and command that rebuild each release, its figures and what stays open with it.
 
