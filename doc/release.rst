@@ -6,7 +6,7 @@ Release 1.3
 
 Release 1.3 is a new layout of the 1.2 function. The RTL and testbench are those of 1.2, now in ``rtl/`` and ``tb/``, and ID keeps revision 0x02. The outline, pins, macro places, constraints and limits stay as they are. The layout adds islands of spare cells, placed and fixed at the floorplan (specification, Spare cells), and the base flow's timing ECO stage now repairs the routed layout in place and routes only the touched nets (``runs/eco_stage.rst``).
 
-Release 1.3 is not signed off yet.
+Release 1.3 is the layout of run ``signoff_rc8``, built by ``make signoff FLOW_THREADS=8`` from a clean clone of commit dc74833 (``runs/signoff_rc8.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -16,9 +16,23 @@ Release 1.3 is not signed off yet.
      - verdict
    * - ``signoff_rc7``, at 6377a55
      - ``make signoff FLOW_THREADS=8`` from a clean clone
-     - SIGNOFF FAIL on goals alone, the die area of 37,138 um² over the specification's 36,902 um², because the floorplan stage derived the core from the larger 1.2 netlist. Every other check passed (``runs/signoff_rc7.rst``)
+     - SIGNOFF FAIL on goals alone, the die area of 37,138 um² over the specification's 36,902 um², because the floorplan stage derived the core from the larger 1.2 netlist. Every other check passed (``runs/signoff_rc7.rst``). Commit 0a838d7 sets the frozen core directly
+   * - ``signoff_rc8``, at dc74833
+     - ``make signoff FLOW_THREADS=8`` from a clean clone
+     - SIGNOFF PASS, 28 checks passed; our own checks passed and the read-back of the views ended with no error
+   * - ``signoff_rc8``
+     - ``make signoff-release``
+     - SIGNOFF PASS, 29 checks passed with the record compared
 
-Commit 0a838d7 sets the frozen core directly. A clean-clone ``make signoff`` after it, with our own checks, the read-back of the views and ``make signoff-release``, is what remains before 1.3 can be declared.
+Against 1.2 (``eco_rc2``), the layout has +28.3 ps of setup at SS instead of +31.6 ps and +11.9 ps of hold at FF instead of +9.0 ps, 26.4 ps of port skew at SS instead of 32.6 ps, 66.5 ps of clock skew at SS in our own check instead of 63.5 ps, 3,550 hold buffers instead of 3,516 (582 on the SRAMs' inputs instead of 694), 83,391 placed cells with the spares and their ties aside instead of 83,030, and 75.1 mW at TT on the workload instead of 75.4 mW. The die, core, pins and macro places are those of 1.2. The 49 islands hold 1,519 spare cells and 245 tie cells, 182.2 um², and every placed cell has a spare of each kind within 25.0 um. The ECO stage of the run added 11 hold buffers and routed only the 22 nets that they touched, in 17 min 9 s.
+
+These weaknesses stay with 1.3, besides the SRAMs' models, the R0-only check and the late clock pins of 1.1 below:
+
+- the flow took 3 h 13 min to the final database in ``signoff_rc8``, over the 2-hour target, and 1 h 56 min in ``signoff_rc7`` on an earlier machine. Placement, the clock tree and global and detailed routing took 1.6 to 2.2 times as long in ``signoff_rc8``, with about the same work in detailed routing; the machines' speed was not measured;
+- a timing ECO of 122 nets with moved flops took 40 min 46 s in a trial on a loaded machine, over the 30-minute target, because a second routing round spent its 64 iterations on violations against its own obstructions;
+- an ECO that resizes or moves a flop routes its clock net again after the tree was built, and the router does not check corner spacing against held wires. The stage checks the layout around the change, and sign-off checks the whole layout;
+- the floorplan check carries its own copy of the island mix, and its tie-off and mix rules will fail on a layout whose ECO uses spares until it is told which ones are used;
+- the SRAMs' inputs keep 582 hold buffers for their 50 ps hold.
 
 Rebuilding a release
 --------------------
@@ -44,6 +58,10 @@ Every release is rebuilt from a clean clone of its commit with the tools of the 
      - 2fe9273
      - ``make signoff FLOW_THREADS=8``, then ``make signoff-release``
      - ``signoff_rc6``, with the testbench of ``signoff_rc6b``
+   * - 1.3
+     - dc74833
+     - ``make signoff FLOW_THREADS=8``, then ``make signoff-release``
+     - ``signoff_rc8``
 
 Release 1.2 is rebuilt at its last commit, 2fe9273, and not at 3a46358, where ``signoff_rc6`` ran, because 2fe9273 holds the testbench of 23013a6 that ``signoff_rc6b`` signed off. No file that builds either database differs between the two commits. At 2fe9273, ``make signoff`` rebuilds 1.1 first and then runs the ECO of 1.2, because the 1.2 RTL and testbench are patches in ``eco/`` at that commit.
 

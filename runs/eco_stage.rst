@@ -38,6 +38,11 @@ In the first 1.3 build
 
 The stage had work in run ``signoff_rc7`` itself (``runs/signoff_rc7.rst``). The routed layout read +44.1 ps setup, +3.7 ps hold and 4 slew violations. The stage added 4 buffers for the slew and one hold buffer, resized and moved nothing, and touched 9 nets. One round routed them around 84,102 held nets with 0 violations, and the check over 3 boxes found no fault on a touched net. The stage took 13 min 35 s on 8 threads and ended at +44.2 ps setup and +8.6 ps hold. Sign-off passed routing, DRC, LVS and timing in both modes at every corner on the result. The run failed on the die area alone, which the ECO stage does not touch.
 
+In the release build
+--------------------
+
+In run ``signoff_rc8`` (``runs/signoff_rc8.rst``), the build of release 1.3 on the frozen outline, the routed layout read +28.3 ps setup and +5.4 ps hold with no slew or load violation. The stage found 13 hold endpoints under its 8 ps margin, added 11 hold buffers, resized nothing, moved 10 of the new cells clear of M2 wires of untouched nets, and touched 22 nets. One round routed them around 84,224 held nets with 0 violations (peak 4.9 GB), and the check over 2 boxes found 50 faults, none naming a touched net. The stage ended at +28.3 ps setup and +8.3 ps hold and took 17 min 9 s on 8 threads: 4 min 47 s for extraction, repair and change list, 7 min 2 s for the changes and pin access, 1 min 35 s for routing and 3 min 45 s for the check, database and timing. Sign-off passed every check on the result (``SIGNOFF PASS gae: 28 passed``).
+
 Trial on the 1.3 layout with raised margins
 -------------------------------------------
 

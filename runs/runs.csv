@@ -56,3 +56,7 @@ signoff_rc7,6377a55,eco,44.2,0,8.64,,0,,,ECO stage repaired in place: 5 buffers 
 signoff_rc7,6377a55,signoff,44.20,,10.05,,0,85069,37138,SIGNOFF FAIL gae on goals alone (die area 37138 over 36902); 27 checks passed; the outline was derived from the 1.2 netlist; fixed in 0a838d7
 outline_check,0a838d7,grt,42.66,0,14.82,0,,,,frozen outline set directly: die 219.024 x 168.480 um; 49 islands; floorplan check and signoff --early passed; stopped after global route
 eco_trial_13,2b793bf,eco,39.0,0,12.0,,0,85091,37138,in-place ECO stage on the routed database of signoff_rc7 with margins 50 and 12 ps: 27 cells added and 20 resized and moved; 122 nets rerouted in two rounds; 40 min 46 s under load; sign-off 28 passed and failed goals on the inherited die area only
+signoff_rc8,dc74833,grt,42.75,0,15.01,0,,83380,,frozen outline; after two repair rounds; 40 min 13 s
+signoff_rc8,dc74833,route,28.3,,5.4,,0,,,0 violations after 8 iterations; 1 h 43 min 15 s; 31.8 GB peak
+signoff_rc8,dc74833,eco,28.34,0,8.28,,0,,,ECO stage repaired in place: 11 hold buffers; 22 nets rerouted in one round; 17 min 9 s; flow to the final database 3 h 12 min 58 s
+signoff_rc8,dc74833,signoff,28.34,,11.90,,0,85155,36901,SIGNOFF PASS gae 28 passed; 1764 spares and ties among the placed cells; release 1.3

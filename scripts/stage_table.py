@@ -129,7 +129,7 @@ def final_cells(build, notes):
             if match:
                 return notes.mark(cell_text(int(match.group(1))), "vt-share",
                                   "Counted on 6_final.odb by the Vt share check (logs/check_vt_share.log), which "
-                                  "leaves out taps, fill and decaps. The final stage adds only fill and decaps, so "
+                                  "leaves out taps, fill, decaps, spare cells and their ties. The final stage adds only fill and decaps, so "
                                   "the ECO stage has the same count.")
     raise MissingFigure("logs/check_vt_share.log: no line 'cells N, SLVT M, share S'")
 

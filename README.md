@@ -4,56 +4,50 @@ Gormanite-GAE is a generalized-ICP correspondence engine for lidar odometry, bui
 
 ![Layout overview](runs/overview_13.png)
 
-The picture shows the final layout of run `signoff_rc7`, the first build of release 1.3: the eight SRAMs in a row along the north side, the standard-cell density around them, the M8 and M9 supply straps, the signal pins by interface on the west, north and south edges, and the 51 spare-cell islands as blue squares (`scripts/overview_picture.py`). Its outline is 0.6% larger than the frozen one, which is why that run failed (below). The final layout of release 1.2 is in `runs/overview_eco.png`.
+The picture shows the final layout of run `signoff_rc8`, release 1.3: the eight SRAMs in a row along the north side, the standard-cell density around them, the M8 and M9 supply straps, the signal pins by interface on the west, north and south edges, and the 49 spare-cell islands as blue squares (`scripts/overview_picture.py`). The final layout of release 1.2 is in `runs/overview_eco.png`.
 
 ## Status
 
-**Release 1.3 is not signed off yet. Release 1.2 stays the signed-off release.** Release 1.3 is a new layout of the 1.2 function with islands of spare cells and a timing ECO stage that repairs the routed layout in place. Its first build, run `signoff_rc7` (`make signoff FLOW_THREADS=8` from a clean clone of commit 6377a55, `runs/signoff_rc7.rst`), ended in `SIGNOFF FAIL gae: 27 passed; failed: goals`. The one failed item was the die area, 37,138 um² against the specification's 36,900 to 36,902 um². The floorplan stage derived the core from the netlist's area, and the 1.2 netlist is 0.5% larger than the frozen 1.1 one. Commit 0a838d7 sets the frozen core of 213.408 x 164.160 um directly. A clean-clone `make signoff` after that commit has not been run, so the figures below come from a layout whose outline is wrong and are measured, not signed off.
+**Release 1.3 is signed off.** Run `signoff_rc8` was `make signoff FLOW_THREADS=8` from a clean clone of commit dc74833 (`runs/signoff_rc8.rst`). It ended in `SIGNOFF PASS gae: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, our own checks passed (clock tree, SLVT share, fanout, floorplan with the spare rules, scan shift through all nine chains, four-state), the read-back of the views ended with no error, and `make signoff-release` on its build ended in `SIGNOFF PASS gae: 29 passed` with the record compared. The figures in this README come from that run, at dc74833, unless a line names another run. Release 1.3 is a new layout of the 1.2 function (the APB slave's error responses, ID revision 0x02) on the frozen outline. It adds 49 islands of spare cells, placed and fixed at the floorplan so that a later fix can be made in metal alone (specification, Spare cells), and a timing ECO stage that repairs the routed layout in place and routes only the nets that it touched (`runs/eco_stage.rst`).
 
-What `signoff_rc7` showed, on its own outline:
+The targets of release 1.3 against 1.2:
 
-- every other sign-off check passed, and none faulted a spare cell: the function checks on the 1.2 RTL (bench 16 of 16 items, coverage 100% of lines and 97.3% of branches, mutants 100% and 90% in control logic, gate-level runs 24 of 24), equivalence, the RTL check, structure, crossings, placement, macros, the grid, routing, power, the static IR drop, DRC and LVS, and timing in both modes at SS, TT and FF;
-- the flow reached the final database in 1 hour 56 minutes on 8 threads;
-- the ECO stage found 3.7 ps of hold and 4 slew violations on the routed layout, added 5 buffers, rerouted only the 9 touched nets around every other wire in one round, and took 13 minutes 35 seconds (`runs/eco_stage.rst`);
-- the islands held their count, mix, ties and places through every stage, and the floorplan check with the spare rules passed on the final layout. `make spare-reach` put every placed cell within 25.3 um of a spare of each kind;
-- our own checks passed except the fanout check, which failed to find the source register of one cloned register (`pose_clone[177]`) behind three hold buffers within its search depth. Commit 320a98a passes buffers through, and the check then passes on this layout with the same list of 1,234 clones but that entry. The clock skew at SS was 69.0 ps, inside the 70 ps target by 1 ps, and the read-back of the views ended with no error.
+| figure | 1.2 (`eco_rc2`, 1.1 rows from `signoff_rc3`) | target | 1.3 (`signoff_rc8`) |
+|---|---|---|---|
+| setup at SS, hold at FF, both modes | +31.6 ps, +9.0 ps (func) | at least 0 | +28.3 ps, +11.9 ps (func; shift has the same hold path and +4.6 ns of setup), met |
+| clock skew at SS, own check | 63.5 ps | at most 70 ps | 66.5 ps (sign-off's own figure 61.2 ps), met |
+| port skew at SS, sign-off | 32.6 ps | at most 35 ps | 26.4 ps, met |
+| hold buffers in the final layout | 3,516 | at most 3,700 | 3,550, of which 582 on the SRAMs' inputs, met |
+| placed cells, spares and their ties aside | 83,030 | at most 84,000 | 83,391 (85,155 less 1,764), met |
+| spare cells | none | about 1 to 2% of the standard-cell area, reach of each kind at most 30 um | 1,519 spares and 245 ties in 49 islands, 182.2 um², spares 1.39% and ties 0.09% of the standard-cell area; reach 23.6 to 25.0 um, no cell beyond 30 um, met |
+| timing ECO stage when it repairs, 8 threads | full reroute, about 1 h (`signoff_rc1`) | touched nets only, under 30 minutes | 11 hold buffers, 22 nets rerouted in place in one round, 17 min 9 s, met. A trial with raised margins on the layout of `signoff_rc7` rerouted 122 nets in place in two rounds and passed sign-off's routing, DRC, LVS and timing, but took 40 min 46 s on a loaded machine, missed |
+| flow to the final database, 8 threads | 1 h 49 min (`signoff_rc6`) | no longer than 2 h | 3 h 13 min on this machine, missed; the same flow took 1 h 56 min in `signoff_rc7` on an earlier machine (below) |
+| power at TT on the workload | 75.4 mW | at most 2% above 1.2's | 75.1 mW, met |
+| every limit of the locked file, every own check | pass | pass | every limit passed (SIGNOFF PASS), every own check passed, met |
 
 Open and known weaknesses:
 
-- release 1.3 needs a clean-clone `make signoff` on the frozen outline, with our own checks, the read-back of the views and `--release`.
+- the flow took 3 h 13 min to the final database in `signoff_rc8`, over the 2-hour target. Placement, the clock tree and global and detailed routing took 1.6 to 2.2 times as long as in `signoff_rc7`, which reached the final database in 1 h 56 min on an earlier machine of the same kind; detailed routing did about the same work as there (37,878 violations after its first iteration, 0 after its eighth) and took 1 h 43 min, with twice the processor time of the routing recorded in `runs/routing.rst`. We did not measure the two machines' speed, so the cause is not established. CI ran beside the run's first 36 minutes.
+- a larger timing ECO (122 nets, with moved flops and their clock nets) took 40 minutes in the trial, over the 30-minute target: a routing round spent all 64 iterations on violations against its own obstructions. A round's iteration limit and the obstructions' size are the places to look. The trial was not run again on an idle machine.
 - the floorplan check carries its own copy of the island mix, so a change of the mix must be made in `flow/spares.tcl` and in `scripts/check_floorplan.tcl`. Once an ECO takes a spare into use, the check's tie-off and mix rules will fail on that layout until it is told which spares are used.
 - an ECO that resizes or moves a flop touches its clock net, and the stage routes that net again after the clock tree was built, so the tree's skew is checked only by sign-off and our own check on the result.
-- a larger timing ECO (122 nets, with moved flops and their clock nets) took 40 minutes in the trial, over the 30-minute target: a routing round spent all 64 iterations on violations against its own obstructions. A round's iteration limit and the obstructions' size are the places to look.
 - the router does not check corner spacing against the wires that the ECO stage holds, so the stage checks the layout around the change after each round and repairs what it finds there. Only sign-off's check of the whole layout covers the rest.
-- the release 1.2 layout keeps one cell without a load (`_131643_`). A new layout of the 1.2 RTL does not have it.
 - a second mutant draw (`--seed 2`), run as a probe on the 1.2 RTL, leaves two mutants of 1.1 logic alive. One is the Sn01 copies' clock gate held open again, which `make formal-sn01` proves harmless for the copies that the schedule reads (the read slots themselves taken from the schedule tables by hand). The other, the bit 19 term of the sticky bit of alignment lane 1 stuck at 1, is argued unobservable from a bound on the determinant, not proved (testbench note, Mutants).
-- the SRAMs' inputs keep 632 hold buffers in `signoff_rc7`, because their 50 ps hold time exceeds what a clock one tree level early can take off within the skew budget.
+- the SRAMs' inputs keep 582 hold buffers, because their 50 ps hold time exceeds what a clock one tree level early can take off within the skew budget.
 - the latest clock pins are map-store registers in the gap between the SRAM stacks at the north-middle of the die, which both trees feed from buffers 40 to 50 um away.
 - the GDS fault that `flow/stream_def.py` removes was seen on a layout without patches. On the release layouts the copy drops nothing.
 - the SRAMs have typical-only timing models and empty layouts, so their paths are estimates and the SoC stream-out must supply their cells, and the macro was checked in R0 only.
+- CI took 36 min 10 s in a clean clone of dc74833 with an empty HOME, at nice 10 beside the placement and clock tree of `signoff_rc8`. It was last timed on an idle machine at 799fcde, at about 16 minutes, before the spare-fault copy was added.
 
-The targets of release 1.3 against 1.2, as `signoff_rc7` measured them on its derived outline:
+The first build of 1.3, run `signoff_rc7` at 6377a55 (`runs/signoff_rc7.rst`), ended in `SIGNOFF FAIL gae: 27 passed; failed: goals` on the die area alone, 37,138 um² against the specification's 36,900 to 36,902 um², because the floorplan stage then derived the core from the netlist's area and the 1.2 netlist is 0.5% larger than the frozen 1.1 one. Commit 0a838d7 sets the frozen core of 213.408 x 164.160 um directly, and `signoff_rc8` was built on it. The release 1.2 layout's cell without a load (`_131643_`) is not in 1.3, which was placed anew.
 
-| figure | 1.2 (`eco_rc2`, 1.1 rows from `signoff_rc3`) | target | `signoff_rc7` |
-|---|---|---|---|
-| setup at SS, hold at FF, both modes | +31.6 ps, +9.0 ps (func) | at least 0 | +44.2 ps, +10.0 ps (func), met |
-| clock skew at SS, own check | 63.5 ps | at most 70 ps | 69.0 ps (sign-off's own figure 63.7 ps), met |
-| port skew at SS, sign-off | 32.6 ps | at most 35 ps | 30.2 ps, met |
-| hold buffers in the final layout | 3,516 | at most 3,700 | 3,490, of which 632 on the SRAMs' inputs, met |
-| placed cells, spares and their ties aside | 83,030 | at most 84,000 | 83,233 (85,069 less 1,836), met |
-| spare cells | none | about 1 to 2% of the standard-cell area, reach of each kind at most 30 um | 1,581 spares and 255 ties in 51 islands, 189.6 um², 1.54% of the standard-cell area; reach 24.0 to 25.3 um, met |
-| timing ECO stage when it repairs, 8 threads | full reroute, about 1 h (`signoff_rc1`) | touched nets only, under 30 minutes | 9 nets in place, 13 min 35 s, met; a trial with raised margins rerouted 122 nets in place in two rounds and passed sign-off's routing, DRC, LVS and timing, but took 40 min 46 s on a loaded machine, missed |
-| flow to the final database, 8 threads | 1 h 49 min (`signoff_rc6`) | no longer than 2 h | 1 h 56 min, met |
-| power at TT on the workload | 75.4 mW | at most 2% above 1.2's | 75.0 mW, met |
-| every limit of the locked file, every own check | pass | pass | die area over its limit; the fanout check failed on its own search limit (fixed since, above), every other own check passed |
-
-Release 1.2 stays signed off: run `signoff_rc6` was `make signoff FLOW_THREADS=8` from a clean clone of commit 3a46358, and `signoff_rc6b` signed its layout off again with the testbench of 23013a6 (`SIGNOFF PASS gae_eco: 29 passed`, `--release` 30 passed). Release 1.1 is the layout of `signoff_rc4` (commit 383d717) and release 1.0 that of `signoff_rc1` and `signoff_rc2` (commit ac65452). `doc/release.rst` gives the commit and command that rebuild each release, its figures and what stays open with it.
+Release 1.2 is the layout of `signoff_rc6` (`make signoff FLOW_THREADS=8` from a clean clone of commit 3a46358), signed off again by `signoff_rc6b` with the testbench of 23013a6 (`SIGNOFF PASS gae_eco: 29 passed`, `--release` 30 passed). Release 1.1 is the layout of `signoff_rc4` (commit 383d717) and release 1.0 that of `signoff_rc1` and `signoff_rc2` (commit ac65452). `doc/release.rst` gives the commit and command that rebuild each release, its figures and what stays open with it.
 
 ## Releases
 
 | release | layout | rebuilt by | verdict |
 |---|---|---|---|
-| 1.3 | spare-cell islands and the in-place timing ECO stage, on the 1.2 RTL | `make signoff FLOW_THREADS=8`, then `make signoff-release`, at 0a838d7 or later | not yet run on the frozen outline; `signoff_rc7` at 6377a55 failed on the die area alone |
+| 1.3 | spare-cell islands and the in-place timing ECO stage, on the 1.2 RTL | `make signoff FLOW_THREADS=8`, then `make signoff-release`, at dc74833 | SIGNOFF PASS (`signoff_rc8`); `signoff_rc7` at 6377a55 had failed on the die area alone |
 | 1.2 | functional ECO of 1.1: PSLVERR for unmapped and read-only writes, ID revision 0x02 | `make signoff FLOW_THREADS=8`, then `make signoff-release`, at 2fe9273 | SIGNOFF PASS (`signoff_rc6`, `signoff_rc6b`) |
 | 1.1 | the 1.0 RTL with a new clock tree, scan order and timing models | `make signoff FLOW_THREADS=8` at 383d717 | SIGNOFF PASS (`signoff_rc4`) |
 | 1.0 | first release | `make signoff` at ac65452 | SIGNOFF PASS (`signoff_rc2`) |
@@ -84,7 +78,7 @@ The test command, which CI runs, is
 
     make ci
 
-It runs two sides side by side, each one job at a time. The layout side runs the flow from synthesis through global placement with its checks, the floorplan check (with the spare-cell rules) on the placed database and on a copy of it with four spare faults put in, where the check must fail and name each fault, then `signoff run --early` on the placed database. The function side runs the model's unit tests, `signoff run signoff/gae.toml --only lock,design,bench,coverage,mutants`, the two proofs in `formal/` (`make formal-sn01` and `make request-proof`) and the latency check at 12 and 22 multipliers. Each side's log is printed when it ends. In a clean clone of 43a81fc with an empty HOME, CI passed in 24 min 17 s while a sign-off run and a flow through global routing shared the machine (about 16 minutes on an idle machine at 799fcde, before the spare-fault copy was added). CI at 6377a55 had failed on the flow check, which then took the spare flops' tied clocks for unclocked registers, and commit b678cf8 allows exactly those pins.
+It runs two sides side by side, each one job at a time. The layout side runs the flow from synthesis through global placement with its checks, the floorplan check (with the spare-cell rules) on the placed database and on a copy of it with four spare faults put in, where the check must fail and name each fault, then `signoff run --early` on the placed database. The function side runs the model's unit tests, `signoff run signoff/gae.toml --only lock,design,bench,coverage,mutants`, the two proofs in `formal/` (`make formal-sn01` and `make request-proof`) and the latency check at 12 and 22 multipliers. Each side's log is printed when it ends. In a clean clone of dc74833 with an empty HOME, CI passed in 36 min 10 s at nice 10 while the flow of `signoff_rc8` placed the layout and built its clock tree on 8 threads beside it; at 43a81fc it had passed in 24 min 17 s on an earlier machine beside a sign-off run and a flow through global routing, and at 799fcde in about 16 minutes on an idle machine, before the spare-fault copy was added. CI at 6377a55 had failed on the flow check, which then took the spare flops' tied clocks for unclocked registers, and commit b678cf8 allows exactly those pins.
 
 The sign-off of a layout is
 
@@ -95,4 +89,4 @@ The sign-off of a layout is
 
 Other targets: `make bench` (our own Verilator runs of the testbench), `make cases` (regenerates the test cases), `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final` (each restarts from the database of the stage before, and reruns when its inputs' content changes; the routing stages count the thread count `FLOW_THREADS` among their inputs, so later targets must be given the build's count, 8 by default), `make views` (GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC in `build/views/`), `make views-readback` (reads each view back with the tool that consumes it), `make run-record` (the per-stage table, the layout and IR-drop pictures and the hold-buffer classes of a finished run, into `build/record/`), `make own-checks` (our own checks on the final layout), `make spare-reach` (the reach of each spare kind on the final layout), `make check-floorplan-fault` (the floorplan check on a copy of the placed database with spare faults put in) and the two proofs, `make formal-sn01` and `make request-proof` (work folders in `build/formal/`).
 
-Detailed routing peaks at about 32 GB. In run `signoff_rc7`, the first build of 1.3, the flow reached the final database in 1 hour 56 minutes on 8 threads, of which the ECO stage took 13 minutes 35 seconds to repair and reroute in place, and the sign-off command took 22 minutes. In run `signoff_rc1` the ECO stage took an hour, because it then routed the whole layout again whenever it repaired anything.
+Detailed routing peaks at about 32 GB. In run `signoff_rc8`, the build of release 1.3, the flow reached the final database in 3 hours 13 minutes on 8 threads, of which detailed routing took 1 hour 43 minutes and the ECO stage 17 minutes to repair and reroute in place, and the sign-off command took 24 minutes. The same flow took 1 hour 56 minutes in `signoff_rc7` on an earlier machine. In run `signoff_rc1` the ECO stage took an hour, because it then routed the whole layout again whenever it repaired anything.
