@@ -30,6 +30,7 @@ These weaknesses stay with 1.3, besides the SRAMs' models, the R0-only check and
 
 - the flow took 3 h 13 min to the final database in ``signoff_rc8``, over the 2-hour target, and 1 h 56 min in ``signoff_rc7`` on an earlier machine. Placement, the clock tree and global and detailed routing took 1.6 to 2.2 times as long in ``signoff_rc8``, with about the same work in detailed routing; the machines' speed was not measured;
 - a timing ECO of 122 nets with moved flops took 40 min 46 s in a trial on a loaded machine, over the 30-minute target, because a second routing round spent its 64 iterations on violations against its own obstructions;
+- a setup repair in the ECO stage stops on this layout with RSZ-0074 (net ``_001459_``, whose global route reaches 2 of its 4 pins), seen in a trial with a 50 ps setup margin. The release run repaired hold only;
 - an ECO that resizes or moves a flop routes its clock net again after the tree was built, and the router does not check corner spacing against held wires. The stage checks the layout around the change, and sign-off checks the whole layout;
 - the floorplan check carries its own copy of the island mix, and its tie-off and mix rules will fail on a layout whose ECO uses spares until it is told which ones are used;
 - the SRAMs' inputs keep 582 hold buffers for their 50 ps hold.

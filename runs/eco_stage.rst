@@ -75,3 +75,24 @@ Sign-off on the trial's final layout (``signoff run signoff/gae.toml``, not reco
      - 40 min 46 s
 
 The stage stayed in place: no cell outside the 47 changed ones moved, and only the 122 touched nets were routed again. It took longer than the 30 minutes that the release asks for. Round 2 spent 64 iterations on the two violations against its own obstructions, and the machine ran the views and own checks of ``signoff_rc7``, a second flow through global routing and CI beside it, at a load of about 14 on 15 cores. The first attempt at round 2 and the killed check are left out of the times above. The repair in ``signoff_rc7`` itself, 9 nets, took 13 min 35 s.
+
+Trial on the release layout: setup repair stops
+-----------------------------------------------
+
+After ``signoff_rc8`` we ran the stage again on that run's routed database, in a folder of its own on 8 threads with CI beside it at nice 10, with the margins raised to 50 ps for setup and 12 ps for hold as in the trial above, to time a larger repair on an idle machine. It did not get that far. The routed layout read +28.3 ps setup and +5.4 ps hold, and the setup repair found 36 endpoints under its margin. After at least 19 resizes it stopped with::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_datapath.g_lane\[3\].u_lane.u_slot_clone_low.position\[3\]$_SDFF_PP0_/QN' and net '_001459_' at grid (54435, 56145): found route to 2 pins, expected 4
+
+so no change list was written. Two changes to ``flow/eco.tcl`` were tried on the same database and neither was kept:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - result
+   * - no incremental global route in the repair session, which never writes its database, so that the repair would estimate the changed nets from their placement
+     - the repair crashed (signal 11) in the global router's callback ``grt::GlobalRouter::addDirtyNet`` from ``odb::dbInst::swapMaster`` at its first resize
+   * - a full global route of every net (layer adjustment 0.25, as at the global-route stage) ahead of the incremental one, in case the guides that the routed database kept for the net were stale
+     - the same RSZ-0074 on the same net at the same grid point, so the guides were not the cause
+
+The release run itself repaired hold only and did not meet this. Until the cause is found, a setup repair in the ECO stage can stop on this layout, and the stage's time on a large repair is known only from the trial on the layout of ``signoff_rc7`` above.

@@ -60,3 +60,4 @@ signoff_rc8,dc74833,grt,42.75,0,15.01,0,,83380,,frozen outline; after two repair
 signoff_rc8,dc74833,route,28.3,,5.4,,0,,,0 violations after 8 iterations; 1 h 43 min 15 s; 31.8 GB peak
 signoff_rc8,dc74833,eco,28.34,0,8.28,,0,,,ECO stage repaired in place: 11 hold buffers; 22 nets rerouted in one round; 17 min 9 s; flow to the final database 3 h 12 min 58 s
 signoff_rc8,dc74833,signoff,28.34,,11.90,,0,85155,36901,SIGNOFF PASS gae 28 passed; 1764 spares and ties among the placed cells; release 1.3
+eco_trial_rc8,4513c16,eco,28.3,,5.4,,,,,ECO stage on the routed database of signoff_rc8 with margins 50 and 12 ps: setup repair stopped with RSZ-0074 on net _001459_ (global route reaches 2 of 4 pins); no change list; two changes to the repair session tried and not kept

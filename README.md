@@ -28,7 +28,8 @@ The targets of release 1.3 against 1.2:
 Open and known weaknesses:
 
 - the flow took 3 h 13 min to the final database in `signoff_rc8`, over the 2-hour target. Placement, the clock tree and global and detailed routing took 1.6 to 2.2 times as long as in `signoff_rc7`, which reached the final database in 1 h 56 min on an earlier machine of the same kind; detailed routing did about the same work as there (37,878 violations after its first iteration, 0 after its eighth) and took 1 h 43 min, with twice the processor time of the routing recorded in `runs/routing.rst`. We did not measure the two machines' speed, so the cause is not established. CI ran beside the run's first 36 minutes.
-- a larger timing ECO (122 nets, with moved flops and their clock nets) took 40 minutes in the trial, over the 30-minute target: a routing round spent all 64 iterations on violations against its own obstructions. A round's iteration limit and the obstructions' size are the places to look. The trial was not run again on an idle machine.
+- a larger timing ECO (122 nets, with moved flops and their clock nets) took 40 minutes in the trial, over the 30-minute target: a routing round spent all 64 iterations on violations against its own obstructions. A round's iteration limit and the obstructions' size are the places to look.
+- the ECO stage's setup repair stops on the release layout. Run again on the routed database of `signoff_rc8` with a 50 ps setup margin, as a trial, the repair stopped with RSZ-0074: the global route of net `_001459_` reached 2 of its 4 pins. Neither a repair without an incremental global route (it crashed in the router's callback) nor a fresh global route of every net (the same error) mended it (`runs/eco_stage.rst`). The release run repaired hold only and was not affected, and the trial was not timed on an idle machine.
 - the floorplan check carries its own copy of the island mix, so a change of the mix must be made in `flow/spares.tcl` and in `scripts/check_floorplan.tcl`. Once an ECO takes a spare into use, the check's tie-off and mix rules will fail on that layout until it is told which spares are used.
 - an ECO that resizes or moves a flop touches its clock net, and the stage routes that net again after the clock tree was built, so the tree's skew is checked only by sign-off and our own check on the result.
 - the router does not check corner spacing against the wires that the ECO stage holds, so the stage checks the layout around the change after each round and repairs what it finds there. Only sign-off's check of the whole layout covers the rest.
