@@ -95,4 +95,4 @@ so no change list was written. Two changes to ``flow/eco.tcl`` were tried on the
    * - a full global route of every net (layer adjustment 0.25, as at the global-route stage) ahead of the incremental one, in case the guides that the routed database kept for the net were stale
      - the same RSZ-0074 on the same net at the same grid point, so the guides were not the cause
 
-The net is a scan-hop and data net of five pins: the driver (``QN`` of the slot-position clone), a scan input 11 um away, and three loads (``place9349``, ``_109637_``, ``_109640_``) whose cells lie within 1.7 um of the driver's cell, around the grid point that the error names; the routed database keeps 16 guides for it. We did not find why the resizer's tree from the global route misses two of the pins. The release run itself repaired hold only and did not meet this. Until the cause is found, a setup repair in the ECO stage can stop on this layout, and the stage's time on a large repair is known only from the trial on the layout of ``signoff_rc7`` above.
+The net is a scan-hop and data net of five pins: the driver (``QN`` of the slot-position clone), a scan input 11 um away, and three loads (``place9349``, ``_109637_``, ``_109640_``) whose cells lie within 2.1 um of the driver's cell (lower-left corners), around the grid point that the error names; the routed database keeps 16 guides for it. We did not find why the resizer's tree from the global route misses two of the pins. The release run itself repaired hold only and did not meet this. Until the cause is found, a setup repair in the ECO stage can stop on this layout, and the stage's time on a large repair is known only from the trial on the layout of ``signoff_rc7`` above.
