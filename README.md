@@ -20,7 +20,7 @@ The targets of release 1.3 against 1.2:
 | hold buffers in the final layout | 3,516 | at most 3,700 | 3,550, of which 582 on the SRAMs' inputs, met |
 | placed cells, spares and their ties aside | 83,030 | at most 84,000 | 83,391 (85,155 less 1,764), met |
 | spare cells | none | about 1 to 2% of the standard-cell area, reach of each kind at most 30 um | 1,519 spares and 245 ties in 49 islands, 182.2 um², spares 1.39% and ties 0.09% of the standard-cell area; reach 23.6 to 25.0 um, no cell beyond 30 um, met |
-| timing ECO stage when it repairs, 8 threads | full reroute, about 1 h (`signoff_rc1`) | touched nets only, under 30 minutes | 11 hold buffers, 22 nets rerouted in place in one round, 17 min 9 s, met. A trial with raised margins on the layout of `signoff_rc7` rerouted 122 nets in place in two rounds and passed sign-off's routing, DRC, LVS and timing, but took 40 min 46 s on a loaded machine, missed |
+| timing ECO stage when it repairs, 8 threads | full reroute, about 1 h (`signoff_rc1`) | touched nets only, under 30 minutes | 11 hold buffers, 22 nets rerouted in place in one round, 17 min 9 s, met. A trial with raised margins on the layout of `signoff_rc7` rerouted 122 nets in place in two rounds and passed sign-off's routing, DRC, LVS and timing, but took 40 min 46 s on a loaded machine, missed. A trial with a 50 ps setup margin on the release layout stopped in its setup repair (RSZ-0074, below) |
 | flow to the final database, 8 threads | 1 h 49 min (`signoff_rc6`) | no longer than 2 h | 3 h 13 min on this machine, missed; the same flow took 1 h 56 min in `signoff_rc7` on an earlier machine (below) |
 | power at TT on the workload | 75.4 mW | at most 2% above 1.2's | 75.1 mW, met |
 | every limit of the locked file, every own check | pass | pass | every limit passed (SIGNOFF PASS), every own check passed, met |
