@@ -42,6 +42,7 @@ module gae #(
 
   logic          core_running;
   logic          core_reset;
+  logic          core_ready_reset;
   logic          apb_reset;
 
   logic          request;
@@ -95,11 +96,16 @@ module gae #(
   assign scan_out = '0;
 
   // RESETS
-  gae_reset_sync u_core_reset (
+  // The core's logic takes the reset one edge after pair_tready and map_tready, so that no pair and no map beat is
+  // accepted at the edge at which the logic behind the port is reset.
+  gae_reset_sync #(
+    .LATE_STAGE(1'b1)
+  ) u_core_reset (
     .clk(clk),
     .reset_n(rst_n),
     .scan_mode(scan_mode),
     .synced_n(core_running),
+    .ready_reset(core_ready_reset),
     .reset(core_reset)
   );
 
@@ -108,6 +114,7 @@ module gae #(
     .reset_n(apb_presetn),
     .scan_mode(scan_mode),
     .synced_n(),
+    .ready_reset(),
     .reset(apb_reset)
   );
 
@@ -170,6 +177,7 @@ module gae #(
   gae_frame u_frame (
     .clk(clk),
     .rst(core_reset),
+    .ready_rst(core_ready_reset),
     .start_write(start_write),
     .end_write(end_write),
     .drain_write(drain_write),
@@ -217,6 +225,7 @@ module gae #(
   gae_map_loader u_map_loader (
     .clk(clk),
     .rst(core_reset),
+    .ready_rst(core_ready_reset),
     .scan_en(scan_en),
     .map_tvalid(map_tvalid),
     .map_tdata(map_tdata),

@@ -2,6 +2,7 @@
 module gae_frame (
   input  logic        clk,
   input  logic        rst,
+  input  logic        ready_rst,        // one edge ahead of rst
 
   // REGISTER WRITES
   input  logic        start_write,
@@ -50,6 +51,10 @@ module gae_frame (
   logic pipeline_empty;
   logic sums_final;
   logic idle;
+  logic tail;
+  logic unknown;
+  logic drain_allowed;
+  logic drain_ends;
   logic frame_start_next;
   logic frame_open_next;
   logic frame_closed_next;
@@ -72,12 +77,24 @@ module gae_frame (
   assign copy = sums_final && !done;
   assign idle = !running && !frame_closed && !sums_waiting && !draining && pipeline_empty;
 
-  assign frame_start_next = pending && idle && !drain_write;
+  // A pending START waits while pairs of the last frame remain at the source, until a drain has taken them.
+  assign frame_start_next = pending && idle && !drain_write && !tail;
   assign frame_open_next = running && !close;
   assign frame_closed_next = (frame_closed && !pipeline_empty) || close;
 
-  // A drain written during the tail of a frame waits for the tail to leave the pipeline before it takes pairs.
-  assign draining_next = draining ? !(pair_discard && pair_last) : drain_write && !running;
+  // SOURCE STATE
+  // tail: the last frame closed before its pair_tlast, by END after a pair or by the length limit, so the source
+  // still holds its pairs up to pair_tlast. unknown: since the core reset or the last frame start, no frame has
+  // counted a pair and no drain has ended, so the engine cannot tell what the source holds. Both are final once
+  // the last frame's pairs have left the pipeline (frame_closed low), since every counted pair is seen by then.
+  assign drain_ends = pair_discard && pair_last;
+  assign drain_allowed = tail || unknown;
+
+  // A drain is written while no frame runs, or with the END that closes the frame. It waits for the frame's pairs
+  // to leave the pipeline, then takes pairs up to pair_tlast if the source may still hold pairs of the last frame,
+  // and otherwise ends without taking any.
+  assign draining_next = (draining ? !drain_ends : drain_write && (!running || end_write))
+                      && (frame_closed_next || drain_allowed);
   assign active_half_next = frame_start ? half : active_half;
 
   always_ff @(posedge clk) begin
@@ -87,18 +104,29 @@ module gae_frame (
       frame_closed <= 1'b0;
       sums_waiting <= 1'b0;
       draining <= 1'b0;
+      tail <= 1'b0;
+      unknown <= 1'b1;
       pending <= 1'b0;
       done <= 1'b0;
       err_length <= 1'b0;
       active_half <= 1'b0;
       pair_count <= '0;
-      pair_tready <= 1'b0;
     end else begin
       frame_start <= frame_start_next;
       frame_open <= frame_open_next;
       frame_closed <= frame_closed_next;
       sums_waiting <= sums_final && done;
       draining <= draining_next;
+      if (frame_start) begin
+        tail <= 1'b0;
+        unknown <= 1'b1;
+      end else if (frame_pair) begin
+        tail <= !pair_last;
+        unknown <= 1'b0;
+      end else if (drain_ends) begin
+        tail <= 1'b0;
+        unknown <= 1'b0;
+      end
       pending <= pending ? !frame_start : start_write;
       done <= copy || (done && !done_clear);
       err_length <= (frame_pair && length_limit && !pair_last) || (err_length && !err_length_clear);
@@ -108,6 +136,15 @@ module gae_frame (
       end else if (frame_pair) begin
         pair_count <= pair_count + 17'd1;
       end
+    end
+  end
+
+  // pair_tready takes the reset one edge ahead of the controller, so that it is low at the edge at which the
+  // controller and the pipeline are reset, and a pair is accepted only while they are out of reset.
+  always_ff @(posedge clk) begin
+    if (ready_rst) begin
+      pair_tready <= 1'b0;
+    end else begin
       pair_tready <= slot_next && (frame_open_next || (draining_next && !frame_closed_next));
     end
   end

@@ -2,6 +2,7 @@
 module gae_map_loader (
   input  logic         clk,
   input  logic         rst,
+  input  logic         ready_rst,       // one edge ahead of rst
   input  logic         scan_en,
 
   // MAP STREAM
@@ -65,17 +66,25 @@ module gae_map_loader (
     if (rst) begin
       beat <= 3'b001;
       dropping <= 1'b0;
-      map_tready <= 1'b0;
       map_held <= 1'b0;
       err_map <= 1'b0;
       write_enable <= 1'b0;
     end else begin
       beat <= beat_next;
       dropping <= dropping_next;
-      map_tready <= !hold_next;
       map_held <= hold_next;
       err_map <= (map_accept && beat_error) || (err_map && !err_map_clear);
       write_enable <= map_accept && beat[2] && map_tlast;
+    end
+  end
+
+  // map_tready takes the reset one edge ahead of the loader, so that it is low at the edge at which the beat state,
+  // the record write and ERR_MAP are reset, and a beat is accepted only while the loader is out of reset.
+  always_ff @(posedge clk) begin
+    if (ready_rst) begin
+      map_tready <= 1'b0;
+    end else begin
+      map_tready <= !hold_next;
     end
   end
 

@@ -1548,7 +1548,8 @@ module gae_tb;
       done_cleared_in_time[f] = frame_close_edge[f] == 0;
       pair_hold = 1'b0;
 
-      // The last frame is followed by a drain written while its pairs are still in the pipeline.
+      // The last frame closed on its pair_tlast, and a drain written while its pairs are still in the pipeline
+      // finds no pair of it left at the source, so it ends without taking any.
       if (f == frame_count - 1) begin
         deadline = $realtime + 20000.0;
         while (frame_close_edge[f] == 0 && $realtime < deadline)
@@ -1556,7 +1557,6 @@ module gae_tb;
         checks++;
         if (frame_close_edge[f] == 0)
           fail("the last frame did not close in 20000 ns");
-        push_frame_pairs(0, 0, 3, 1'b1, 1'b1);
         start_drain(1 << frame_half(f));
         if (f > 0) begin
           check_results(f - 1, "frames");
@@ -1572,7 +1572,7 @@ module gae_tb;
     clear_done();
     wait_source_idle(10000.0, "frames");
     status_expect(32'd0, 32'hffff_ffff, "after the last frame and its drain");
-    expect_word(64'(drain_accepts), 64'd3, "pairs drained after the last frame");
+    expect_word(64'(drain_accepts), 64'd0, "pairs drained after the last frame");
 
     // overhead between frames presented back to back
     for (int f = frame_count / 2; f + 1 < frame_count; f++)
