@@ -15,7 +15,6 @@ module gae_reset_sync #(
 );
 
   logic second_n;
-  logic late_n;
 
   gae_sync u_sync (
     .clk(clk),
@@ -23,11 +22,13 @@ module gae_reset_sync #(
     .q(second_n)
   );
 
-  always_ff @(posedge clk) begin
-    late_n <= second_n;
+  if (LATE_STAGE) begin : g_late
+    always_ff @(posedge clk) begin
+      synced_n <= second_n;
+    end
+  end else begin : g_direct
+    assign synced_n = second_n;
   end
-
-  assign synced_n = LATE_STAGE ? late_n : second_n;
 
   // Scan test drives the reset of every flop straight from the port.
   assign ready_reset = scan_mode ? !reset_n : !second_n;

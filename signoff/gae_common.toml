@@ -26,7 +26,7 @@ reason = "the flow swaps in scan flip-flops after the floorplan and stitches the
 # match nothing and fail, so the resets have an entry for func alone.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.request", "u_regs.ack", "u_core_reset.late_n"]
+from = ["u_apb.request", "u_regs.ack", "u_core_reset.synced_n"]
 reason = "the request and acknowledge levels of the four-phase handshake, and the core's reset state seen by the APB side, each cross through a two-flop synchronizer"
 
 [[crossing]]
