@@ -42,7 +42,7 @@ module gae #(
 
   logic          core_running;
   logic          core_reset;
-  logic          core_ready_reset;
+  logic          core_port_reset;
   logic          apb_reset;
 
   logic          request;
@@ -96,7 +96,7 @@ module gae #(
   assign scan_out = '0;
 
   // RESETS
-  // The core's logic takes the reset one edge after pair_tready and map_tready, so that no pair and no map beat is
+  // The core's logic takes the reset one edge after the stream port flops, so that no pair and no map beat is
   // accepted at the edge at which the logic behind the port is reset.
   gae_reset_sync #(
     .LATE_STAGE(1'b1)
@@ -105,7 +105,7 @@ module gae #(
     .reset_n(rst_n),
     .scan_mode(scan_mode),
     .synced_n(core_running),
-    .ready_reset(core_ready_reset),
+    .port_reset(core_port_reset),
     .reset(core_reset)
   );
 
@@ -114,7 +114,7 @@ module gae #(
     .reset_n(apb_presetn),
     .scan_mode(scan_mode),
     .synced_n(),
-    .ready_reset(),
+    .port_reset(),
     .reset(apb_reset)
   );
 
@@ -177,7 +177,7 @@ module gae #(
   gae_frame u_frame (
     .clk(clk),
     .rst(core_reset),
-    .ready_rst(core_ready_reset),
+    .port_rst(core_port_reset),
     .start_write(start_write),
     .end_write(end_write),
     .drain_write(drain_write),
@@ -225,7 +225,7 @@ module gae #(
   gae_map_loader u_map_loader (
     .clk(clk),
     .rst(core_reset),
-    .ready_rst(core_ready_reset),
+    .port_rst(core_port_reset),
     .scan_en(scan_en),
     .map_tvalid(map_tvalid),
     .map_tdata(map_tdata),
@@ -260,6 +260,7 @@ module gae #(
   ) u_datapath (
     .clk(clk),
     .rst(core_reset),
+    .port_rst(core_port_reset),
     .scan_en(scan_en),
     .slot_next(slot_next),
     .pair_valid(pair_valid),

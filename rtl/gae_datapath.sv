@@ -4,6 +4,7 @@ module gae_datapath #(
 ) (
   input  logic            clk,
   input  logic            rst,                // synchronous, active high
+  input  logic            port_rst,           // one edge ahead of rst
   input  logic            scan_en,            // test enable of the clock gates
 
   // ISSUE SLOT
@@ -932,8 +933,9 @@ module gae_datapath #(
 
   assign residual_valid = valid[RESIDUAL_COPY] && slot_status[slot(L - 2)];
 
+  // The residual port takes the reset with the ready ports, one edge ahead of the pipeline.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (port_rst) begin
       res_tvalid <= 1'b0;
       res_tdata <= '0;
     end else begin

@@ -2,7 +2,7 @@
 module gae_frame (
   input  logic        clk,
   input  logic        rst,
-  input  logic        ready_rst,        // one edge ahead of rst
+  input  logic        port_rst,         // one edge ahead of rst
 
   // REGISTER WRITES
   input  logic        start_write,
@@ -142,7 +142,7 @@ module gae_frame (
   // pair_tready takes the reset one edge ahead of the controller, so that it is low at the edge at which the
   // controller and the pipeline are reset, and a pair is accepted only while they are out of reset.
   always_ff @(posedge clk) begin
-    if (ready_rst) begin
+    if (port_rst) begin
       pair_tready <= 1'b0;
     end else begin
       pair_tready <= slot_next && (frame_open_next || (draining_next && !frame_closed_next));

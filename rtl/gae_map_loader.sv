@@ -2,7 +2,7 @@
 module gae_map_loader (
   input  logic         clk,
   input  logic         rst,
-  input  logic         ready_rst,       // one edge ahead of rst
+  input  logic         port_rst,        // one edge ahead of rst
   input  logic         scan_en,
 
   // MAP STREAM
@@ -81,7 +81,7 @@ module gae_map_loader (
   // map_tready takes the reset one edge ahead of the loader, so that it is low at the edge at which the beat state,
   // the record write and ERR_MAP are reset, and a beat is accepted only while the loader is out of reset.
   always_ff @(posedge clk) begin
-    if (ready_rst) begin
+    if (port_rst) begin
       map_tready <= 1'b0;
     end else begin
       map_tready <= !hold_next;

@@ -1,7 +1,7 @@
 // Reset synchronizer of one clock domain, bypassed in scan test.
 //
 // With LATE_STAGE set, a third stage resets the logic one edge after the second stage resets the flops that drive
-// a stream's ready port. The ready ports are then already low at the edge at which the logic behind them takes the
+// the stream ports. The ready ports are then already low at the edge at which the logic behind them takes the
 // reset, so that no transfer is accepted there. Without it, both outputs come from the second stage.
 module gae_reset_sync #(
   parameter bit LATE_STAGE = 1'b0
@@ -10,7 +10,7 @@ module gae_reset_sync #(
   input  logic reset_n,               // port, asynchronous
   input  logic scan_mode,
   output logic synced_n,              // the port after the last stage: the logic is out of reset
-  output logic ready_reset,           // active high, synchronous to clk: the ready flops
+  output logic port_reset,            // active high, synchronous to clk: the stream port flops
   output logic reset                  // active high, synchronous to clk: the logic
 );
 
@@ -31,7 +31,7 @@ module gae_reset_sync #(
   end
 
   // Scan test drives the reset of every flop straight from the port.
-  assign ready_reset = scan_mode ? !reset_n : !second_n;
+  assign port_reset = scan_mode ? !reset_n : !second_n;
   assign reset = scan_mode ? !reset_n : !synced_n;
 
 endmodule
