@@ -42,7 +42,7 @@ module gae_regs #(
 
   localparam int INTERVAL = gae_schedule_pkg::interval_cycles(MULTIPLIERS);
   localparam int LATENCY = gae_schedule_pkg::latency_cycles(MULTIPLIERS);
-  localparam logic [31:0] ID = {8'h02, 8'(LATENCY), 8'(INTERVAL), 8'(MULTIPLIERS)};
+  localparam logic [31:0] ID = {8'h03, 8'(LATENCY), 8'(INTERVAL), 8'(MULTIPLIERS)};
 
   localparam logic [9:0] ADDRESS_ID = 10'h000;
   localparam logic [9:0] ADDRESS_CTRL = 10'h001;
