@@ -11,7 +11,7 @@ The control logic surrounds the datapath. It takes the APB accesses across into 
      - contents
    * - ``gae_reset_sync``
      - each
-     - reset synchronizer with its scan bypass, one per domain
+     - reset synchronizer with its scan bypass, one per domain, with a third stage in the core
    * - ``gae_apb``
      - ``apb_pclk``
      - APB3 slave and the request side of the handshake
@@ -69,7 +69,7 @@ At 1.125 GHz an access takes 6 ``apb_pclk`` cycles from the setup phase to the c
      - ``u_apb.u_ack_sync``
      - ``u_regs.rdata``, copied into ``apb_prdata`` at completion
    * - core reset state
-     - ``u_core_reset.u_sync.q``
+     - ``u_core_reset.synced_n``
      - ``u_apb.u_running_sync``
      -
 
@@ -78,7 +78,7 @@ Each side changes its held data only while the other side cannot use it, and the
 Resets
 ------
 
-Each reset port is sampled by ``gae_sync`` in its own domain, and the second stage gives an active-high synchronous reset. With ``scan_mode`` high a multiplexer replaces it by the inverted port. No flip-flop has an asynchronous reset.
+Each reset port is sampled by ``gae_sync`` in its own domain, and the second stage gives an active-high synchronous reset. The APB side takes its reset from there. In the core, the second stage resets only the flops that drive ``pair_tready``, ``map_tready``, ``res_tvalid`` and ``res_tdata`` (``port_reset``), and a third stage (``synced_n``) resets the rest one edge later, so that both ready outputs are already low at the edge at which the logic behind them is reset. The third stage is also the reset state that the APB side sees. With ``scan_mode`` high a multiplexer replaces each reset by the inverted port. No flip-flop has an asynchronous reset.
 
 Registers that load only under a qualifier that is itself reset carry no reset:
 
@@ -130,7 +130,7 @@ The core reset state must reach the APB side, or a request that the core never c
 
 The specification asks for 4 ``apb_pclk`` periods and 8 ``clk`` periods, whichever is longer (40 ns in ``func``, 80 ns in ``shift``), which covers both with margin.
 
-The ready outputs follow the synchronizer by one flop, counted in rising edges of ``clk``:
+The stream outputs follow the second stage by one flop and the rest of the core follows the third, counted in rising edges of ``clk``:
 
 .. list-table::
    :header-rows: 1
@@ -142,16 +142,16 @@ The ready outputs follow the synchronizer by one flop, counted in rising edges o
      - first stage low
      - first stage high
    * - 2
-     - core reset asserted
-     - core reset released
+     - second stage low, ``port_reset`` asserted
+     - second stage high, ``port_reset`` released
    * - 3
-     - every core flop reset, ``pair_tready``, ``map_tready`` and ``res_tvalid`` low
-     - ``map_tready`` high
+     - ``pair_tready``, ``map_tready`` and ``res_tvalid`` reset, a transfer still accepted, third stage low and core reset asserted
+     - ``map_tready`` high, third stage high and core reset released
    * - 4
-     - no transfer accepted
+     - every other core flop reset, no transfer accepted
      - first map beat can be accepted
 
-A pair or map beat accepted at edge 1 to 3 after ``rst_n`` falls is lost with the rest of the traffic in flight. After ``apb_presetn`` rises the slave is out of reset at the second ``apb_pclk`` edge, so an access whose setup phase comes in the next cycle is sampled normally at the third.
+A pair accepted at edges 1 to 3 after ``rst_n`` falls is lost with the rest of the traffic in flight. A record whose beat 2 is accepted there sets ``write_enable``, which is reset only at edge 4, so the record is written into its bank at the next edge, by edge 4 at the latest. The macros have no reset. After ``apb_presetn`` rises the slave is out of reset at the second ``apb_pclk`` edge, so an access whose setup phase comes in the next cycle is sampled normally at the third.
 
 Frames
 ------
@@ -168,7 +168,7 @@ The frame state is held in one-hot flops, and the drain in a flop of its own. ``
    * - idle
      -
      - low
-     - start, one cycle after a cycle with ``PENDING`` set and the engine idle and no DRAIN write
+     - start, one cycle after a cycle with ``PENDING`` set, the engine idle, no DRAIN write and ``tail`` low
    * - start
      - ``frame_start``
      - low
@@ -187,12 +187,14 @@ The frame state is held in one-hot flops, and the drain in a flop of its own. ``
      - idle with the copy in the cycle after ``DONE`` is cleared
    * - drain
      - ``draining``
-     - issue cycles, once no frame is closed
-     - ends in the cycle after the pair with ``pair_tlast`` is accepted
+     - issue cycles, once no frame is closed, if ``tail`` or ``unknown`` is set
+     - ends in the cycle after the pair with ``pair_tlast`` is accepted, or once no frame is closed if neither is set
 
 The engine is idle when no frame is in any state but idle, no drain runs, and neither ``pair_valid`` nor the datapath's ``inflight`` is high. The start cycle drives ``pose_load`` and ``sums_clear``, clears ``PENDING`` and the pair count, and copies ``HALF`` to the active half at its end. A START write while ``PENDING`` is set, including in the start cycle, has no further effect. The copy loads the sums and the pair count into the frame results and sets ``DONE`` at the same edge.
 
-A DRAIN written while a closed frame still has pairs in the pipeline sets ``DRAINING`` at once, but the drain takes its first pair only after that frame's last pair has been added. Otherwise a drained pair would keep ``inflight`` high and hide the end of the frame. A drain may run while a frame's sums wait, because drained pairs add nothing.
+Two flops record what the source may still hold. Each counted pair sets ``tail`` if it has no ``pair_last`` and clears it if it has, so ``tail`` is set after a frame closed by END after a pair or by the length limit. ``unknown`` is set by the core reset and by each frame start, and cleared by the first counted pair. A frame start clears ``tail``, and a drain ending clears both. Both are final once ``frame_closed`` has fallen, because every pair of the frame has then been seen. A pending frame does not start while ``tail`` is set.
+
+A DRAIN is taken while no frame runs, or with END in the same write. A DRAIN written while a closed frame still has pairs in the pipeline sets ``DRAINING`` at once, but the drain takes its first pair only after that frame's last pair has been added. Otherwise a drained pair would keep ``inflight`` high and hide the end of the frame. If neither ``tail`` nor ``unknown`` is set at that point, ``DRAINING`` falls instead and no pair is taken. A drain may run while a frame's sums wait, because drained pairs add nothing.
 
 ``pair_tready`` is a flop loaded from the datapath's ``slot_next`` and the next state above, so it is high only in an issue cycle of an open frame or a drain.
 

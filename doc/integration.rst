@@ -321,7 +321,13 @@ A frame is run as follows:
 4. Send the frame's pairs, with ``pair_tlast`` on the last one.
 5. Poll STATUS until DONE is set, read SUM0 to SUM27 and PAIRS, and clear DONE.
 
-The pose for the next frame can be written, and START written again, while a frame runs, because the engine copies the pose only at the start. Results are never overwritten before DONE has been cleared. If a frame is closed early by CTRL.END, or by the length limit, or if the core is reset in mid-frame, the source may still hold pairs of the old frame. Write CTRL.DRAIN to take them up to ``pair_tlast`` before the next START.
+The pose for the next frame can be written, and START written again, while a frame runs, because the engine copies the pose only at the start. Results are never overwritten before DONE has been cleared.
+
+A frame cut short leaves the rest of its pairs at the source:
+
+- After CTRL.END, write CTRL.DRAIN, or write END and DRAIN in one write. The drain takes the frame's remaining pairs up to ``pair_tlast`` if the frame closed before its ``pair_tlast``, and takes none if the last pair had already closed it, so software need not know which. A START written before or after the DRAIN waits until the drain has ended.
+- After the length limit (STATUS.ERR_LENGTH), write CTRL.DRAIN. The next frame does not start before the drain has taken the rest of the old frame, even if its START was already pending.
+- After a core reset the engine holds nothing of the old frame. Write CTRL.DRAIN only when the source is known to still hold pairs of the old frame, or reset the source with the core, because a drain then takes the pairs up to the next ``pair_tlast``, whichever frame they belong to. The same holds after a frame that END closed before its first pair. In both cases a pending START does not wait for a drain.
 
 While a frame runs, the map source must send only records for the other half. A record for the frame's half is held at its last beat, and it holds every record behind it, until the frame's reads are done (STATUS.MAP_HELD).
 

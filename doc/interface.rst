@@ -6,7 +6,7 @@ Gormanite-GAE interface
 Clocks and resets
 -----------------
 
-The core runs on ``clk`` (1.125 GHz, 889 ps). The APB slave runs on ``apb_pclk`` (100 MHz), which is asynchronous to ``clk``. Each reset is active low, asserted and released at any time, and is sampled by a two-flop synchronizer in its own domain. Every flip-flop that has a reset is reset synchronously, so the clock of a domain must run while its reset is asserted. Data registers that are always loaded before they are used (the pair word, the map record, the APB request and read data, the frame results) have no reset.
+The core runs on ``clk`` (1.125 GHz, 889 ps). The APB slave runs on ``apb_pclk`` (100 MHz), which is asynchronous to ``clk``. Each reset is active low, asserted and released at any time, and is sampled by a two-flop synchronizer in its own domain. The core's reset has a third stage, so that its logic takes the reset one edge after the stream outputs. Every flip-flop that has a reset is reset synchronously, so the clock of a domain must run while its reset is asserted. Data registers that are always loaded before they are used (the pair word, the map record, the APB request and read data, the frame results) have no reset.
 
 .. list-table::
    :header-rows: 1
@@ -21,7 +21,27 @@ The core runs on ``clk`` (1.125 GHz, 889 ps). The APB slave runs on ``apb_pclk``
      - 4 ``apb_pclk`` periods and 8 ``clk`` periods, whichever is longer
      - the APB slave and its side of the handshake only. The core keeps running.
 
-The minimum lengths cover the two-flop synchronizer in the reset's own domain and the core's reset state reaching the APB side through a second synchronizer, which it must do so that an APB access in flight is ended (see APB and the core reset). From the third rising edge of ``clk`` after ``rst_n`` falls until the synchronized reset has been released, ``pair_tready``, ``map_tready`` and ``res_tvalid`` are low. A source must therefore not rely on a transfer in the first three cycles after ``rst_n`` falls. The first map beat can be accepted at the fourth rising edge of ``clk`` after ``rst_n`` rises. The first APB access after ``apb_presetn`` rises can start in the next ``apb_pclk`` cycle.
+The minimum lengths cover the synchronizer in the reset's own domain and the core's reset state reaching the APB side through a second synchronizer, which it must do so that an APB access in flight is ended (see APB and the core reset). Outside a reset either clock may stop between APB accesses, and the streams wait while ``clk`` is stopped.
+
+The table counts the rising edges of ``clk`` after ``rst_n`` falls. The flops that drive ``pair_tready``, ``map_tready`` and ``res_tvalid`` take the reset at edge 3, so a transfer is still accepted there and the outputs are sampled low from edge 4. The rest of the core takes the reset at edge 4, where neither stream can accept. A record whose beat 2 is accepted at edge 1, 2 or 3 is therefore written. A record that has not reached its beat 2 by edge 3 keeps the rest of its beats at the source, and after the release the loader drops them with ERR_MAP, as stated under Map stream, unless the source was reset with the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge after ``rst_n`` falls
+     - pair or map beat
+     - record whose beat 2 is accepted at this edge
+     - ``res_tvalid``
+   * - 1 to 3
+     - accepted as before the reset
+     - written at the next edge
+     - as before the reset
+   * - 4 and later, until the release
+     - not accepted, ``pair_tready`` and ``map_tready`` are low
+     -
+     - low
+
+A pair accepted at edges 1 to 3 belongs to the frame that the reset clears, so it returns no residual and adds to no frame. The first map beat can be accepted at the fourth rising edge of ``clk`` after ``rst_n`` rises, and the first pair once a frame or drain has started after it. The first APB access after ``apb_presetn`` rises can start in the next ``apb_pclk`` cycle.
 
 Ports
 -----
@@ -242,7 +262,7 @@ A map record takes three beats, each accepted at a rising edge of ``clk`` with `
 Half lock
 ~~~~~~~~~
 
-A frame reads only the half that CTRL.HALF selected when it started. From the cycle the frame starts until its last pair has read the map store, beat 2 of a record addressed to that half is not accepted. ``map_tready`` is low in that case, and STATUS.MAP_HELD is high while it is. If END closes the frame in an issue cycle, the hold also covers the next cycle, whether or not a pair was accepted in the issue cycle. A bank therefore never sees a read and a write in one cycle, and every pair of a frame reads the record as it stood when the frame started. Records for the other half load at full rate while the frame runs. The stream is in order, so a held record also holds every record behind it, and the map source must send only the other half's records while a frame runs. A drain reads the half of the frame that it follows and holds it in the same way.
+A frame reads only the half that CTRL.HALF selected when it started. From the cycle the frame starts until its last pair has read the map store, beat 2 of a record addressed to that half is not accepted. ``map_tready`` is low in that case, and STATUS.MAP_HELD is high while it is. If END closes the frame in an issue cycle, the hold also covers the next cycle, whether or not a pair was accepted in the issue cycle. A bank therefore never sees a read and a write in one cycle, and every pair of a frame reads the record as it stood when the frame started. Records for the other half load at full rate while the frame runs. The stream is in order, so a held record also holds every record behind it, and the map source must send only the other half's records while a frame runs. A drain reads the half of the frame that it follows, or half 0 if no frame has started since the core reset, and holds it in the same way.
 
 Frames
 ------
@@ -255,14 +275,24 @@ The frame closes at the first of these:
 - its 65,536th accepted pair, which also sets STATUS.ERR_LENGTH if that pair has no ``pair_tlast``;
 - a write of CTRL.END, which closes it after the pairs accepted so far (a pair accepted in the same cycle as the END write is taken as part of the frame).
 
-After the close ``pair_tready`` stays low. When the last pair's terms have been added, a few cycles after its residual, the frame ends. If DONE is clear, the sums and the pair count are copied to the frame results, DONE is set and BUSY is cleared. If DONE is still set, the sums wait in the accumulators with BUSY set. They are copied, and DONE is set again, in the cycle after software clears DONE. A pending START runs only after that, so results are never overwritten before software has read them and cleared DONE.
+After the close ``pair_tready`` stays low. When the last pair's terms have been added, 10 cycles after its residual at N = 14, the frame ends. If DONE is clear, the sums and the pair count are copied to the frame results, DONE is set and BUSY is cleared. If DONE is still set, the sums wait in the accumulators with BUSY set. They are copied, and DONE is set again, in the cycle after software clears DONE. A pending START runs only after that, so results are never overwritten before software has read them and cleared DONE.
 
 A frame closed by END with no pair accepted ends at once, with a pair count of 0 and zero sums.
+
+A frame closes before its ``pair_tlast`` when END closes it after an accepted pair without ``pair_tlast``, or when the length limit closes it. The source then still holds the rest of the frame, up to the pair with ``pair_tlast``. The engine records this, and a pending START does not start the next frame until a drain has taken those pairs, so they are never summed into another frame.
 
 Drain
 ~~~~~
 
-After a frame closed by END or by the length limit, or after a core reset in mid-frame, the source may still hold pairs of the old frame, up to one with ``pair_tlast``. A write of CTRL.DRAIN, when no frame or drain runs, starts a drain. It accepts pairs at the frame rate until it accepts one with ``pair_tlast``, and returns each one's residual at the fixed latency with the DISCARD flag. A drained pair adds nothing and is not counted. STATUS.DRAINING is high while the drain runs. A START written during a drain stays pending until the drain has ended. A drain is not closed by END or by the length limit, so it runs until ``pair_tlast``. A DRAIN write while a frame or a drain runs has no effect.
+A write of CTRL.DRAIN starts a drain when no frame or drain runs, and also when it comes with END in one write. The drain waits until the last frame's pairs have left the pipeline. It then accepts pairs at the frame rate until it accepts one with ``pair_tlast``, and returns each one's residual at the fixed latency with the DISCARD flag. A drained pair adds nothing and is not counted. A drain is not closed by END or by the length limit, so it runs until ``pair_tlast``. STATUS.DRAINING is high from the DRAIN write until the drain ends. A START written during a drain stays pending until the drain has ended. A DRAIN write while a drain runs, or while a frame runs without END in the same write, has no effect.
+
+A drain takes pairs only when the source may still hold pairs that no frame should take:
+
+- the last frame closed before its ``pair_tlast``;
+- the last frame was closed by END before its first pair, so the engine took none of it;
+- no frame has taken a pair, and no drain has ended, since the core reset.
+
+Otherwise, for example after a frame that closed on its own ``pair_tlast``, the drain ends without taking a pair once the pipeline is empty, and DRAINING falls. After END, software can therefore write DRAIN whether or not the last pair had already closed the frame. In the last two cases the engine cannot tell whether the source holds pairs, and a pending START does not wait for a drain. There software writes DRAIN only when it knows from the source that pairs of the old frame remain, because a drain takes the next frame's pairs if the source holds no others.
 
 Outcomes of colliding requests
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -280,6 +310,10 @@ Outcomes of colliding requests
      - no effect, a pending START stays pending
    * - END and START in one write
      - END acts on the running frame, START sets PENDING
+   * - END and DRAIN in one write
+     - END closes the running frame, and the drain takes its remaining pairs once its pipeline is empty, if it closed before its ``pair_tlast``. With no frame running the DRAIN acts alone.
+   * - START while the last frame's remaining pairs are at the source
+     - sets PENDING, and the frame starts only after a drain has taken them
    * - a shadow pose or HALF write while PENDING is set
      - takes effect for the pending frame if it is carried out before the frame starts, else for the frame after it. Software must write the pose before START, or wait for PENDING to clear, to know which.
    * - a shadow pose write while a frame runs
@@ -293,9 +327,11 @@ Outcomes of colliding requests
    * - ``map_tlast`` on the wrong beat
      - the record is dropped and ERR_MAP is set, as stated under Map stream
    * - DRAIN while a closed frame's pairs are still in the pipeline
-     - DRAINING is set at once, and the drain takes its first pair after the frame has ended
+     - DRAINING is set at once, and the drain takes its first pair after the frame has ended, if there are pairs to drain as stated under Drain
+   * - DRAIN when no pair of the last frame remains at the source
+     - DRAINING is set, and falls without a pair taken once the pipeline is empty. A pending START then runs.
    * - DRAIN in the cycle in which a pending frame would start
-     - the drain starts and the frame stays pending
+     - the frame stays pending. It starts after the drain if the drain takes pairs, and in the next cycle if not.
    * - a write of 1 to ERR_MAP or ERR_LENGTH in the cycle in which the error sets it
      - the bit stays set
    * - an access in the first cycles after both resets rise together
@@ -308,7 +344,7 @@ Registers
 
 All registers live in the core domain and are reached over APB3 through a handshake between the two clocks. The slave decodes a 4 KB window (byte addresses 0x000 to 0xFFC, with ``apb_paddr[1:0]`` ignored), in which the 72 words of the table below are mapped. A mapped access takes at least 4 ``apb_pclk`` cycles and completes OKAY, unless the core reset refuses it (see APB and the core reset).
 
-The APB side refuses a read or a write of an unmapped word and a write to a read-only register (ID, SUM0 to SUM27 and PAIRS). It decides from the address alone, without the core. A refused access completes with PSLVERR high and has no effect. It takes exactly 4 ``apb_pclk`` cycles, the setup cycle and three access cycles with PREADY in the last, as an access refused for the core reset does. A refused access whose setup cycle is the first ``apb_pclk`` cycle after ``apb_presetn`` rises takes 5 cycles, because the APB side is still in reset in the first cycle of its access phase.
+The APB side refuses a read or a write of an unmapped word and a write to a read-only register (ID, SUM0 to SUM27 and PAIRS). It decides from the address alone, without the core. A refused access completes with PSLVERR high and has no effect. It takes exactly 4 ``apb_pclk`` cycles in the ``func`` mode, the setup cycle and three access cycles with PREADY in the last, as an access refused for the core reset does. A refused access takes 5 cycles when ``apb_presetn`` rises within its setup cycle, because the APB side is still in reset in the first cycle of its access phase. It takes 4 when its setup cycle starts at the first ``apb_pclk`` edge after the rise.
 
 ``apb_prdata`` is loaded only when a read completes OKAY. When an access completes with PSLVERR, for any reason, it therefore still holds the data of the last OKAY read, or 0 if there has been none since the APB reset.
 
@@ -324,7 +360,7 @@ The APB side refuses a read or a write of an unmapped word and a write to a read
      - ID
      - R
      - constant
-     - [7:0] MULTIPLIERS, [15:8] II, [23:16] L, [31:24] revision 0x02 (0x01 in release 1.1)
+     - [7:0] MULTIPLIERS, [15:8] II, [23:16] L, [31:24] revision 0x03 (0x02 in releases 1.2 and 1.3, 0x01 in release 1.1)
    * - 0x004
      - CTRL
      - R/W
@@ -356,7 +392,7 @@ The APB side refuses a read or a write of an unmapped word and a write to a read
      - none
      - [16:0] pairs accepted in the last frame with copied results
 
-The 28 sums are the 21 terms of H in row order of its upper triangle (H00, H01 to H05, H11 to H15, H22 to H25, H33 to H35, H44, H45, H55), then g0 to g5, then the sum of d². Each is a 64-bit two's complement integer whose scale is given in the specification under Accumulation. A result word reads the frame results, never the accumulators. The frame results have no reset and hold no defined value until the first frame's results are copied.
+The 28 sums are the 21 terms of H in row order of its upper triangle (H00, H01 to H05, H11 to H15, H22 to H25, H33 to H35, H44, H45, H55), then g0 to g5, then the sum of d². Each is a 64-bit two's complement integer whose scale is given in the specification under Accumulation. A result word reads the frame results, never the accumulators. They read as 0 until the first copy after a core reset.
 
 APB and the core reset
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -40,10 +40,12 @@ Schedule
 Frame overhead
 ~~~~~~~~~~~~~~
 
-Within a frame the pair interval is exactly II. Between frames the pipeline drains, because the active pose and the sums belong to one frame. A frame of P pairs therefore takes P x II cycles plus the drain of about L cycles and a few cycles k for the end and the next start, which the testbench measures (k = 7 at N = 14). Back-to-back frames run at a share P x II / (P x II + L + k) of the in-frame rate.
+Within a frame the pair interval is exactly II. Between frames the pipeline drains, because the active pose and the sums belong to one frame. A frame of P pairs therefore takes P x II cycles plus the drain of about L cycles and a few cycles k for the end and the next start. Back-to-back frames run at a share P x II / (P x II + L + k) of the in-frame rate.
 
 - At N = 14 (II = 9, L = 83) the in-frame rate is 125.0 M pairs/s, and back-to-back frames stay within 1% of it for P >= 990 pairs.
-- At N = 16 (II = 8, L = 77) the in-frame rate is 140.6 M pairs/s, and back-to-back frames hold 140 M pairs/s for P >= 2,421 pairs, taking the same k.
+- At N = 16 (II = 8, L = 77) the in-frame rate is 140.6 M pairs/s, and back-to-back frames hold 140 M pairs/s for P >= 2,240 pairs.
+
+k depends on N (7 at N = 14, 3 at N = 16), because the slot ring runs freely and the next frame's first pair waits for an issue slot. The frames run measures L + k as FIGURE frame_overhead_cycles, built at the default N = 14 and, for the second figure, at N = 16.
 
 For the largest frame of 65,536 pairs the overhead is under 0.02%.
 
@@ -61,7 +63,7 @@ Registers, frames and resets
 
 All registers live in the core domain, and the APB side holds only the slave and its half of a four-phase handshake. The register map, the frame rules, the drain and the outcomes of colliding requests are given in the interface note.
 
-Each reset is synchronized into its own domain, and flip-flops behind it are reset synchronously, because no ASAP7 scan flip-flop has an asynchronous reset. The minimum reset length is 4 ``apb_pclk`` periods and 8 ``clk`` periods, whichever is longer, for either reset. It is set by the slowest thing that a reset must clear: the two-flop synchronizer of the reset itself (2 cycles), the pipeline, which is cleared in one cycle of synchronous reset because every valid bit is on an ungated clock, and, for the core reset, the core's reset state crossing to the APB side (two ``apb_pclk`` edges plus one cycle of margin for the phase), which is needed so that an access in flight is ended with PSLVERR rather than waiting for an acknowledge that will not come.
+Each reset is synchronized into its own domain, and flip-flops behind it are reset synchronously, because no ASAP7 scan flip-flop has an asynchronous reset. The minimum reset length is 4 ``apb_pclk`` periods and 8 ``clk`` periods, whichever is longer, for either reset. It is set by the slowest thing that a reset must clear: the synchronizer of the reset itself (2 cycles, and 3 for the core reset, whose third stage resets the logic one edge after the stream ready outputs), the pipeline, which is cleared in one cycle of synchronous reset because every valid bit is on an ungated clock, and, for the core reset, the core's reset state crossing to the APB side (two ``apb_pclk`` edges plus one cycle of margin for the phase), which is needed so that an access in flight is ended with PSLVERR rather than waiting for an acknowledge that will not come.
 
 Clocks and crossings
 --------------------
