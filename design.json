@@ -64,11 +64,11 @@
    "+test=frames",
    "+test=map",
    "+test=corner",
-   "+test=short",
+   "+test=short,end_pending,end_after_tlast",
    "+test=readout",
    "+test=long",
    "+test=registers",
-   "+test=reset_core",
+   "+test=reset_core,reset_edge",
    "+test=reset_apb",
    "+test=reset_both",
    "+test=reset_random +seed=1"

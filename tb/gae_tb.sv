@@ -10,7 +10,7 @@ module gae_tb;
   localparam logic [11:0] ADDR_SUM    = 12'h100;
   localparam logic [11:0] ADDR_PAIRS  = 12'h1E0;
 
-  localparam logic [7:0] ID_REVISION = 8'h02;
+  localparam logic [7:0] ID_REVISION = 8'h03;
   localparam int REFUSED_CYCLES = 4;             // setup and three access cycles
 
   localparam logic [31:0] CTRL_START = 32'h001;
@@ -344,6 +344,8 @@ module gae_tb;
     int frame;
     int k_from;
     int k_to;
+    int line_first;
+    int line_count;
     bit tlast_at_end;
     bit discard;
   } segment_t;
@@ -508,7 +510,7 @@ module gae_tb;
     // pair source
     if (!pair_presenting && segments.size() > 0 && !pair_hold && random_below(100) >= pair_gap_percent) begin
       head = segments[0];
-      line = pair_line_of(head.frame, head.k_from);
+      line = head.line_first + head.k_from % head.line_count;
       pair_tdata = pair_line[line];
       pair_tlast = head.tlast_at_end && head.k_from == head.k_to - 1;
       presented_line = line;
@@ -578,7 +580,7 @@ module gae_tb;
       if (res_tdata != 64'd0)
         fail($sformatf("res_tdata is %h while res_tvalid is low", res_tdata));
       if (expect_edge.size() > 0 && expect_edge[0] == next) begin
-        if (reset_window || reset_held) begin
+        if (reset_held) begin
           expect_edge.delete();
           expect_word_q.delete();
         end else begin
@@ -1191,15 +1193,30 @@ module gae_tb;
     frame_min_gap[f] = 1 << 30;
   endfunction
 
-  function automatic void push_frame_pairs(int f, int k_from, int k_to, bit tlast_at_end, bit discard);
+  // Pairs k_from to k_to - 1 of frame f, from lines line_first to line_first + line_count - 1 in turn.
+  function automatic void push_lines(int f, int k_from, int k_to, int line_first, int line_count, bit tlast_at_end,
+                                     bit discard);
     segment_t segment;
     segment.frame = f;
     segment.k_from = k_from;
     segment.k_to = k_to;
+    segment.line_first = line_first;
+    segment.line_count = line_count;
     segment.tlast_at_end = tlast_at_end;
     segment.discard = discard;
     if (k_to > k_from)
       segments.push_back(segment);
+  endfunction
+
+  function automatic void push_frame_pairs(int f, int k_from, int k_to, bit tlast_at_end, bit discard);
+    push_lines(f, k_from, k_to, frame_first(f), frame_distinct(f), tlast_at_end, discard);
+  endfunction
+
+  // What frame f still holds at the source is taken by a drain.
+  function automatic void frame_rest_to_drain(int f);
+    foreach (segments[i])
+      if (segments[i].frame == f)
+        segments[i].discard = 1'b1;
   endfunction
 
   function automatic void expect_run(int half_mask);
@@ -1274,7 +1291,8 @@ module gae_tb;
     reg_write(ADDR_STATUS, 32'd1 << DONE);
   endtask
 
-  task automatic check_results(input int f, input string what);
+  // The sums of frame f, and its pair count unless pair_count is given.
+  task automatic check_results(input int f, input string what, input int pair_count = -1);
     logic [31:0] low;
     logic [31:0] high;
     logic [31:0] pairs;
@@ -1284,7 +1302,8 @@ module gae_tb;
       expect_word({high, low}, sums_line[29 * f + k], $sformatf("%s frame %0d SUM%0d", what, f, k));
     end
     reg_read(ADDR_PAIRS, pairs);
-    expect_word(64'(pairs), sums_line[29 * f + 28], $sformatf("%s frame %0d PAIRS", what, f));
+    expect_word(64'(pairs), (pair_count < 0) ? sums_line[29 * f + 28] : 64'(pair_count),
+                $sformatf("%s frame %0d PAIRS", what, f));
   endtask
 
   task automatic check_results_zero(input string what);
@@ -1548,8 +1567,9 @@ module gae_tb;
       done_cleared_in_time[f] = frame_close_edge[f] == 0;
       pair_hold = 1'b0;
 
-      // The last frame closed on its pair_tlast, and a drain written while its pairs are still in the pipeline
-      // finds no pair of it left at the source, so it ends without taking any.
+      // The last frame closed on its pair_tlast, so a drain written while its pairs are still in the pipeline
+      // must end without taking a pair. The first frame's pairs are presented again during that drain, and no run is
+      // expected, so the monitor fails any pair_tready before the frame is started again below.
       if (f == frame_count - 1) begin
         deadline = $realtime + 20000.0;
         while (frame_close_edge[f] == 0 && $realtime < deadline)
@@ -1557,7 +1577,9 @@ module gae_tb;
         checks++;
         if (frame_close_edge[f] == 0)
           fail("the last frame did not close in 20000 ns");
-        start_drain(1 << frame_half(f));
+        clear_frame_stats(0);
+        push_frame_pairs(0, 0, frame_pairs(0), frame_tlast(0), 1'b0);
+        write_ctrl(CTRL_DRAIN);
         if (f > 0) begin
           check_results(f - 1, "frames");
           clear_done();
@@ -1570,9 +1592,20 @@ module gae_tb;
     end
     check_results(frame_count - 1, "frames");
     clear_done();
-    wait_source_idle(10000.0, "frames");
+    wait_status(DRAINING, 1'b0, 5000.0, "drain after the last frame");
     status_expect(32'd0, 32'hffff_ffff, "after the last frame and its drain");
     expect_word(64'(drain_accepts), 64'd0, "pairs drained after the last frame");
+    expect_word(64'(frame_accepts[0]), 64'd0, "pairs of the next frame taken by the drain");
+    expect_true(pair_presenting && segments.size() == 1 && segments[0].frame == 0 && segments[0].k_from == 0,
+                "the next frame's first pair is no longer presented after the drain");
+
+    // the pairs left at the source make up the next frame
+    start_frame(0, 1'b1, 1'b0);
+    wait_source_idle(real'(frame_pairs(0)) * real'(interval) * clk_period * 4.0 + 20000.0, "frame after the drain");
+    wait_status(DONE, 1'b1, 5000.0, "frame after the drain");
+    check_results(0, "frame after the drain");
+    clear_done();
+    status_expect(32'd0, 32'hffff_ffff, "after the frame that follows the drain");
 
     // overhead between frames presented back to back
     for (int f = frame_count / 2; f + 1 < frame_count; f++)
@@ -1824,7 +1857,157 @@ module gae_tb;
     runs_pending = 0;
   endtask
 
+  // Frames closed by END while the next START is pending. The first frame reads the corner set's frame 1 and then
+  // repeats its NPD lines, which add nothing, so its sums are those of frame 1 whatever pair the END follows. The
+  // source holds the rest of it, up to pair_tlast, ahead of the pending frame.
+  task automatic test_end_pending();
+    int first;
+    int next;
+    int total;
+    int npd_first;
+    int npd_count;
+    int drained;
+    load_cases("corner");
+    load_map();
+    pair_gap_percent = 0;
+    map_gap_percent = 0;
+    first = 1;
+    next = 0;
+    total = 400;
+
+    npd_first = -1;
+    npd_count = 0;
+    for (int k = 0; k < frame_distinct(first); k++)
+      if (res_line[frame_first(first) + k][40]) begin
+        if (npd_first < 0)
+          npd_first = frame_first(first) + k;
+        if (npd_first + npd_count == frame_first(first) + k)
+          npd_count++;
+      end
+    checks++;
+    if (npd_count == 0 || frame_pairs(first) >= total) begin
+      fail($sformatf("corner frame %0d has no NPD line to repeat", first));
+      return;
+    end
+
+    // END, then DRAIN after STATUS shows the pending frame waiting; then END and DRAIN in one write
+    for (int round = 0; round < 2; round++) begin
+      drained = drain_accepts;
+      write_pose(first);
+      shadow_half = frame_half(first);
+      write_ctrl(32'd0);
+      clear_frame_stats(first);
+      push_frame_pairs(first, 0, frame_pairs(first), 1'b0, 1'b0);
+      push_lines(first, frame_pairs(first), total, npd_first, npd_count, 1'b1, 1'b0);
+      expect_run(1 << frame_half(first));
+      write_ctrl(CTRL_START);
+      wait_accepted(first, 10, 20000.0);
+
+      // the next frame waits behind the rest of this one
+      write_pose(next);
+      shadow_half = frame_half(next);
+      write_ctrl(32'd0);
+      clear_frame_stats(next);
+      push_frame_pairs(next, 0, frame_pairs(next), frame_tlast(next), 1'b0);
+      write_ctrl(CTRL_START);
+      status_expect(status_word(1, 1, 0, 0, 0, 0, 0), 32'hffff_ffff, "with the next START written during a frame");
+
+      if (round == 0) begin
+        end_frame();
+        frame_rest_to_drain(first);
+        status_expect(status_word(0, 1, 0, 0, 0, 0, 0), 32'hffff_fffa, "after END with a START pending");
+        wait_status(DONE, 1'b1, 5000.0, "frame closed by END");
+        repeat (20 * interval) @(negedge clk);
+        status_expect(status_word(0, 1, 1, 0, 0, 0, 0), 32'hffff_ffff, "with the next frame waiting for a drain");
+        expect_word(64'(frame_accepts[next]), 64'd0, "pairs of the pending frame accepted before the drain");
+        expect_run(1 << frame_half(first));
+        expect_run(1 << frame_half(next));
+        write_ctrl(CTRL_DRAIN);
+      end else begin
+        // The drain waits for the frame's pairs to leave the pipeline, which takes longer than the write's
+        // completion, so the rest of the frame is marked for the drain after the write.
+        end_requested = 1'b1;
+        expect_run(1 << frame_half(first));
+        expect_run(1 << frame_half(next));
+        write_ctrl(CTRL_END | CTRL_DRAIN);
+        expect_word(64'(drain_accepts - drained), 64'd0, "pairs drained before the END and DRAIN write completed");
+        frame_rest_to_drain(first);
+        status_expect(status_word(0, 1, 0, 0, 1, 0, 0), 32'hffff_fffa, "after END and DRAIN in one write");
+        wait_status(DONE, 1'b1, 5000.0, "frame closed by END and DRAIN");
+      end
+      $display("round %0d: the frame closed by END after %0d pairs, %0d left for the drain", round, frame_accepts[first],
+               total - frame_accepts[first]);
+      check_results(first, "frame closed by END", frame_accepts[first]);
+      clear_done();
+
+      wait_source_idle(real'(total + frame_pairs(next)) * real'(interval) * clk_period * 2.0 + 20000.0, "END with a START pending");
+      wait_status(DONE, 1'b1, 5000.0, "frame after the drain");
+      check_results(next, "frame after the drain");
+      clear_done();
+      status_expect(32'd0, 32'hffff_ffff, "after the drain and the pending frame");
+      expect_word(64'(drain_accepts - drained), 64'(total - frame_accepts[first]), "pairs drained after END");
+      expect_word(64'(frame_accepts[next]), 64'(frame_pairs(next)), "pairs of the frame after the drain");
+    end
+  endtask
+
+  // END written after the frame closed on its pair_tlast has no effect, and the drain that follows takes no pair.
+  // No drain run is expected, so the monitor fails any pair_tready until the next frame starts.
+  task automatic test_end_after_tlast();
+    int first;
+    int next;
+    int drained;
+    realtime deadline;
+    load_cases("frames");
+    load_map();
+    pair_gap_percent = 0;
+    map_gap_percent = 0;
+    first = frame_count - 1;
+    next = frame_count - 2;
+    drained = drain_accepts;
+
+    start_frame(first);
+    deadline = $realtime + 20000.0;
+    while (frame_close_edge[first] == 0 && $realtime < deadline)
+      @(negedge clk);
+    checks++;
+    if (frame_close_edge[first] == 0) begin
+      fail("the frame did not close on its pair_tlast in 20000 ns");
+      return;
+    end
+    write_ctrl(CTRL_END);
+    checks++;
+    if (core_edges >= frame_tail_edge)
+      fail($sformatf("END completed at edge %0d, after the last residual of the frame at edge %0d", core_edges,
+                     frame_tail_edge));
+    write_ctrl(CTRL_DRAIN);
+    wait_status(DONE, 1'b1, 5000.0, "frame closed on pair_tlast");
+    check_results(first, "END after pair_tlast");
+    clear_done();
+    status_expect(32'd0, 32'hffff_ffff, "after a drain with no pair left");
+
+    run_frame(next, "frame after a drain with no pair left");
+    status_expect(32'd0, 32'hffff_ffff, "after the frame that follows the drain");
+    expect_word(64'(drain_accepts - drained), 64'd0, "pairs drained after a frame closed on pair_tlast");
+
+    // END before the first pair, so a drain takes the whole frame
+    pair_hold = 1'b1;
+    start_frame(first);
+    end_frame();
+    wait_status(DONE, 1'b1, 5000.0, "frame closed by END before its first pair");
+    check_results_zero("frame closed by END before its first pair");
+    clear_done();
+    frame_rest_to_drain(first);
+    start_drain(1 << frame_half(first));
+    pair_hold = 1'b0;
+    wait_source_idle(real'(frame_pairs(first)) * real'(interval) * clk_period * 4.0 + 20000.0, "drain of a frame with no pair");
+    status_expect(32'd0, 32'hffff_ffff, "after the drain of a frame with no pair");
+    expect_word(64'(drain_accepts - drained), 64'(frame_pairs(first)), "pairs drained after a frame closed before its first pair");
+  endtask
+
+  // The first frame closes on its length without pair_tlast, with the second's START pending. The source holds 30
+  // more pairs up to pair_tlast, and the second frame waits until software drains them.
   task automatic test_long();
+    int drained;
     load_cases("long");
     load_map();
     pair_gap_percent = 0;
@@ -1832,26 +2015,48 @@ module gae_tb;
     checks++;
     if (frame_count != 2 || frame_pairs(0) != FRAME_LIMIT || frame_pairs(1) != FRAME_LIMIT || !frame_tlast(0) || frame_tlast(1))
       fail("the long case set is not two frames of 65,536 pairs, the first with pair_tlast and the second without");
-    start_frame(0);
-    wait_accepted(0, 1, 10000.0);
+    drained = drain_accepts;
+
     write_pose(1);
     shadow_half = frame_half(1);
     write_ctrl(32'd0);
     clear_frame_stats(1);
-    push_frame_pairs(1, 0, frame_pairs(1), frame_tlast(1), 1'b0);
+    push_frame_pairs(1, 0, FRAME_LIMIT, 1'b0, 1'b0);
+    push_frame_pairs(1, FRAME_LIMIT, FRAME_LIMIT + 30, 1'b1, 1'b1);
     expect_run(1 << frame_half(1));
     write_ctrl(CTRL_START);
-    wait_accepted(1, 1, real'(FRAME_LIMIT) * real'(interval) * clk_period * 1.5 + 10000.0);
-    status_expect(status_word(1, 0, 1, 0, 0, 0, 0), 32'hffff_ffff, "during the second long frame");
-    check_results(0, "long");
-    clear_done();
+    wait_accepted(1, 1, 10000.0);
+
+    // pending behind it
+    write_pose(0);
+    shadow_half = frame_half(0);
+    write_ctrl(32'd0);
+    clear_frame_stats(0);
+    push_frame_pairs(0, 0, frame_pairs(0), frame_tlast(0), 1'b0);
+    write_ctrl(CTRL_START);
+    status_expect(status_word(1, 1, 0, 0, 0, 0, 0), 32'hffff_ffff, "with a START pending during a long frame");
+
+    wait_accepted(1, FRAME_LIMIT, real'(FRAME_LIMIT) * real'(interval) * clk_period * 1.5 + 10000.0);
+    wait_status(DONE, 1'b1, 5000.0, "long");
+    repeat (20 * interval) @(negedge clk);
+    status_expect(status_word(0, 1, 1, 0, 0, 0, 1), 32'hffff_ffff, "after 65,536 pairs without pair_tlast");
+    expect_word(64'(frame_accepts[0]), 64'd0, "pairs of the pending frame accepted before the drain");
+    check_results(1, "long");
+
+    // ERR_LENGTH tells software to drain
+    expect_run(1 << frame_half(1));
+    expect_run(1 << frame_half(0));
+    write_ctrl(CTRL_DRAIN);
+    reg_write(ADDR_STATUS, (32'd1 << DONE) | (32'd1 << ERR_LENGTH));
+    wait_accepted(0, 1, 20000.0);
+    expect_word(64'(drain_accepts - drained), 64'd30, "pairs drained after the length limit");
+    status_expect(status_word(1, 0, 0, 0, 0, 0, 0), 32'hffff_ffff, "during the frame after the drain");
     wait_source_idle(real'(FRAME_LIMIT) * real'(interval) * clk_period * 1.5 + 10000.0, "long");
     wait_status(DONE, 1'b1, 5000.0, "long");
-    status_expect(status_word(0, 0, 1, 0, 0, 0, 1), 32'hffff_ffff, "after 65,536 pairs without pair_tlast");
-    check_results(1, "long");
-    reg_write(ADDR_STATUS, (32'd1 << DONE) | (32'd1 << ERR_LENGTH));
+    check_results(0, "long");
+    clear_done();
     status_expect(32'd0, 32'hffff_ffff, "after the long frames");
-    expect_word(64'(frame_close_edge[1] != 0), 64'd1, "second long frame closed by its length");
+    expect_word(64'(frame_close_edge[1] != 0), 64'd1, "first long frame closed by its length");
   endtask
 
   // RESET SWEEPS
@@ -2109,6 +2314,173 @@ module gae_tb;
     run_frame(2, "after the core reset sweep");
   endtask
 
+  // CORE RESET AT A TRANSFER
+  int readback_records [$];
+
+  // rst_n falls between edges 0 and 1. Beat 2 of a record is taken at edge last_edge and the running frame has an
+  // issue cycle at edge issue_edge. Every record whose beat 2 was taken before edge 4 must be in the store, and no
+  // pair or beat is taken from edge 4 on. The readback frame's records hold wrong data until they are sent, so its
+  // sums show a record that was taken and not written.
+  task automatic reset_at_transfer(input int running, input int readback, input int last_edge, input int issue_edge);
+    string  what;
+    int     count;
+    longint first_beat;
+    longint fall;
+    bit     found;
+    bit     pair_shown [9];
+    bit     pair_taken [9];
+    bit     beat_shown [9];
+    bit     beat_taken [9];
+    bit     beat_last [9];
+    bit     residual_out [9];
+    int     beats_taken;
+    int     complete;
+
+    what = $sformatf("core reset with beat 2 at edge %0d and an issue cycle at edge %0d", last_edge, issue_edge);
+    count = readback_records.size();
+    map_gap_percent = 0;
+    pair_gap_percent = 0;
+
+    foreach (readback_records[i])
+      push_record(map_line[readback_records[i]][171:162], ~map_line[readback_records[i]][161:0]);
+    wait_map_idle(real'(count) * 4.0 * clk_period + 1000.0);
+    expect_true(model_beat == 0 && !model_dropping, {what, ": the map loader is not at beat 0"});
+    // With the pipeline full, a residual is due on the grid around the reset as well.
+    start_frame(running);
+    wait_accepted(running, latency / interval + 2, 20000.0);
+
+    // The records go back to back from edge first_beat, so beat 2 comes every third edge. Within three cycles one
+    // start lines that up with the issue grid.
+    found = 1'b0;
+    for (int tries = 0; tries < 3 && !found; tries++) begin
+      @(negedge clk);
+      #(0.05);
+      first_beat = core_edges + 2;
+      fall = first_beat + 3;
+      while (fall < first_beat + 3 + 3 * interval &&
+             !((fall + issue_edge - last_ready_edge) % interval == 0 && (fall + last_edge - first_beat - 2) % 3 == 0))
+        fall++;
+      found = fall < first_beat + 3 + 3 * interval;
+      if (found)
+        foreach (readback_records[i])
+          push_case_record(readback_records[i]);
+    end
+    checks++;
+    if (!found || fall + 8 > first_beat + 3 * count - 1) begin
+      fail($sformatf("%s: no edge lines up the record stream and the issue grid", what));
+      return;
+    end
+
+    // fall, then what each of edges 1 to 8 takes
+    while (core_edges < fall)
+      @(negedge clk);
+    #(0.05);
+    wait_clear_of_edges();
+    checks++;
+    if (core_edges != fall)
+      fail($sformatf("%s: rst_n fell after edge %0d, planned after edge %0d", what, core_edges, fall));
+    rst_n = 1'b0;
+    for (int j = 1; j <= 8; j++) begin
+      if (j > 1) begin
+        @(negedge clk);
+        #(0.05);
+      end
+      pair_shown[j] = pair_tvalid;
+      pair_taken[j] = pair_tvalid && pair_tready;
+      beat_shown[j] = map_tvalid;
+      beat_taken[j] = map_tvalid && map_tready;
+      beat_last[j] = map_tlast;
+      residual_out[j] = res_tvalid;
+    end
+    beats_taken = 3 * count - map_beats.size() - int'(map_presenting);
+    complete = beats_taken / 3;
+
+    // the map source restarts at a record after the reset
+    map_beats.delete();
+    map_presenting = 1'b0;
+    #(min_reset_ns);
+    wait_clear_of_edges();
+    rst_n = 1'b1;
+
+    for (int j = 1; j <= 3; j++)
+      expect_true(beat_taken[j], $sformatf("%s: no map beat taken at edge %0d", what, j));
+    expect_true(beat_last[last_edge], $sformatf("%s: the beat taken at edge %0d is not beat 2", what, last_edge));
+    expect_word(64'(beats_taken % 3), 64'((3 - last_edge) % 3), {what, ": beats taken after the last beat 2"});
+    expect_true(pair_shown[issue_edge], $sformatf("%s: no pair presented at edge %0d", what, issue_edge));
+    for (int j = 1; j <= 3; j++)
+      expect_word(64'(pair_taken[j]), 64'(issue_edge == j), $sformatf("%s: pair taken at edge %0d", what, j));
+    for (int j = 4; j <= 8; j++) begin
+      expect_true(beat_shown[j] && !beat_taken[j], $sformatf("%s: map beat taken at edge %0d", what, j));
+      expect_true(!pair_taken[j], $sformatf("%s: pair taken at edge %0d", what, j));
+    end
+
+    $display("%s: %0d of %0d records taken before the reset, residuals at edges 1 to 8: %b%b%b%b%b%b%b%b", what,
+             complete, count, residual_out[1], residual_out[2], residual_out[3], residual_out[4], residual_out[5],
+             residual_out[6], residual_out[7], residual_out[8]);
+    forget_after_core_reset();
+    shadow_half = 1'b0;
+    read_after_core_reset(ADDR_STATUS, 32'd0, what);
+    expect_true(!model_error, {what, ": the map loader model saw a framing error"});
+
+    // drain of the cut frame, held open by the source while the records not taken go in again and the readback
+    // frame's START is written
+    checks++;
+    if (segments.size() == 0 || segments[0].frame != running) begin
+      fail($sformatf("%s: the source holds no pairs of frame %0d after the reset", what, running));
+      return;
+    end
+    frame_rest_to_drain(running);
+    pair_hold = 1'b1;
+    start_drain(1 << frame_half(running));
+    for (int i = complete; i < count; i++)
+      push_case_record(readback_records[i]);
+    wait_map_idle(real'(count) * 4.0 * clk_period + 1000.0);
+    status_expect(status_word(0, 0, 0, 0, 1, 0, 0), 32'hffff_ffff, {what, ", with a drain after the reset"});
+    start_frame(readback);
+    status_expect(status_word(0, 1, 0, 0, 1, 0, 0), 32'hffff_ffff, {what, ", with START during the drain"});
+    pair_hold = 1'b0;
+
+    wait_source_idle(real'(frame_pairs(running) + frame_pairs(readback)) * real'(interval) * clk_period * 4.0 + 20000.0,
+                     what);
+    wait_status(DONE, 1'b1, 5000.0, what);
+    check_results(readback, what);
+    clear_done();
+    status_expect(32'd0, 32'hffff_ffff, {what, ", after the readback frame"});
+  endtask
+
+  task automatic test_reset_edge();
+    int  running;
+    int  readback;
+    int  record;
+    bit  listed;
+    load_cases("frames");
+    load_map();
+    running = 0;
+    readback = 1;
+    checks++;
+    if (frame_half(running) == frame_half(readback))
+      fail("the running and the readback frame read the same half");
+
+    readback_records.delete();
+    for (int k = 0; k < frame_distinct(readback); k++) begin
+      record = map_index[{frame_half(readback), pair_line[frame_first(readback) + k][170:162]}];
+      checks++;
+      if (record < 0) begin
+        fail($sformatf("frame %0d reads a record that the case set does not load", readback));
+        return;
+      end
+      listed = 1'b0;
+      foreach (readback_records[i])
+        listed |= readback_records[i] == record;
+      if (!listed)
+        readback_records.push_back(record);
+    end
+
+    for (int issue_edge = 1; issue_edge <= 4; issue_edge++)
+      for (int last_edge = 1; last_edge <= 3; last_edge++)
+        reset_at_transfer(running, readback, last_edge, issue_edge);
+  endtask
+
   // WRITES CUT BY AN APB RESET
   // An APB reset clears PRDATA but not the core's read data, so a write cut by a later APB reset must leave PRDATA at
   // 0, and the PRDATA watch fails a slave that completes the cut write as a read. The reset falls at each clk cycle
@@ -2245,7 +2617,9 @@ module gae_tb;
 
   // RUN
   initial begin
-    real limit;
+    real   limit;
+    string names [$];
+    string name;
     for (int f = 0; f < MAX_FRAMES; f++)
       clear_frame_stats(f);
     lock_count[0] = 0;
@@ -2267,13 +2641,25 @@ module gae_tb;
     $display("run %s, seed %0d, clk %0.3f ns, apb_pclk %0.1f ns, minimum reset %0.1f ns", test, seed, clk_period,
              apb_period, min_reset_ns);
 
-    case (test)
-      "long":         limit = 300.0 * clk_period * 1000.0 * 8.0;
-      "reset_core",
-      "reset_apb",
-      "reset_both":   limit = 2000000.0;
-      default:        limit = 500000.0;
-    endcase
+    // +test may name several tests, separated by commas, which run one after the other from one reset
+    names.delete();
+    name = "";
+    for (int i = 0; i <= test.len(); i++)
+      if (i == test.len() || test[i] == ",") begin
+        names.push_back(name);
+        name = "";
+      end else
+        name = {name, string'(test[i])};
+
+    limit = 0.0;
+    foreach (names[i])
+      case (names[i])
+        "long":         limit += 300.0 * clk_period * 1000.0 * 8.0;
+        "reset_core",
+        "reset_apb",
+        "reset_both":   limit += 2000000.0;
+        default:        limit += 500000.0;
+      endcase
     fork
       run_core_clock();
       run_apb_clock();
@@ -2282,21 +2668,25 @@ module gae_tb;
     join_none
 
     bring_up();
-    case (test)
-      "registers":    test_registers();
-      "workload":     test_workload();
-      "frames":       test_frames();
-      "map":          test_map();
-      "corner":       test_corner();
-      "short":        test_short();
-      "readout":      test_readout();
-      "long":         test_long();
-      "reset_core":   test_reset_core();
-      "reset_apb":    test_reset_apb();
-      "reset_both":   test_reset_both();
-      "reset_random": test_reset_random();
-      default:        fail($sformatf("no run named %s", test));
-    endcase
+    foreach (names[i])
+      case (names[i])
+        "registers":       test_registers();
+        "workload":        test_workload();
+        "frames":          test_frames();
+        "map":             test_map();
+        "corner":          test_corner();
+        "short":           test_short();
+        "readout":         test_readout();
+        "long":            test_long();
+        "reset_core":      test_reset_core();
+        "reset_apb":       test_reset_apb();
+        "reset_both":      test_reset_both();
+        "reset_random":    test_reset_random();
+        "end_pending":     test_end_pending();
+        "end_after_tlast": test_end_after_tlast();
+        "reset_edge":      test_reset_edge();
+        default:           fail($sformatf("no test named %s", names[i]));
+      endcase
     repeat (latency + 20) @(negedge clk);
     checks++;
     if (expect_edge.size() != 0)
