@@ -70,8 +70,8 @@ The plan was reviewed once before design work by reviewers who had no part in it
    * - 12
      - After END, a length error or a core reset in mid-frame, the source still holds the old frame's remaining pairs, which the next frame would take as its own.
      - medium
-     - CTRL.DRAIN accepts pairs up to pair_tlast, returns them with the DISCARD flag at the fixed latency and adds nothing. START waits until the drain ends.
-     - Bench runs test=short and test=long.
+     - CTRL.DRAIN accepts pairs up to pair_tlast, returns them with the DISCARD flag at the fixed latency and adds nothing. A frame that closes before its pair_tlast, by END or by the length limit, holds back a pending START until a drain has taken its rest. A drain takes pairs only while the source may hold pairs of an earlier frame, so a DRAIN after a frame that closed on its own pair_tlast takes none.
+     - Bench runs test=short, test=end_pending (END with the next START pending), test=long (the length limit with the next START pending), test=end_after_tlast and test=reset_core.
    * - 13
      - One rule started a frame only with DONE clear, while another let a frame end with DONE set, so a bench written from the second rule hangs on RTL built from the first.
      - medium

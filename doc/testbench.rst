@@ -3,7 +3,9 @@ Testbench
 
 The testbench ``gae_tb`` (``tb/gae_tb.sv``) stands ``gae`` once, as ``dut``, and checks it only at its ports. It was written from the interface note and the Arithmetic section of the specification, and every expected value comes from the reference model through the case files in ``tests/cases``. It sets no parameter of the design and reads nothing inside it. The sign-off command builds it with Verilator and runs it once for each run below, with ``+period_ns`` of ``clk`` added.
 
-This note describes the bench of release 1.2, which checks the refusals of the APB slave and revision 0x02. Release 1.2 itself applied it as a patch (``eco/bench.patch``) to a copy of the 1.1 bench, which reads revision 0x01 and expects an unmapped access to complete OKAY with zero data. Since release 1.3 began, ``tb/gae_tb.sv`` is the 1.2 bench.
+This note describes the bench of revision 0x03, which checks the frame and drain rules and the reset edges of the interface note. The bench of releases 1.2 and 1.3, which reads revision 0x02, is ``tb/gae_tb.sv`` at commit dc74833. Release 1.2 applied it as a patch (``eco/bench.patch``) to a copy of the 1.1 bench, which reads revision 0x01 and expects an unmapped access to complete OKAY with zero data.
+
+A ``+test`` plusarg may name several runs, separated by commas, which run in order after one reset. The sign-off command accepts at most twelve entries, so the newer runs share entries with older ones, and each can still be run alone.
 
 Structure
 ---------
@@ -33,40 +35,40 @@ Runs
      - One frame of 2,048 pairs presented back to back, while the other half of the map is loaded again. Measures the pair interval, compares II and L with the specification's schedule table and gives the activity for power.
      - 27,800
    * - ``test=frames``
-     - Six back-to-back frames on alternating halves. The next pose and START are written while a frame runs, and the results of the frame before are read while the next one runs. Measures the overhead between frames. DRAIN is written as soon as the last frame closes on ``pair_tlast``, while its pairs are still in the pipeline, and the drain takes three pairs after the frame has ended.
-     - 38,300
+     - Six back-to-back frames on alternating halves. The next pose and START are written while a frame runs, and the results of the frame before are read while the next one runs. Measures the overhead between frames. DRAIN is written as soon as the last frame closes on ``pair_tlast``, while its pairs are still in the pipeline, with the first frame's pairs presented again. The drain must end without taking a pair, and those pairs then run as a checked frame.
+     - 44,700
    * - ``test=map``
      - ``map_tlast`` on beat 0, on beat 1 and missing on beat 2, each aimed at a record that a frame reads later, then realignment and ERR_MAP with its clear. A frame then checks the store content. Records for the other half load at full rate during a frame, and a record for the frame's own half is held (MAP_HELD) until the frame's reads are done. While it is held, refused accesses go in and every mapped register is read back.
      - 21,300
    * - ``test=corner``
      - The saturation and non-positive-definite cases, the rounding ties of un and the terms that clip alone.
      - 17,700
-   * - ``test=short``
-     - Frames closed by END after their last pair, each followed by a drain of the lines that the source still holds. DRAIN during a frame, and START, END and DRAIN during a drain.
-     - 13,500
+   * - ``test=short,end_pending,end_after_tlast``
+     - ``short``: frames closed by END after their last pair, each followed by a drain of the lines that the source still holds. DRAIN during a frame, and START, END and DRAIN during a drain. ``end_pending``: a frame of 400 pairs, sent back to back, is closed by END while the next frame's START is pending, once with DRAIN written after a STATUS read and once with END and DRAIN in one write. The next frame must not start before the DRAIN, the first frame's results cover exactly its accepted pairs, the drain takes exactly its rest, and the next frame sums only its own pairs. The first frame repeats the NPD lines of a corner frame after its own pairs, so its sums are known wherever END lands. ``end_after_tlast``: END and then DRAIN after a frame that closed on its own ``pair_tlast`` while its pairs are still in the pipeline. The drain takes no pair, no START is left pending, and the next frame sums its own pairs. Then a frame closed by END before its first pair, whose whole frame a drain must take.
+     - 62,300
    * - ``test=readout``
      - A frame closed by END with no pair, END and START in one write, then one-pair frames that end while DONE is set. The sums wait, a pending START does not run, every result word is read twice during the wait, and a START written twice runs one frame.
      - 56,500
    * - ``test=long``
-     - Two frames of 65,536 pairs, the first with ``pair_tlast`` on its last pair, the second without, which closes on its length and sets ERR_LENGTH.
-     - 1,187,600
+     - Two frames of 65,536 pairs, the first with ``pair_tlast`` on its last pair, the second without, which closes on its length and sets ERR_LENGTH. The source holds 30 more pairs of the second frame up to ``pair_tlast``, and a START is pending behind it. The next frame must not start before the DRAIN, the drain takes exactly the 30 pairs, and the next frame then sums its own pairs.
+     - 1,192,700
    * - ``test=registers``
      - Reset values, read and write of every register, sign extension of the pose, address bits [1:0], W1C of DONE and ERR_MAP. Writes to ID, to every SUM word and to PAIRS are refused. The addresses that alias a register if an address bit were ignored are read and written, then every unmapped word of the window is read or written, alternately from word to word, and each of these accesses is refused. Every mapped register is read back after the refused writes and after the unmapped accesses.
      - 95,400
-   * - ``test=reset_core``
-     - A core reset in a frame with map and register traffic, then a drain of the frame's remaining pairs and a frame that checks the engine. Accesses during a long core reset, unmapped and read-only ones among them. A core reset asserted at every ``clk`` cycle of a read and of a write. A refused access in the first cycle after a core reset.
-     - 182,600
+   * - ``test=reset_core,reset_edge``
+     - ``reset_core``: a core reset in a frame with map and register traffic, then a drain of the frame's remaining pairs and a frame that checks the engine. Accesses during a long core reset, unmapped and read-only ones among them. A core reset asserted at every ``clk`` cycle of a read and of a write. A refused access in the first cycle after a core reset. ``reset_edge``: twelve core resets, each placed so that beat 2 of a record is accepted at edge 1, 2 or 3 after ``rst_n`` falls and a running frame's issue cycle falls on edge 1, 2, 3 or 4. The records of a later frame are first written with wrong data and then sent again around the reset. No pair or beat may be accepted at edges 4 to 8, and the later frame must read every record whose beat 2 was accepted. A drain after the reset is held open at the source while a START is written, and STATUS must read PENDING and DRAINING.
+     - 287,200
    * - ``test=reset_apb``
      - APB resets during a frame, which must run on to its checked sums. Writes cut by an APB reset at every ``clk`` cycle from their setup to the end of their access, after an APB reset has cleared ``apb_prdata`` and with no read between them. An APB reset asserted at every ``clk`` cycle of a read and of a write, with map traffic running in the core. A refused access in the first cycle after an APB reset.
-     - 117,700
+     - 117,800
    * - ``test=reset_both``
      - Both resets together in a frame, and both asserted at every ``clk`` cycle of a read and of a write. A refused access in the first cycle after both resets.
-     - 168,300
+     - 169,300
    * - ``test=reset_random +seed=1``
      - Six rounds from a random state: a random frame with random gaps, map traffic and register traffic, cut at a random time by a core, APB or combined reset of the minimum length or up to 300 ns longer. A final frame checks the engine.
-     - 34,100
+     - 29,900
 
-The register traffic that a reset may cut, in the reset runs, sends every fourth access to an unmapped word, starting with the first. The sign-off command timed the twelve runs on the RTL at 21.8 s with the first 1.2 bench (``rtl_simulation_s``, run ``signoff_rc6``) and at 22.2 s with the PRDATA watch and the cut writes (``signoff_rc6b``).
+The register traffic that a reset may cut, in the reset runs, sends every fourth access to an unmapped word, starting with the first. The cycle counts are those of ``make bench`` on the RTL and bench of commit ca46f6f. The sign-off command timed the twelve entries on that RTL at 23.8 s (``rtl_simulation_s``, with ``--only lock,design,bench,coverage,mutants``).
 
 Checks
 ------
@@ -86,16 +88,16 @@ Over APB:
 - An access that must be refused completes with PSLVERR in exactly 4 cycles, or 5 if its setup cycle is the first after ``apb_presetn`` rises.
 - Whenever an access completes with PSLVERR, ``apb_prdata`` holds the data of the last OKAY read, or 0 after an APB reset.
 - ``apb_prdata``, sampled in the middle of every ``apb_pclk`` cycle, changes only in a cycle where ``apb_pready`` is high and ``apb_pslverr`` low while the last access that the master began was a read (which an APB reset may have cut), or to 0 within four cycles of ``apb_presetn`` low. An APB reset clears ``apb_prdata`` but not the core's read data, so the cut writes of the ``reset_apb`` run fail a slave that completes a cut write as a read.
-- ID reads revision 0x02 in every run.
+- ID reads revision 0x03 in every run.
 - STATUS is read at points where its value is known and compared as a whole word.
 - After each frame, all 28 sums and PAIRS equal the case file.
 
 Resets
 ------
 
-The bench counts the rising edges of ``clk`` after ``rst_n`` changes, following the two-flop synchronizer and the flop behind it:
+The bench counts the rising edges of ``clk`` after ``rst_n`` changes, following the interface note's table of reset edges:
 
-- From the fourth edge after ``rst_n`` falls until it rises, ``pair_tready``, ``map_tready`` and ``res_tvalid`` are low. Up to the third edge a residual that is due may still come out, and then it must be correct. After the reset no residual comes out until a new pair has been accepted.
+- From the fourth edge after ``rst_n`` falls until it rises, ``pair_tready``, ``map_tready`` and ``res_tvalid`` are low. A residual that is due at the first to third edge must still come out and be correct. After the reset no residual comes out until a new pair has been accepted.
 - At the first and second edges after ``rst_n`` rises the ready outputs are low, and at the fourth ``map_tready`` is high, so the first map beat is taken at the third or fourth edge.
 
 Every reset is held for its minimum length (40 ns), except where a run names a longer one, and moves only at least 30 ps away from a rising edge of either clock. After each reset the next access starts in the first ``apb_pclk`` cycle. After an APB reset alone it must complete OKAY with the right data. After a core reset it may end with PSLVERR only if it started within 40 ns of ``rst_n`` rising, and it is repeated until it completes OKAY.
@@ -163,6 +165,8 @@ The sign-off mutant check draws its mutants from the RTL and counts those that s
 - the SAT flag of one alignment lane's 48-bit clip, by the ``corner`` pairs whose only saturation is a single term (H02, H33, H44 or H55);
 - a sticky bit of the u normalization that takes in too many bits, by the ``corner`` pairs whose u_raw_i ties between two mantissas;
 - ``pair_tready`` rising for a drain while a closed frame's pairs are still in the pipeline, by the drain written at once after the last frame of the ``frames`` run.
+
+On the RTL of revision 0x03 the draw took ``draining`` out of the idle condition of ``gae_frame``. The mutant lived because a pending START is held back by the frame's rest at the source in every other run. The ``reset_edge`` run now holds a drain after the reset open and writes a START during it, and catches it.
 
 With these the draw gives 30 of 30 caught over all modules and 18 of 20 in control logic. We know of two survivors that no test can catch, because no input sequence makes an output differ:
 
