@@ -131,7 +131,9 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set margin 15000
+# The cells and M2 shapes are collected over every place that the search below can reach, with room for the cell.
+set search_reach 20000
+set margin [expr {$search_reach + 5000}]
 set region_x0 [expr {[tcl::mathfunc::min {*}[lmap inst $new_insts { lindex [$inst getLocation] 0 }]] - $margin}]
 set region_x1 [expr {[tcl::mathfunc::max {*}[lmap inst $new_insts { lindex [$inst getLocation] 0 }]] + $margin}]
 set region_y0 [expr {[tcl::mathfunc::min {*}[lmap inst $new_insts { lindex [$inst getLocation] 1 }]] - $margin}]
@@ -245,7 +247,7 @@ foreach inst $new_insts {
       set reach [expr {max($reach, $high)}]
     }
   }
-  if {$best eq "" || $best_cost > 20000} {
+  if {$best eq "" || $best_cost > $search_reach} {
     utl::warn FLW 96 "no place clear of M2 wires within 20 um of [$inst getName], kept where legalization put it"
     continue
   }
