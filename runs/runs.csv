@@ -61,3 +61,8 @@ signoff_rc8,dc74833,route,28.3,,5.4,,0,,,0 violations after 8 iterations; 1 h 43
 signoff_rc8,dc74833,eco,28.34,0,8.28,,0,,,ECO stage repaired in place: 11 hold buffers; 22 nets rerouted in one round; 17 min 9 s; flow to the final database 3 h 12 min 58 s
 signoff_rc8,dc74833,signoff,28.34,,11.90,,0,85155,36901,SIGNOFF PASS gae 28 passed; 1764 spares and ties among the placed cells; release 1.3
 eco_trial_rc8,4513c16,eco,28.3,,5.4,,,,,ECO stage on the routed database of signoff_rc8 with margins 50 and 12 ps: setup repair stopped with RSZ-0074 on net _001459_ (global route reaches 2 of 4 pins); no change list; two changes to the repair session tried and not kept
+signoff_rc9,7df8553,grt,6.74,0,15.01,0,,83858,,revision 0x03 RTL on the frozen outline; after two repair rounds; 22 min 31 s
+signoff_rc9,7df8553,route,21.7,,9.3,,0,,,0 violations after 8 iterations; 54 min 48 s; 32453 MB peak
+signoff_rc9,7df8553,eco,21.7,,9.3,,,,,ECO stage stopped with DPL-0033: the M2 clearance search moved a resized flop onto two cells outside its collected region
+signoff_rc9,4a8d423,eco,21.68,0,7.30,,0,,,ECO stage taken on from the routed database: 1 buffer and 1 resize for 5 slew misses; 7 nets rerouted in place in two rounds; 16 min 4 s; stages to the final database 1 h 49 min 6 s
+signoff_rc9,4a8d423,signoff,21.68,,10.08,,0,85623,36901,SIGNOFF PASS gae 28 passed; 1764 spares and ties among the placed cells; release 1.4
