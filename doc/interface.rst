@@ -292,7 +292,7 @@ A drain takes pairs only when the source may still hold pairs that no frame shou
 - the last frame was closed by END before its first pair, so the engine took none of it;
 - no frame has taken a pair, and no drain has ended, since the core reset.
 
-Otherwise, for example after a frame that closed on its own ``pair_tlast``, the drain ends without taking a pair once the pipeline is empty, and DRAINING falls. After END, software can therefore write DRAIN whether or not the last pair had already closed the frame. In the last two cases the engine cannot tell whether the source holds pairs, and a pending START does not wait for a drain. There software writes DRAIN only when it knows from the source that pairs of the old frame remain, because a drain takes the next frame's pairs if the source holds no others.
+Otherwise, for example after a frame that closed on its own ``pair_tlast``, the drain takes no pair. DRAINING then stays low, or, if the last frame's pairs are still in the pipeline, it is set by the write and falls once they have left. After END, software can therefore write DRAIN whether or not the last pair had already closed the frame. In the last two cases the engine cannot tell whether the source holds pairs, and a pending START does not wait for a drain. There software writes DRAIN only when it knows from the source that pairs of the old frame remain, because a drain takes the next frame's pairs if the source holds no others.
 
 Outcomes of colliding requests
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -329,7 +329,7 @@ Outcomes of colliding requests
    * - DRAIN while a closed frame's pairs are still in the pipeline
      - DRAINING is set at once, and the drain takes its first pair after the frame has ended, if there are pairs to drain as stated under Drain
    * - DRAIN when no pair of the last frame remains at the source
-     - DRAINING is set, and falls without a pair taken once the pipeline is empty. A pending START then runs.
+     - no pair is taken. DRAINING stays low, or is set and falls once the last frame's pairs have left the pipeline. A pending START then runs.
    * - DRAIN in the cycle in which a pending frame would start
      - the frame stays pending. It starts after the drain if the drain takes pairs, and in the next cycle if not.
    * - a write of 1 to ERR_MAP or ERR_LENGTH in the cycle in which the error sets it
