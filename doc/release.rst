@@ -27,13 +27,13 @@ Release 1.4 is the layout of run ``signoff_rc9`` (``runs/signoff_rc9.rst``). ``m
      - SIGNOFF PASS, 29 checks passed with the record compared
    * - ``signoff_rc10``, at 4a8d423
      - ``make signoff FLOW_THREADS=8`` from a clean clone
-     - running when this note was written, in detailed routing
+     - stopped out of memory in detailed routing, when an ECO trial routed beside it (``runs/signoff_rc10.rst``)
 
 Against 1.3 (``signoff_rc8``), the layout has +21.7 ps of setup at SS instead of +28.3 ps and +10.1 ps of hold at FF instead of +11.9 ps, 31.3 ps of port skew at SS instead of 26.4 ps, 70.4 ps of clock skew at SS in our own check instead of 66.5 ps, 3,904 hold buffers instead of 3,550 (468 on the SRAMs' inputs instead of 582), 83,859 placed cells with the spares and their ties aside instead of 83,391, and 75.6 mW at TT on the workload instead of 75.1 mW. The ECO stage added one buffer and resized one flop for five slew misses, and routed the 7 touched nets in place in two rounds, in 16 min 4 s. The stages that built the final database took 1 h 49 min on 8 threads.
 
 These weaknesses stay with 1.4, besides those of 1.3 below that still apply:
 
-- the build was taken on after the ECO stage stopped, so ``signoff_rc9`` is not one uninterrupted ``make signoff``, and its flow time adds up its stages;
+- the build was taken on after the ECO stage stopped, so ``signoff_rc9`` is not one uninterrupted ``make signoff``, and its flow time adds up its stages. The one-pass rebuild ``signoff_rc10`` was stopped out of memory, and the flow does not repeat exactly from the clock tree on;
 - 3,904 hold buffers, over the 3,700 that 1.3 aimed at, and 70.4 ps of clock skew in our own check, over 1.3's 70 ps, with their causes not traced;
 - the flop that the ECO stage resized stands under M2 wires of untouched nets, where the stage found no clear place.
 
@@ -102,7 +102,7 @@ Every release is rebuilt from a clean clone of its commit with the tools of the 
    * - 1.4
      - 4a8d423
      - ``make signoff FLOW_THREADS=8``, then ``make signoff-release``
-     - ``signoff_rc9``, which ``signoff_rc10`` rebuilds in one pass
+     - ``signoff_rc9``. The rebuild in one pass, ``signoff_rc10``, did not end
 
 Release 1.2 is rebuilt at its last commit, 2fe9273, and not at 3a46358, where ``signoff_rc6`` ran, because 2fe9273 holds the testbench of 23013a6 that ``signoff_rc6b`` signed off. No file that builds either database differs between the two commits. At 2fe9273, ``make signoff`` rebuilds 1.1 first and then runs the ECO of 1.2, because the 1.2 RTL and testbench are patches in ``eco/`` at that commit.
 

@@ -96,3 +96,13 @@ so no change list was written. Two changes to ``flow/eco.tcl`` were tried on the
      - the same RSZ-0074 on the same net at the same grid point, so the guides were not the cause
 
 The net is a scan-hop and data net of five pins: the driver (``QN`` of the slot-position clone), a scan input 11 um away, and three loads (``place9349``, ``_109637_``, ``_109640_``) whose cells lie within 2.1 um of the driver's cell (lower-left corners), around the grid point that the error names; the routed database keeps 16 guides for it. We did not find why the resizer's tree from the global route misses two of the pins. The release run itself repaired hold only and did not meet this. Until the cause is found, a setup repair in the ECO stage can stop on this layout, and the stage's time on a large repair is known only from the trial on the layout of ``signoff_rc7`` above.
+
+In the 1.4 build
+----------------
+
+In run ``signoff_rc9`` (``runs/signoff_rc9.rst``) the routed layout read +21.7 ps setup, +9.3 ps hold and 5 slew violations. The stage resized one flop to SDFHx2 and added one buffer. The M2 clearance search then moved the flop onto two cells, and ``check_placement`` stopped the stage with DPL-0033, because the search reaches 20 um but collected cells and M2 wires only 15 um around the changed cells. Commit 4a8d423 collects them 25 um around. The stage then kept the flop where legalization had put it, under M2 wires, since no clear place lay within 20 um (FLW-0096). It touched 7 nets, routed them in two rounds (2 faults on touched nets in 4 boxes after the first), ended at +21.7 ps setup and +7.3 ps hold, and took 16 min 4 s on 8 threads. Sign-off passed every check on the result.
+
+Trial on the 1.4 layout with raised margins
+-------------------------------------------
+
+We ran the stage again on the routed database of ``signoff_rc9``, in a folder of its own at nice 10 on 4 threads beside the detailed routing of ``signoff_rc10``, with the margins of 50 ps for setup and 12 ps for hold of the trials above. The setup repair did not stop this time. It found 18 endpoints under its margin, resized 8 cells and ended without reaching the margin (RSZ-0062, +21.7 ps), and the hold repair added 6 buffers. With the slew repair the stage added 7 cells, resized 7 and moved 6, touched 34 nets, and kept the resized flop of the release run under M2 wires again (FLW-0096). The first routing round left 41 faults on touched nets in 15 boxes. We stopped the trial in its second round, about 34 minutes into that round's routing session, which held 17 GB and had pushed ``signoff_rc10`` out of memory. The trial says only that the RSZ-0074 stop of the 1.3 layout did not recur on this one. Its time and its end state were not measured.

@@ -66,3 +66,6 @@ signoff_rc9,7df8553,route,21.7,,9.3,,0,,,0 violations after 8 iterations; 54 min
 signoff_rc9,7df8553,eco,21.7,,9.3,,,,,ECO stage stopped with DPL-0033: the M2 clearance search moved a resized flop onto two cells outside its collected region
 signoff_rc9,4a8d423,eco,21.68,0,7.30,,0,,,ECO stage taken on from the routed database: 1 buffer and 1 resize for 5 slew misses; 7 nets rerouted in place in two rounds; 16 min 4 s; stages to the final database 1 h 49 min 6 s
 signoff_rc9,4a8d423,signoff,21.68,,10.08,,0,85623,36901,SIGNOFF PASS gae 28 passed; 1764 spares and ties among the placed cells; release 1.4
+signoff_rc10,4a8d423,grt,7.46,0,14.47,0,,,,one-pass rebuild of release 1.4; synthesis floorplan and placement byte for byte those of signoff_rc9
+signoff_rc10,4a8d423,route,,,,,,,,killed for memory at 19:34 in the 3rd optimization iteration (5393 violations after the 2nd) while an ECO trial routed beside it
+eco_trial_rc9,4a8d423,eco,21.7,,9.3,,,,,ECO stage on the routed database of signoff_rc9 with margins 50 and 12 ps at 4 threads: no RSZ-0074; 18 setup endpoints; 7 cells added; 34 nets; stopped in its second routing round

@@ -8,7 +8,7 @@ The picture shows the final layout of run `signoff_rc9`, release 1.4: the eight 
 
 ## Status
 
-**Release 1.4 is signed off.** Run `signoff_rc9` was `make signoff FLOW_THREADS=8` from a clean clone of commit 7df8553. It stopped in the ECO stage (DPL-0033), and after the fix of commit 4a8d423 the same build folder was taken on from its routed database with `make gds FLOW_THREADS=8` and `make --keep-going signoff-steps FLOW_THREADS=8` at 4a8d423 (`runs/signoff_rc9.rst`). It ended in `SIGNOFF PASS gae: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, our own checks passed (clock tree, SLVT share, fanout, floorplan with the spare rules, scan shift through all nine chains, four-state), the read-back of the views ended with no error, and `make signoff-release` on its build ended in `SIGNOFF PASS gae: 29 passed` with the record compared. The figures in this README come from that run, at 4a8d423, unless a line names another run. Because `signoff_rc9` was taken on after a stop, it is not one uninterrupted `make signoff`. Run `signoff_rc10`, a `make signoff FLOW_THREADS=8` from a clean clone of 4a8d423, repeats it in one pass, and its outcome is given below.
+**Release 1.4 is signed off.** Run `signoff_rc9` was `make signoff FLOW_THREADS=8` from a clean clone of commit 7df8553. It stopped in the ECO stage (DPL-0033), and after the fix of commit 4a8d423 the same build folder was taken on from its routed database with `make gds FLOW_THREADS=8` and `make --keep-going signoff-steps FLOW_THREADS=8` at 4a8d423 (`runs/signoff_rc9.rst`). It ended in `SIGNOFF PASS gae: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, our own checks passed (clock tree, SLVT share, fanout, floorplan with the spare rules, scan shift through all nine chains, four-state), the read-back of the views ended with no error, and `make signoff-release` on its build ended in `SIGNOFF PASS gae: 29 passed` with the record compared. The figures in this README come from that run, at 4a8d423, unless a line names another run. Because `signoff_rc9` was taken on after a stop, it is not one uninterrupted `make signoff`, and the one-pass rebuild `signoff_rc10` did not end (below).
 
 Release 1.4 mends the frame control and the core reset, and ID reads revision 0x03 (interface note, Clocks and resets, Frames and Drain). A frame that closes before its `pair_tlast`, by END or by the length limit, holds back a pending START until a drain has taken its remaining pairs, and a drain takes pairs only while the source may still hold pairs of an earlier frame. The stream outputs take the core reset one `clk` edge before the logic behind them, so no pair or map beat is accepted at the edge at which that logic is reset. The layout was built anew on the frozen outline with the spare-cell islands of 1.3.
 
@@ -30,12 +30,12 @@ The targets of release 1.4 against 1.3:
 
 Open and known weaknesses:
 
-- `signoff_rc9` is not one uninterrupted `make signoff`. Its flow time adds up the stages that built the final database, and it is the first measurement of the frozen outline on this machine, where it is within the 2-hour target. `signoff_rc8` took 3 h 13 min on an earlier machine, and we did not measure the machines' speed.
+- `signoff_rc9` is not one uninterrupted `make signoff`, and the one-pass rebuild of 4a8d423 (`signoff_rc10`) was stopped out of memory in detailed routing. The flow time of `signoff_rc9` adds up the stages that built the final database, and it is the first measurement of the frozen outline on this machine, where it is within the 2-hour target. `signoff_rc8` took 3 h 13 min on an earlier machine, and we did not measure the machines' speed.
 - the final layout has 3,904 hold buffers, 354 more than 1.3 and over the 3,700 that 1.3 aimed at (146 more at the ports and 290 more among the other paths, 114 fewer on the SRAMs' inputs). We have not traced the cause.
 - the own check's clock skew at SS is 70.4 ps, over 1.3's target of 70 ps by 0.4 ps and within the check's limit of 80 ps. Sign-off's own figure is 62.5 ps.
 - the ECO stage found no place clear of M2 wires for the flop that it resized, and kept it where legalization had put it (FLW-0096). The touched nets then needed a second routing round. Sign-off's routing, DRC and LVS passed on the result.
 - a larger timing ECO (122 nets, with moved flops and their clock nets) took 40 minutes in the trial, over the 30-minute target: a routing round spent all 64 iterations on violations against its own obstructions. A round's iteration limit and the obstructions' size are the places to look.
-- the ECO stage's setup repair stopped on the 1.3 layout. Run again on the routed database of `signoff_rc8` with a 50 ps setup margin, as a trial, the repair stopped with RSZ-0074: the global route of net `_001459_` reached 2 of its 4 pins. Neither a repair without an incremental global route (it crashed in the router's callback) nor a fresh global route of every net (the same error) mended it (`runs/eco_stage.rst`). The trial has not been run on the 1.4 layout, whose ECO stage repaired slew only.
+- the ECO stage's setup repair stopped on the 1.3 layout. Run again on the routed database of `signoff_rc8` with a 50 ps setup margin, as a trial, the repair stopped with RSZ-0074: the global route of net `_001459_` reached 2 of its 4 pins. Neither a repair without an incremental global route (it crashed in the router's callback) nor a fresh global route of every net (the same error) mended it (`runs/eco_stage.rst`). On the routed database of `signoff_rc9` the same trial did not stop: the setup repair resized 8 cells and ended short of its margin. That trial was stopped in its second routing round, so its time and end state were not measured.
 - the floorplan check carries its own copy of the island mix, so a change of the mix must be made in `flow/spares.tcl` and in `scripts/check_floorplan.tcl`. Once an ECO takes a spare into use, the check's tie-off and mix rules will fail on that layout until it is told which spares are used.
 - an ECO that resizes or moves a flop touches its clock net, and the stage routes that net again after the clock tree was built, so the tree's skew is checked only by sign-off and our own check on the result.
 - the router does not check corner spacing against the wires that the ECO stage holds, so the stage checks the layout around the change after each round and repairs what it finds there. Only sign-off's check of the whole layout covers the rest.
@@ -46,7 +46,7 @@ Open and known weaknesses:
 - the SRAMs have typical-only timing models and empty layouts, so their paths are estimates and the SoC stream-out must supply their cells, and the macro was checked in R0 only.
 - CI is 18 s over its 20-minute aim: in a clean clone of ca46f6f with an empty HOME it passed in 20 min 18 s, at nice 10 beside the detailed routing of `signoff_rc9`. It has not been timed alone on this machine. On the machine of `signoff_rc8` it passed in 31 min 6 s alone (5ce4dbc) and in 30 to 36 minutes beside other runs.
 
-Run `signoff_rc10`, `make signoff FLOW_THREADS=8` from a clean clone of 4a8d423, started at 17:45:46 beside the steps that took `signoff_rc9` on, at nice 10 until its global route. When this README was written it was in detailed routing, so it has not yet repeated the verdicts of `signoff_rc9`. Its global route ended at +7.5 ps of setup against +6.7 ps in `signoff_rc9`, so the two builds are not identical from the clock tree on, although synthesis, floorplan and placement gave byte-identical databases.
+Run `signoff_rc10`, `make signoff FLOW_THREADS=8` from a clean clone of 4a8d423, was to repeat `signoff_rc9` in one pass. The kernel killed its detailed router for memory at 19:34, because an ECO trial on the routed database of `signoff_rc9` routed in a 17 GB session beside it (`runs/signoff_rc10.rst`). It was not started again, so no uninterrupted `make signoff` of 4a8d423 has ended. Its synthesized netlist and its floorplan and placement databases were byte for byte those of `signoff_rc9`, but its global route ended at +7.5 ps of setup against +6.7 ps, so at a fixed thread count the flow does not repeat exactly from the clock tree on.
 
 The first build of 1.3, run `signoff_rc7` at 6377a55 (`runs/signoff_rc7.rst`), ended in `SIGNOFF FAIL gae: 27 passed; failed: goals` on the die area alone, 37,138 um² against the specification's 36,900 to 36,902 um², because the floorplan stage then derived the core from the netlist's area and the 1.2 netlist is 0.5% larger than the frozen 1.1 one. Commit 0a838d7 sets the frozen core of 213.408 x 164.160 um directly, and `signoff_rc8` was built on it. The release 1.2 layout's cell without a load (`_131643_`) is not in 1.3, which was placed anew.
 
@@ -56,7 +56,7 @@ Release 1.2 is the layout of `signoff_rc6` (`make signoff FLOW_THREADS=8` from a
 
 | release | layout | rebuilt by | verdict |
 |---|---|---|---|
-| 1.4 | frame and drain rules and the core reset edge mended, ID revision 0x03, new layout on the 1.3 outline and islands | `make signoff FLOW_THREADS=8`, then `make signoff-release`, at 4a8d423 | SIGNOFF PASS (`signoff_rc9`, taken on from its routed database after the ECO stage's fix) |
+| 1.4 | frame and drain rules and the core reset edge mended, ID revision 0x03, new layout on the 1.3 outline and islands | `make signoff FLOW_THREADS=8`, then `make signoff-release`, at 4a8d423 | SIGNOFF PASS (`signoff_rc9`, taken on from its routed database after the ECO stage's fix); the one-pass rebuild `signoff_rc10` was stopped out of memory |
 | 1.3 | spare-cell islands and the in-place timing ECO stage, on the 1.2 RTL | `make signoff FLOW_THREADS=8`, then `make signoff-release`, at dc74833 | SIGNOFF PASS (`signoff_rc8`); `signoff_rc7` at 6377a55 had failed on the die area alone |
 | 1.2 | functional ECO of 1.1: PSLVERR for unmapped and read-only writes, ID revision 0x02 | `make signoff FLOW_THREADS=8`, then `make signoff-release`, at 2fe9273 | SIGNOFF PASS (`signoff_rc6`, `signoff_rc6b`) |
 | 1.1 | the 1.0 RTL with a new clock tree, scan order and timing models | `make signoff FLOW_THREADS=8` at 383d717 | SIGNOFF PASS (`signoff_rc4`) |
