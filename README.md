@@ -44,7 +44,6 @@ Open and known weaknesses:
 - the latest clock pin at SS is `u_datapath.g_b[5].u_br.q[12]`, at 291.3 ps against the earliest at 220.9 ps. In 1.3 the latest were map-store registers in the gap between the SRAM stacks, which both trees feed from buffers 40 to 50 um away. We have not traced the 1.4 tree's latest branch.
 - the GDS fault that `flow/stream_def.py` removes was seen on a layout without patches. On the release layouts the copy drops nothing.
 - the SRAMs have typical-only timing models and empty layouts, so their paths are estimates and the SoC stream-out must supply their cells, and the macro was checked in R0 only.
-- CI is 18 s over its 20-minute aim: in a clean clone of ca46f6f with an empty HOME it passed in 20 min 18 s, at nice 10 beside the detailed routing of `signoff_rc9`. It has not been timed alone on this machine. On the machine of `signoff_rc8` it passed in 31 min 6 s alone (5ce4dbc) and in 30 to 36 minutes beside other runs.
 
 Run `signoff_rc10`, `make signoff FLOW_THREADS=8` from a clean clone of 4a8d423, was to repeat `signoff_rc9` in one pass. The kernel killed its detailed router for memory at 19:34, because an ECO trial on the routed database of `signoff_rc9` routed in a 17 GB session beside it (`runs/signoff_rc10.rst`). It was not started again, so no uninterrupted `make signoff` of 4a8d423 has ended. Its synthesized netlist and its floorplan and placement databases were byte for byte those of `signoff_rc9`, but its global route ended at +7.5 ps of setup against +6.7 ps, so at a fixed thread count the flow does not repeat exactly from the clock tree on.
 
@@ -88,7 +87,7 @@ The test command, which CI runs, is
 
     make ci
 
-It runs two sides side by side, each one job at a time. The layout side runs the flow from synthesis through global placement with its checks, the floorplan check (with the spare-cell rules) on the placed database and on a copy of it with four spare faults put in, where the check must fail and name each fault, then `signoff run --early` on the placed database. The function side runs the model's unit tests, `signoff run signoff/gae.toml --only lock,design,bench,coverage,mutants`, the two proofs in `formal/` (`make formal-sn01` and `make request-proof`) and the latency check at 12 and 22 multipliers. Each side's log is printed when it ends. In a clean clone of ca46f6f with an empty HOME, CI passed in 20 min 18 s at nice 10, beside the detailed routing of `signoff_rc9`. On the machine of `signoff_rc8`, in a clean clone of 5ce4dbc with an empty HOME and alone on the machine, it passed in 31 min 6 s. In a clean clone of 4513c16 it passed in 30 min 24 s at nice 10, with ECO trial sessions beside it for 13 minutes. In a clean clone of dc74833 it passed in 36 min 10 s at nice 10 while the flow of `signoff_rc8` placed the layout and built its clock tree on 8 threads beside it; at 43a81fc it had passed in 24 min 17 s on an earlier machine beside a sign-off run and a flow through global routing, and at 799fcde in about 16 minutes on an idle machine, before the spare-fault copy was added. CI at 6377a55 had failed on the flow check, which then took the spare flops' tied clocks for unclocked registers, and commit b678cf8 allows exactly those pins.
+It runs two sides side by side, each one job at a time. The layout side runs the flow from synthesis through global placement with its checks, the floorplan check (with the spare-cell rules) on the placed database and on a copy of it with four spare faults put in, where the check must fail and name each fault, then `signoff run --early` on the placed database. The function side runs the model's unit tests, `signoff run signoff/gae.toml --only lock,design,bench,coverage,mutants`, the two proofs in `formal/` (`make formal-sn01` and `make request-proof`) and the latency check at 12 and 22 multipliers. Each side's log is printed when it ends. In a clean clone of 3fa24c8 with an empty HOME, alone on the machine, CI passed in 17 min 56 s, within its 20-minute aim. In a clean clone of ca46f6f it passed in 20 min 18 s at nice 10, beside the detailed routing of `signoff_rc9`. On the machine of `signoff_rc8`, in a clean clone of 5ce4dbc with an empty HOME and alone on the machine, it passed in 31 min 6 s. In a clean clone of 4513c16 it passed in 30 min 24 s at nice 10, with ECO trial sessions beside it for 13 minutes. In a clean clone of dc74833 it passed in 36 min 10 s at nice 10 while the flow of `signoff_rc8` placed the layout and built its clock tree on 8 threads beside it; at 43a81fc it had passed in 24 min 17 s on an earlier machine beside a sign-off run and a flow through global routing, and at 799fcde in about 16 minutes on an idle machine, before the spare-fault copy was added. CI at 6377a55 had failed on the flow check, which then took the spare flops' tied clocks for unclocked registers, and commit b678cf8 allows exactly those pins.
 
 The sign-off of a layout is
 
