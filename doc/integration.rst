@@ -325,7 +325,7 @@ The pose for the next frame can be written, and START written again, while a fra
 
 A frame cut short leaves the rest of its pairs at the source:
 
-- After CTRL.END, write CTRL.DRAIN, or write END and DRAIN in one write. The drain takes the frame's remaining pairs up to ``pair_tlast`` if the frame closed before its ``pair_tlast``, and takes none if the last pair had already closed it, so software need not know which. A START written before or after the DRAIN waits until the drain has ended.
+- After CTRL.END, write CTRL.DRAIN, or write END and DRAIN in one write. The drain takes the frame's remaining pairs up to ``pair_tlast`` if the frame closed before its ``pair_tlast``, and takes none if the last pair had already closed it, so software need not know which. A START written after the DRAIN waits until the drain has ended, and one written before it waits only if the frame closed before its ``pair_tlast``. If END may find no pair accepted while a START is pending and the source holds the frame's pairs, write END and DRAIN in one write, because that START does not wait for a later DRAIN: the next frame may start before the DRAIN is carried out, and it would then take the old frame's pairs.
 - After the length limit (STATUS.ERR_LENGTH), write CTRL.DRAIN. The next frame does not start before the drain has taken the rest of the old frame, even if its START was already pending.
 - After a core reset the engine holds nothing of the old frame. Write CTRL.DRAIN only when the source is known to still hold pairs of the old frame, or reset the source with the core, because a drain then takes the pairs up to the next ``pair_tlast``, whichever frame they belong to. The same holds after a frame that END closed before its first pair. In both cases a pending START does not wait for a drain.
 

@@ -311,7 +311,7 @@ Outcomes of colliding requests
    * - END and START in one write
      - END acts on the running frame, START sets PENDING
    * - END and DRAIN in one write
-     - END closes the running frame, and the drain takes its remaining pairs once its pipeline is empty, if it closed before its ``pair_tlast``. With no frame running the DRAIN acts alone.
+     - END closes the running frame, and the drain takes its remaining pairs once its pipeline is empty, if it closed before its ``pair_tlast`` or before its first pair. With no frame running the DRAIN acts alone.
    * - START while the last frame's remaining pairs are at the source
      - sets PENDING, and the frame starts only after a drain has taken them
    * - a shadow pose or HALF write while PENDING is set
