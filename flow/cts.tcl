@@ -365,19 +365,6 @@ set_case_analysis 0 [get_ports scan_en]
 global_connect
 
 detailed_placement
-optimize_mirroring
 check_placement -verbose
-write_db $build_dir/4_cts.odb
-
-# TIMING AFTER REPAIR
-estimate_parasitics -placement
-puts "timing after repair"
-report_tns
-report_wns
-report_worst_slack -max
-report_worst_slack -min
-report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew capacitance fanout} \
-  > $reports/4_cts_setup.rpt
-report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -corner ff > $reports/4_cts_hold.rpt
-report_clock_skew >> $reports/4_cts_skew.rpt
-report_design_area
+# Mirroring and the timing after repair follow in flow/cts_mirror.tcl, a session of its own (see there).
+write_db $build_dir/4_2_repaired.odb

@@ -37,7 +37,7 @@ export GAE_ASPECT = 1.3
 
 FLOOR_SCRIPTS = $(addprefix $(GAE_ROOT)/flow/,setup.tcl floorplan.tcl pdn.tcl scan_swap.tcl spares.tcl)
 PLACE_SCRIPTS = $(addprefix $(GAE_ROOT)/flow/,setup.tcl place.tcl scan_common.tcl scan_stitch.tcl)
-CTS_SCRIPTS = $(addprefix $(GAE_ROOT)/flow/,setup.tcl cts.tcl scan_common.tcl scan_order.tcl)
+CTS_SCRIPTS = $(addprefix $(GAE_ROOT)/flow/,setup.tcl cts.tcl cts_mirror.tcl scan_common.tcl scan_order.tcl)
 GRT_SCRIPTS = $(addprefix $(GAE_ROOT)/flow/,setup.tcl global_route.tcl)
 ROUTE_SCRIPTS = $(addprefix $(GAE_ROOT)/flow/,setup.tcl route.tcl)
 ECO_SCRIPTS = $(addprefix $(GAE_ROOT)/flow/,setup.tcl eco.tcl eco_apply.tcl eco_route.tcl eco_check.tcl)
@@ -100,7 +100,8 @@ $(GAE_BUILD_DIR)/stamps/cts.inputs: $(GAE_BUILD_DIR)/3_place.odb FORCE
 
 $(GAE_BUILD_DIR)/4_cts.odb: $(GAE_BUILD_DIR)/stamps/cts.inputs
 	@mkdir -p $(GAE_BUILD_DIR)/logs $(GAE_BUILD_DIR)/reports
-	set -o pipefail; $(RUN_OPENROAD) $(GAE_ROOT)/flow/cts.tcl 2>&1 | tee $(GAE_BUILD_DIR)/logs/4_cts.log
+	set -o pipefail; { $(RUN_OPENROAD) $(GAE_ROOT)/flow/cts.tcl && $(RUN_OPENROAD) $(GAE_ROOT)/flow/cts_mirror.tcl; } 2>&1 \
+	  | tee $(GAE_BUILD_DIR)/logs/4_cts.log
 
 cts: $(GAE_BUILD_DIR)/4_cts.odb
 
