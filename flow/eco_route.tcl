@@ -130,7 +130,16 @@ if {$violations} {
     utl::error FLW 106 "read [expr {$real + $against}] of $violations violations from $reports/eco_drc.rpt"
   }
 }
-if {$real} { utl::error FLW 89 "the routed ECO has $real violations, see $reports/eco_drc.rpt" }
+# A violation that the router could not clear in its iterations goes to the check of the layout around the change,
+# which finds it there too and asks for another round with an obstruction over it, if it names a touched net. In
+# run signoff_rc11 the first round's router ended its 64 iterations on one M3 short between a new net and a held
+# one. The last round stops instead. A violation that names no touched net passes the check and is left to
+# sign-off's check of the whole layout.
+if {$real && $round < 4} {
+  utl::warn FLW 108 "round $round: the router left $real violations, see $reports/eco_drc.rpt; the check decides"
+} elseif {$real} {
+  utl::error FLW 89 "the routed ECO has $real violations, see $reports/eco_drc.rpt"
+}
 if {$against} { utl::warn FLW 107 "$against violations against this round's obstructions only, left to the check" }
 foreach obstruction $obstructions { odb::dbObstruction_destroy $obstruction }
 
