@@ -56,7 +56,7 @@ The tree builder took the clock gate as one sink and gave it a leaf buffer of it
 
 Three leaf buffers in the tree drive a single clock gate. The other two, ahead of ``u_map_loader.g_beat_gate[2]``'s third copy and ``u_datapath.g_rotated[2]``'s second, end at 259.0 and 272.4 ps, within the spread of the rest.
 
-The clock-tree stage builds the same tree since the change of ``runs/determinism.rst``: its ``4_1_tree.odb`` in ``signoff_rc11`` is byte for byte that of ``signoff_rc9``. At that stage's estimate (``LATE_SPEF=placement`` on ``4_cts.odb`` of ``signoff_rc11``) the branch came at 305.6 ps against a median of 268.6 ps and a 99.9th percentile of 293.9 ps.
+``signoff_rc11`` built the same tree: its ``4_1_tree.odb`` is byte for byte that of ``signoff_rc9``. At that stage's estimate (``LATE_SPEF=placement`` on ``4_cts.odb`` of ``signoff_rc11``) the branch came at 305.6 ps against a median of 268.6 ps and a 99.9th percentile of 293.9 ps.
 
 Trial: the gate onto the net above
 ----------------------------------

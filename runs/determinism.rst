@@ -38,4 +38,6 @@ The clock-tree stage now writes ``4_2_repaired.odb`` after the repair and legali
 - ``4_1_tree.odb``, ``4_2_repaired.odb`` and ``4_cts.odb`` of the two runs were identical (24,588 cells mirrored, HPWL 559,114.1 um).
 - The timing after repair read +20.92 ps setup and +4.61 ps hold, against +20.92 and +6.66 ps in ``signoff_rc9``. The session of ``signoff_rc9`` had read the SDC, whose port budgets count from the clock arrivals, before the skew trim and the port-register moves; the new session reads it after them, as the global-route stage does. The 2 ps of hold were not traced further.
 
-The stages after the clock tree were not run twice, so whether they repeat is not known from these probes.
+Run ``signoff_rc11``, ``make signoff FLOW_THREADS=8`` from a clean clone of 607492b, then built ``4_1_tree.odb``, ``4_2_repaired.odb`` and ``4_cts.odb`` byte for byte as these two runs did, so three builds of the stage from the same placed database agree.
+
+The stages after the clock tree were not run twice with this flow: ``signoff_rc11`` stopped in its ECO stage (``runs/signoff_rc11.rst``), and no other build of this flow went past the clock tree. Whether they repeat is not known.

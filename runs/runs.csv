@@ -69,3 +69,10 @@ signoff_rc9,4a8d423,signoff,21.68,,10.08,,0,85623,36901,SIGNOFF PASS gae 28 pass
 signoff_rc10,4a8d423,grt,7.46,0,14.47,0,,,,one-pass rebuild of release 1.4; synthesis floorplan and placement byte for byte those of signoff_rc9
 signoff_rc10,4a8d423,route,,,,,,,,killed for memory at 19:34 in the 3rd optimization iteration (5393 violations after the 2nd) while an ECO trial routed beside it
 eco_trial_rc9,4a8d423,eco,21.7,,9.3,,,,,ECO stage on the routed database of signoff_rc9 with margins 50 and 12 ps at 4 threads: no RSZ-0074; 18 setup endpoints; 7 cells added; 34 nets; stopped in its second routing round
+cts_repeat,607492b,cts,20.92,0,4.61,,,,,make cts FLOW_THREADS=8 twice from the placed database of signoff_rc9 with the mirroring in its own session: 4_cts.odb identical
+signoff_rc11,607492b,cts,20.92,0,4.61,,,,,4_1_tree 4_2_repaired and 4_cts byte for byte those of the two cts_repeat runs
+signoff_rc11,607492b,grt,6.60,0,14.45,0,,,,1912 hold buffers at global route (1745 and 167)
+signoff_rc11,607492b,route,,,,,0,,,0 violations after 8 iterations; 32321 MB peak
+signoff_rc11,607492b,eco,20.6,,8.4,,1,,,11 slew misses; 5 buffers on long wires; 10 nets; stopped with FLW-0089 after round 1 (M3 short with a held net)
+signoff_rc11,0ffa3e6,eco,20.6,,8.4,,1,,,taken on: four rounds under 10 13 and 15 obstructions each left a fault next to the same sinks; stopped with FLW-0089 after round 4 in 81 min
+late_gate_trial,607492b,grt,6.81,0,14.93,0,,,,leaf buffers before a single late clock gate removed (1): spread at global route 73.4 against 73.8 ps; 2114 hold buffers against 1912; not taken

@@ -8,7 +8,9 @@ The picture shows the final layout of run `signoff_rc9`, release 1.4: the eight 
 
 ## Status
 
-**Release 1.4 passed sign-off on a build that was taken on after a stop. No uninterrupted `make signoff` of its commit has ended yet.** Run `signoff_rc9` was `make signoff FLOW_THREADS=8` from a clean clone of commit 7df8553. It stopped in the ECO stage (DPL-0033), and after the fix of commit 4a8d423 the same build folder was taken on from its routed database with `make gds FLOW_THREADS=8` and `make --keep-going signoff-steps FLOW_THREADS=8` at 4a8d423 (`runs/signoff_rc9.rst`). It ended in `SIGNOFF PASS gae: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, our own checks passed (clock tree, SLVT share, fanout, floorplan with the spare rules, scan shift through all nine chains, four-state), the read-back of the views ended with no error, and `make signoff-release` on its build ended in `SIGNOFF PASS gae: 29 passed` with the record compared. The figures in this README come from that run, at 4a8d423, unless a line names another run. Because `signoff_rc9` was taken on after a stop, it is not one uninterrupted `make signoff`, and the one-pass rebuild `signoff_rc10` did not end (below).
+**Release 1.4 passed sign-off on a build that was taken on after a stop. No uninterrupted `make signoff` of its commit has ended yet.** Run `signoff_rc9` was `make signoff FLOW_THREADS=8` from a clean clone of commit 7df8553. It stopped in the ECO stage (DPL-0033), and after the fix of commit 4a8d423 the same build folder was taken on from its routed database with `make gds FLOW_THREADS=8` and `make --keep-going signoff-steps FLOW_THREADS=8` at 4a8d423 (`runs/signoff_rc9.rst`). It ended in `SIGNOFF PASS gae: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, our own checks passed (clock tree, SLVT share, fanout, floorplan with the spare rules, scan shift through all nine chains, four-state), the read-back of the views ended with no error, and `make signoff-release` on its build ended in `SIGNOFF PASS gae: 29 passed` with the record compared. The figures in this README come from that run, at 4a8d423, unless a line names another run. Because `signoff_rc9` was taken on after a stop, it is not one uninterrupted `make signoff`, and the one-pass rebuilds `signoff_rc10` and `signoff_rc11` did not end (below).
+
+**The flow of the current commit has not been signed off.** Since 4a8d423 two flow changes came in. Commit 607492b mirrors the clock-tree stage's cells in a session of its own, after which that stage repeats byte for byte at 8 threads: three builds from the same placed database gave the same `4_cts.odb` (`runs/determinism.rst`). Commit 0ffa3e6 lets the ECO stage take a violation that the router leaves into a further round. Run `signoff_rc11`, `make signoff FLOW_THREADS=8` from a clean clone of 607492b, matched `signoff_rc9` byte for byte through the built tree and routed without violations, but its ECO stage stopped after the first routing round (FLW-0089), and again after the fourth round when the build was taken on at 0ffa3e6 (`runs/signoff_rc11.rst`). It has no sign-off verdict, and release 1.4 stays the layout of `signoff_rc9`.
 
 Release 1.4 mends the frame control and the core reset, and ID reads revision 0x03 (interface note, Clocks and resets, Frames and Drain). A frame that closes before its `pair_tlast`, by END or by the length limit, holds back a pending START until a drain has taken its remaining pairs, and a drain takes pairs only while the source may still hold pairs of an earlier frame. The stream outputs take the core reset one `clk` edge before the logic behind them, so no pair or map beat is accepted at the edge at which that logic is reset. The layout was built anew on the frozen outline with the spare-cell islands of 1.3.
 
@@ -30,9 +32,9 @@ The targets of release 1.4 against 1.3:
 
 Open and known weaknesses:
 
-- `signoff_rc9` is not one uninterrupted `make signoff`, and the one-pass rebuild of 4a8d423 (`signoff_rc10`) was stopped out of memory in detailed routing. The flow time of `signoff_rc9` adds up the stages that built the final database, and it is the first measurement of the frozen outline on this machine, where it is within the 2-hour target. `signoff_rc8` took 3 h 13 min on an earlier machine, and we did not measure the machines' speed.
-- the final layout has 3,904 hold buffers, 354 more than 1.3 and over the 3,700 that 1.3 aimed at (146 more at the ports and 290 more among the other paths, 114 fewer on the SRAMs' inputs). We have not traced the cause.
-- the own check's clock skew at SS is 70.4 ps, over 1.3's target of 70 ps by 0.4 ps and within the check's limit of 80 ps. Sign-off's own figure is 62.5 ps.
+- `signoff_rc9` is not one uninterrupted `make signoff`. The one-pass rebuild of 4a8d423 (`signoff_rc10`) was stopped out of memory in detailed routing, and the build of the later flow (`signoff_rc11`) stopped in the ECO stage. The flow time of `signoff_rc9` adds up the stages that built the final database, and it is the first measurement of the frozen outline on this machine, where it is within the 2-hour target. `signoff_rc8` took 3 h 13 min on an earlier machine, and we did not measure the machines' speed.
+- the final layout has 3,904 hold buffers, 354 more than 1.3 and over the 3,700 that 1.3 aimed at (146 more at the ports and 290 more among the other paths, 114 fewer on the SRAMs' inputs). Half of them go in at global route, where the repair brings every hold endpoint up to its 15 ps margin: 1,762 endpoints were under it in `signoff_rc9`, which took 1,949 buffers there. From the same clock tree, `signoff_rc11` took 1,912 there and the trial of `runs/clock_tree_14.rst` 2,114, so the count moves by about 200 with small changes to the layout. The counts of 1.3 at that stage were not kept, so we have not traced what made 1.4's count higher.
+- the own check's clock skew at SS is 70.4 ps, over 1.3's target of 70 ps by 0.4 ps and within the check's limit of 80 ps. Sign-off's own figure is 62.5 ps. The nine latest clock pins, 10 ps after any other, are the registers behind the clock gate of `u_datapath.g_b[5].u_br`, to which the tree builder gave a leaf buffer of its own, a whole stage that the other gated branches do not have (`runs/clock_tree_14.rst`, from `scripts/clock_late_branches.tcl`). Without them the skew would have been about 60 ps. A trial that hung such gates on the net above removed them, but at global route the pair-input gate copies came 7 to 11 ps later and the spread stayed within 0.4 ps, so it is not in the flow.
 - the ECO stage found no place clear of M2 wires for the flop that it resized, and kept it where legalization had put it (FLW-0096). The touched nets then needed a second routing round. Sign-off's routing, DRC and LVS passed on the result.
 - a larger timing ECO (122 nets, with moved flops and their clock nets) took 40 minutes in the trial, over the 30-minute target: a routing round spent all 64 iterations on violations against its own obstructions. A round's iteration limit and the obstructions' size are the places to look.
 - the ECO stage's setup repair stopped on the 1.3 layout. Run again on the routed database of `signoff_rc8` with a 50 ps setup margin, as a trial, the repair stopped with RSZ-0074: the global route of net `_001459_` reached 2 of its 4 pins. Neither a repair without an incremental global route (it crashed in the router's callback) nor a fresh global route of every net (the same error) mended it (`runs/eco_stage.rst`). On the routed database of `signoff_rc9` the same trial did not stop: the setup repair resized 8 cells and ended short of its margin. That trial was stopped in its second routing round, so its time and end state were not measured.
@@ -41,11 +43,11 @@ Open and known weaknesses:
 - the router does not check corner spacing against the wires that the ECO stage holds, so the stage checks the layout around the change after each round and repairs what it finds there. Only sign-off's check of the whole layout covers the rest.
 - a second mutant draw (`--seed 2`), run as a probe on the 1.2 RTL, leaves two mutants of 1.1 logic alive. One is the Sn01 copies' clock gate held open again, which `make formal-sn01` proves harmless for the copies that the schedule reads (the read slots themselves taken from the schedule tables by hand). The other, the bit 19 term of the sticky bit of alignment lane 1 stuck at 1, is argued unobservable from a bound on the determinant, not proved (testbench note, Mutants).
 - the SRAMs' inputs keep 468 hold buffers, because their 50 ps hold time exceeds what a clock one tree level early can take off within the skew budget.
-- the latest clock pin at SS is `u_datapath.g_b[5].u_br.q[12]`, at 291.3 ps against the earliest at 220.9 ps. In 1.3 the latest were map-store registers in the gap between the SRAM stacks, which both trees feed from buffers 40 to 50 um away. We have not traced the 1.4 tree's latest branch.
+- the ECO stage did not converge on the layout of `signoff_rc11`. Its repair put five buffers on long wires for 11 slew misses, and each of four routing rounds, around 84,691 held nets and under more obstructions each time, left a new fault next to the same crowded sinks; the stage took 81 minutes before it stopped. Routing the held nets that a fault names along with the touched ones, or sizing drivers up instead of buffering the long wires, was not tried.
 - the GDS fault that `flow/stream_def.py` removes was seen on a layout without patches. On the release layouts the copy drops nothing.
 - the SRAMs have typical-only timing models and empty layouts, so their paths are estimates and the SoC stream-out must supply their cells, and the macro was checked in R0 only.
 
-Run `signoff_rc10`, `make signoff FLOW_THREADS=8` from a clean clone of 4a8d423, was to repeat `signoff_rc9` in one pass. The kernel killed its detailed router for memory at 19:34, because an ECO trial on the routed database of `signoff_rc9` routed in a 17 GB session beside it (`runs/signoff_rc10.rst`). It was not started again, so no uninterrupted `make signoff` of 4a8d423 has ended. Its synthesized netlist and its floorplan and placement databases were byte for byte those of `signoff_rc9`, but its global route ended at +7.5 ps of setup against +6.7 ps, so at a fixed thread count the flow does not repeat exactly from the clock tree on.
+Run `signoff_rc10`, `make signoff FLOW_THREADS=8` from a clean clone of 4a8d423, was to repeat `signoff_rc9` in one pass. The kernel killed its detailed router for memory at 19:34, because an ECO trial on the routed database of `signoff_rc9` routed in a 17 GB session beside it (`runs/signoff_rc10.rst`). It was not started again, so no uninterrupted `make signoff` of 4a8d423 has ended. Its synthesized netlist and its floorplan and placement databases were byte for byte those of `signoff_rc9`, but its global route ended at +7.5 ps of setup against +6.7 ps. A third start of the same inputs, stopped once its cause was found, matched `signoff_rc9` up to the mirroring at the end of the clock-tree stage, which commit 607492b moves into a session of its own (`runs/determinism.rst`). Whether the stages after the clock tree repeat was not shown, because no two builds of the same flow have reached the end of them.
 
 The first build of 1.3, run `signoff_rc7` at 6377a55 (`runs/signoff_rc7.rst`), ended in `SIGNOFF FAIL gae: 27 passed; failed: goals` on the die area alone, 37,138 um² against the specification's 36,900 to 36,902 um², because the floorplan stage then derived the core from the netlist's area and the 1.2 netlist is 0.5% larger than the frozen 1.1 one. Commit 0a838d7 sets the frozen core of 213.408 x 164.160 um directly, and `signoff_rc8` was built on it. The release 1.2 layout's cell without a load (`_131643_`) is not in 1.3, which was placed anew.
 
@@ -55,7 +57,7 @@ Release 1.2 is the layout of `signoff_rc6` (`make signoff FLOW_THREADS=8` from a
 
 | release | layout | rebuilt by | verdict |
 |---|---|---|---|
-| 1.4 | frame and drain rules and the core reset edge mended, ID revision 0x03, new layout on the 1.3 outline and islands | `make signoff FLOW_THREADS=8`, then `make signoff-release`, at 4a8d423 | SIGNOFF PASS (`signoff_rc9`, taken on from its routed database after the ECO stage's fix); the one-pass rebuild `signoff_rc10` was stopped out of memory |
+| 1.4 | frame and drain rules and the core reset edge mended, ID revision 0x03, new layout on the 1.3 outline and islands | `make signoff FLOW_THREADS=8`, then `make signoff-release`, at 4a8d423 | SIGNOFF PASS (`signoff_rc9`, taken on from its routed database after the ECO stage's fix); the one-pass rebuild `signoff_rc10` was stopped out of memory, and `signoff_rc11`, the same RTL with the flow of 607492b and 0ffa3e6, stopped in the ECO stage |
 | 1.3 | spare-cell islands and the in-place timing ECO stage, on the 1.2 RTL | `make signoff FLOW_THREADS=8`, then `make signoff-release`, at dc74833 | SIGNOFF PASS (`signoff_rc8`); `signoff_rc7` at 6377a55 had failed on the die area alone |
 | 1.2 | functional ECO of 1.1: PSLVERR for unmapped and read-only writes, ID revision 0x02 | `make signoff FLOW_THREADS=8`, then `make signoff-release`, at 2fe9273 | SIGNOFF PASS (`signoff_rc6`, `signoff_rc6b`) |
 | 1.1 | the 1.0 RTL with a new clock tree, scan order and timing models | `make signoff FLOW_THREADS=8` at 383d717 | SIGNOFF PASS (`signoff_rc4`) |
