@@ -42,7 +42,7 @@ These weaknesses stay with 1.4, besides those of 1.3 below that still apply:
 - the build was taken on after the ECO stage stopped, so ``signoff_rc9`` is not one uninterrupted ``make signoff``, and its flow time adds up its stages. The one-pass rebuild ``signoff_rc10`` was stopped out of memory, and ``signoff_rc11``, which used a later flow, stopped in the ECO stage. A third start of the same inputs matched ``signoff_rc9`` up to the mirroring at the end of the clock-tree stage, which the flow of 607492b runs in a session of its own, and that stage now repeats (``runs/determinism.rst``); whether the later stages repeat is not known;
 - 3,904 hold buffers, over the 3,700 that 1.3 aimed at. Half of them go in at global route, where their count moved by about 200 between builds from the same clock tree; what made it higher than in 1.3 is not traced;
 - 70.4 ps of clock skew in our own check, over 1.3's 70 ps. The nine latest pins sit behind a clock gate that the tree builder gave a leaf buffer of its own (``runs/clock_tree_14.rst``); a trial against it gained nothing at global route;
-- on the layout of ``signoff_rc11`` the ECO stage did not converge: four routing rounds around the held wires each left a new fault next to the same crowded sinks, in 81 minutes;
+- on the layout of ``signoff_rc11`` the ECO stage did not converge: four routing rounds around the held wires each left a new fault next to the same crowded sinks, in 81 minutes, and a trial that also routed the held nets named in a fault did not converge in three rounds. The stage's check also misses a fault that names only a touched net with brackets in its name;
 - the flop that the ECO stage resized stands under M2 wires of untouched nets, where the stage found no clear place.
 
 Release 1.3

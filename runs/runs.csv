@@ -76,3 +76,4 @@ signoff_rc11,607492b,route,,,,,0,,,0 violations after 8 iterations; 32321 MB pea
 signoff_rc11,607492b,eco,20.6,,8.4,,1,,,11 slew misses; 5 buffers on long wires; 10 nets; stopped with FLW-0089 after round 1 (M3 short with a held net)
 signoff_rc11,0ffa3e6,eco,20.6,,8.4,,1,,,taken on: four rounds under 10 13 and 15 obstructions each left a fault next to the same sinks; stopped with FLW-0089 after round 4 in 81 min
 late_gate_trial,607492b,grt,6.81,0,14.93,0,,,,leaf buffers before a single late clock gate removed (1): spread at global route 73.4 against 73.8 ps; 2114 hold buffers against 1912; not taken
+eco_release_trial,0ffa3e6,eco,20.6,,8.4,,,,,ECO rounds that also route the held nets named in a fault (from their global routes) on signoff_rc11's routed database: round 2 router 0 violations but 6 check faults; round 3 11 check faults; not converged; not taken

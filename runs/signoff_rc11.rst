@@ -84,9 +84,34 @@ The routed and extracted layout read +20.6 ps setup and +8.4 ps hold, with 11 sl
 
 Each round routed the touched nets again around 84,691 held nets and left a new fault near the same sinks: the held wires cannot move, and an obstruction over one fault only moves the new wire onto the next tight spot. In ``signoff_rc9`` the same stage added one buffer and resized one flop, and two rounds cleared the 7 touched nets.
 
+Trial: releasing the held nets that a fault names
+--------------------------------------------------
+
+A scratch clone of 0ffa3e6 changed the ECO stage so that, from the second round, a held net that a fault of the round before names beside a touched net is released: its wire is removed, its guides are copied from ``5_route.odb``, it is routed with the touched nets, and the check counts it as touched. ``make eco FLOW_THREADS=8`` ran on a copy of this run's ``5_route.odb``, and rounds 2 and 3 were run by hand after a fault in the trial's own name handling stopped its first round 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - router
+     - check around the change
+   * - 1
+     - the same repair and the same M3 short as above
+     - 10 of 458 faults name a touched net
+   * - 2, 7 held nets released, 3 obstructions
+     - 0 violations after 7 iterations
+     - 6 of 560 faults name a touched or released net, all corner spacing against further held neighbours
+   * - 3, 12 held nets released, 13 obstructions
+     - 2 violations against obstructions only
+     - 11 of 575 faults name a touched or released net
+
+Releasing the held nets cleared the shorts that the obstructions could not, but each released net brought neighbours of its own into the corner-spacing check, and in round 3 the obstructions over the faults of round 1, which the trial kept, lay on nets that were now routed again. It did not converge in three rounds and is not in the flow. The trial ran beside CI.
+
+The check's reading of fault reports has a fault of its own: the reports give net names with escaped brackets, which the check and the obstruction step read as Tcl lists, so a name like ``u_datapath.g_multiplier\[3\].u_multiplier.select_b\[14\]`` loses its escapes and no longer matches the touched net's name. A fault that names only such a touched net is therefore not counted, and only sign-off's check of the whole layout would see it. Found while writing the trial, not mended.
+
 Not run and open
 ----------------
 
 - No sign-off run, own check, view or release run was made on this build, because the stage wrote no final database.
 - The stages after the clock tree ran once, so this run does not show whether they repeat.
-- Two remedies were not tried, for want of time: routing the held nets that a fault names along with the touched nets, from their global routes, and repairing the slew misses by sizing their drivers up rather than by buffers on the long wires.
+- Repairing the slew misses by sizing their drivers up rather than by buffers on the long wires was not tried. Releasing the held nets was tried and did not converge (above).

@@ -43,7 +43,8 @@ Open and known weaknesses:
 - the router does not check corner spacing against the wires that the ECO stage holds, so the stage checks the layout around the change after each round and repairs what it finds there. Only sign-off's check of the whole layout covers the rest.
 - a second mutant draw (`--seed 2`), run as a probe on the 1.2 RTL, leaves two mutants of 1.1 logic alive. One is the Sn01 copies' clock gate held open again, which `make formal-sn01` proves harmless for the copies that the schedule reads (the read slots themselves taken from the schedule tables by hand). The other, the bit 19 term of the sticky bit of alignment lane 1 stuck at 1, is argued unobservable from a bound on the determinant, not proved (testbench note, Mutants).
 - the SRAMs' inputs keep 468 hold buffers, because their 50 ps hold time exceeds what a clock one tree level early can take off within the skew budget.
-- the ECO stage did not converge on the layout of `signoff_rc11`. Its repair put five buffers on long wires for 11 slew misses, and each of four routing rounds, around 84,691 held nets and under more obstructions each time, left a new fault next to the same crowded sinks; the stage took 81 minutes before it stopped. Routing the held nets that a fault names along with the touched ones, or sizing drivers up instead of buffering the long wires, was not tried.
+- the ECO stage did not converge on the layout of `signoff_rc11`. Its repair put five buffers on long wires for 11 slew misses, and each of four routing rounds, around 84,691 held nets and under more obstructions each time, left a new fault next to the same crowded sinks; the stage took 81 minutes before it stopped. A trial that routed the held nets named in a fault along with the touched ones cleared the shorts, but each round found corner-spacing faults against further neighbours (6, then 11), so it did not converge in three rounds and is not in the flow (`runs/signoff_rc11.rst`). Sizing drivers up instead of buffering the long wires was not tried.
+- the ECO stage's check and its obstruction step read the net names of a fault report as Tcl lists, which drops the escapes of bracketed names, so a fault that names only a touched net with brackets in its name (such as `u_datapath.g_multiplier[3].u_multiplier.select_b[14]` in `signoff_rc11`) is not counted. Only sign-off's check of the whole layout would see it. Not mended.
 - the GDS fault that `flow/stream_def.py` removes was seen on a layout without patches. On the release layouts the copy drops nothing.
 - the SRAMs have typical-only timing models and empty layouts, so their paths are estimates and the SoC stream-out must supply their cells, and the macro was checked in R0 only.
 
@@ -89,7 +90,7 @@ The test command, which CI runs, is
 
     make ci
 
-It runs two sides side by side, each one job at a time. The layout side runs the flow from synthesis through global placement with its checks, the floorplan check (with the spare-cell rules) on the placed database and on a copy of it with four spare faults put in, where the check must fail and name each fault, then `signoff run --early` on the placed database. The function side runs the model's unit tests, `signoff run signoff/gae.toml --only lock,design,bench,coverage,mutants`, the two proofs in `formal/` (`make formal-sn01` and `make request-proof`) and the latency check at 12 and 22 multipliers. Each side's log is printed when it ends. In a clean clone of 3fa24c8 with an empty HOME, alone on the machine, CI passed in 17 min 56 s, within its 20-minute aim. In a clean clone of ca46f6f it passed in 20 min 18 s at nice 10, beside the detailed routing of `signoff_rc9`. On the machine of `signoff_rc8`, in a clean clone of 5ce4dbc with an empty HOME and alone on the machine, it passed in 31 min 6 s. In a clean clone of 4513c16 it passed in 30 min 24 s at nice 10, with ECO trial sessions beside it for 13 minutes. In a clean clone of dc74833 it passed in 36 min 10 s at nice 10 while the flow of `signoff_rc8` placed the layout and built its clock tree on 8 threads beside it; at 43a81fc it had passed in 24 min 17 s on an earlier machine beside a sign-off run and a flow through global routing, and at 799fcde in about 16 minutes on an idle machine, before the spare-fault copy was added. CI at 6377a55 had failed on the flow check, which then took the spare flops' tied clocks for unclocked registers, and commit b678cf8 allows exactly those pins.
+It runs two sides side by side, each one job at a time. The layout side runs the flow from synthesis through global placement with its checks, the floorplan check (with the spare-cell rules) on the placed database and on a copy of it with four spare faults put in, where the check must fail and name each fault, then `signoff run --early` on the placed database. The function side runs the model's unit tests, `signoff run signoff/gae.toml --only lock,design,bench,coverage,mutants`, the two proofs in `formal/` (`make formal-sn01` and `make request-proof`) and the latency check at 12 and 22 multipliers. Each side's log is printed when it ends. In a clean clone of 0ffa3e6 with an empty HOME it passed in 25 min 56 s, with an ECO trial on 8 threads beside it for all but its first 3 minutes. In a clean clone of 3fa24c8 with an empty HOME, alone on the machine, CI passed in 17 min 56 s, within its 20-minute aim. In a clean clone of ca46f6f it passed in 20 min 18 s at nice 10, beside the detailed routing of `signoff_rc9`. On the machine of `signoff_rc8`, in a clean clone of 5ce4dbc with an empty HOME and alone on the machine, it passed in 31 min 6 s. In a clean clone of 4513c16 it passed in 30 min 24 s at nice 10, with ECO trial sessions beside it for 13 minutes. In a clean clone of dc74833 it passed in 36 min 10 s at nice 10 while the flow of `signoff_rc8` placed the layout and built its clock tree on 8 threads beside it; at 43a81fc it had passed in 24 min 17 s on an earlier machine beside a sign-off run and a flow through global routing, and at 799fcde in about 16 minutes on an idle machine, before the spare-fault copy was added. CI at 6377a55 had failed on the flow check, which then took the spare flops' tied clocks for unclocked registers, and commit b678cf8 allows exactly those pins.
 
 The sign-off of a layout is
 
