@@ -71,7 +71,7 @@
    "+test=reset_core,reset_edge",
    "+test=reset_apb",
    "+test=reset_both",
-   "+test=reset_random +seed=1"
+   "+test=reset_random +seed=1 +verilator+rand+reset+2 +verilator+seed+1"
   ]
  },
  "spec": "doc/specification.rst",

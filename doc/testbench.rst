@@ -64,8 +64,8 @@ Runs
    * - ``test=reset_both``
      - Both resets together in a frame, and both asserted at every ``clk`` cycle of a read and of a write. A refused access in the first cycle after both resets.
      - 169,300
-   * - ``test=reset_random +seed=1``
-     - Six rounds from a random state: a random frame with random gaps, map traffic and register traffic, cut at a random time by a core, APB or combined reset of the minimum length or up to 300 ns longer. A final frame checks the engine.
+   * - ``test=reset_random +seed=1 +verilator+rand+reset+2 +verilator+seed+1``
+     - Six rounds from a random state: a random frame with random gaps, map traffic and register traffic, cut at a random time by a core, APB or combined reset of the minimum length or up to 300 ns longer. A final frame checks the engine. Every variable of the RTL and bench starts from a random value, which is how Verilator stands in for an unknown, so no result may depend on a register before its reset or first load, nor on a signal that nothing drives.
      - 29,900
 
 The register traffic that a reset may cut, in the reset runs, sends every fourth access to an unmapped word, starting with the first. The cycle counts are those of ``make bench`` on the RTL and bench of commit ca46f6f. The sign-off command timed the twelve entries on that RTL at 23.8 s (``rtl_simulation_s``, with ``--only lock,design,bench,coverage,mutants``).
@@ -179,3 +179,11 @@ A second draw (``signoff run signoff/gae_eco.toml --only mutants --seed 2``) was
 
 - the reset term of the clock gate of operand chain 19 stuck at 1 (``gae_value_chain``, ``enable | rst``). Operand 19 is Sn01, so this is the first survivor of the main draw again, reached through another term, and the proof of ``make formal-sn01`` covers it.
 - the bit 19 term of the sticky bit of alignment lane 1 stuck at 1 (``gae_align_lane``, ``sticky_next | mantissa[i]``), so the sticky bit is set whenever that lane shifts right by 21 bits or more. For the narrow terms of lane 1, bit 19 is a sign bit: when it is 0 the guard bit is 0 too and nothing rounds, and when the value is negative the true sticky bit already holds a set bit 18. The wide terms (H11 and g0) shift right by at most 20, because every pair that passes the positive-definite test has a determinant below 2^34 - 2^16, so the exponent of D is at most 17 and E = eS - eD is at least -20. This was argued, with parts of the determinant bound checked by z3 outside the repository, and is not proved.
+
+Removing the assignment of the Mn saturation flags (``mn_saturated`` in ``gae_datapath``) leaves them undriven. The other runs start every variable at 0, so they read the flags as 0, and the mutant passed all of them. The ``reset_random`` run starts every variable from a random value, so the flags start unknown there, and it catches the mutant (``BENCH FAIL 111 errors in 31898 checks``) while it passes on the RTL. Started from random values, the ``corner`` run fails on the mutant too, on its 421 PD pairs that have no other saturation. A netlist cannot show this fault, because synthesis ties undriven nets to 0, and 0 is what the flags give for every pair that reads them:
+
+- The flags reach only the SAT bit of a residual, and only for a pair that is PD and not drained. The sums do not use them.
+- A PD pair has det > 0, so dm lies in 2^16 to 2^17 − 1. The reference model's unit tests run every such dm and show that y1 stays below 2^16, which keeps Mn inside its 18-bit range at any Cn, as the Inverse section of the specification states.
+- Each rounding also sees the other products of its multiplier and flags some of them, but the status takes a flag only in the slot of its own pair's Mn.
+
+With any one of the six flags stuck at 1 instead, the ``corner`` run fails on the same 421 pairs, so the path from the flags to SAT is covered. The flags and their detectors are redundant in the netlist for the same reason.

@@ -54,6 +54,13 @@ def seed(index):
 SEEDS = tuple(seed(index) for index in range(128))
 
 
+def reciprocal(dm):
+    y0 = SEEDS[(dm >> 9) & 0x7F]
+    e = dm * y0
+    w = rne((1 << 33) - e, 16)
+    return y0, e, w, rne(y0 * w, 16)
+
+
 class Saturation:
     def __init__(self):
         self.names = []
@@ -248,10 +255,7 @@ def pair(pose, scan, record, tag=0):
         dm = 1 << 16
         e_d = b - 16
     index = (dm >> 9) & 0x7F
-    y0 = SEEDS[index]
-    e = dm * y0
-    w = rne((1 << 33) - e, 16)
-    y1 = rne(y0 * w, 16)
+    y0, e, w, y1 = reciprocal(dm)
     mn = [saturate(rne(cn[n] * y1, 16), 18, f"Mn{i}{j}") for n, (i, j) in enumerate(SYMMETRIC)]
     exponent = e_s - e_d
     m = full(mn)

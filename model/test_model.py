@@ -99,6 +99,12 @@ class Words(unittest.TestCase):
 
 
 class Inverse(unittest.TestCase):
+    def test_mn_never_saturates(self):
+        # Every dm that a PD pair can give. y1 is positive, so Mn is largest at the limits of Cn.
+        y1 = [model.reciprocal(dm)[3] for dm in range(1 << 16, 1 << 17)]
+        self.assertEqual((min(y1), max(y1)), (32768, 65535))
+        self.assertEqual([model.rne(cn * max(y1), 16) for cn in (-(1 << 17), (1 << 17) - 1)], [-131070, 131069])
+
     def test_inverse_against_float(self):
         for result in random_pairs(11, 500):
             s, m, _ = real(result.values)
