@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 SIGNOFF_CONFIG = signoff/gae.toml
 
-.PHONY: all ci formal-sn01 request-proof cases model-test latency signoff-bench signoff-early signoff signoff-steps signoff-run signoff-release
+.PHONY: all ci eco-faults-test formal-sn01 request-proof cases model-test latency signoff-bench signoff-early signoff signoff-steps signoff-run signoff-release
 
 all: place
 
@@ -31,6 +31,11 @@ formal-sn01:
 request-proof:
 	formal/request_hold.sh rtl build/formal/request_hold
 
+# FAULT REPORTS OF THE ECO ROUNDS
+# The reading that the ECO stage's rounds and check share, on a report whose fault names a bracketed touched net
+eco-faults-test:
+	tclsh scripts/eco_faults_test.tcl
+
 # CONSTRAINTS AND TAPS ON THE PLACED DATABASE
 signoff-early: $(GAE_BUILD_DIR)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(GAE_BUILD_DIR)/3_place.odb --out build/signoff/early
@@ -58,12 +63,12 @@ signoff-release:
 
 # CI
 # Two sides run side by side, each one job at a time: the layout side (the flow through global placement with its
-# own checks, then the early sign-off run) and the function side (the model, the function checks, the two proofs
-# and the latency check). The layout side is the longer. Each writes its own log, which is printed when it ends, and
-# CI fails when either side fails.
+# own checks, then the early sign-off run) and the function side (the model, the reading of the ECO stage's fault
+# reports, the function checks, the two proofs and the latency check). The layout side is the longer. Each writes
+# its own log, which is printed when it ends, and CI fails when either side fails.
 .PHONY: ci-layout ci-function
 ci-layout: ci-flow signoff-early
-ci-function: model-test signoff-bench formal-sn01 request-proof latency
+ci-function: model-test eco-faults-test signoff-bench formal-sn01 request-proof latency
 
 ci:
 	@mkdir -p build/logs; echo "ci: the layout side writes build/logs/ci_layout.log, the function side build/logs/ci_function.log"; \

@@ -78,6 +78,66 @@ foreach bterm [$block getBTerms] {
 
 global_route -start_incremental
 unset_case_analysis [get_ports {scan_en scan_mode}]
+
+# SLEW MISSES BY DRIVER SIZE
+# A resized driver keeps its net's wire and extracted parasitics, while a buffer on a long wire makes new nets to
+# the same sinks, and in run signoff_rc11 such nets to crowded sinks did not route around the held wires. So each
+# net with a slew miss first tries the larger drivers of its cell's family in order of area, and keeps the first
+# that takes every pin of the net under its limit less 10% without adding a miss elsewhere. repair_design then
+# buffers only what sizing leaves.
+if {$slew} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set slew_report [sta::redirect_string_end]
+  set slew_nets {}
+  set violators 0
+  foreach line [split $slew_report \n] {
+    if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+) \(VIOLATED\)$} $line -> name limit]} continue
+    incr violators
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {$pin eq ""} continue
+    dict lappend slew_nets [get_full_name [get_nets -of_objects $pin]] [list $pin $limit]
+  }
+  if {$violators != [sta::max_slew_violation_count]} {
+    utl::error FLW 132 "read $violators of [sta::max_slew_violation_count] slew violations"
+  }
+  set sized 0
+  dict for {net_name pins} $slew_nets {
+    set drivers [sta::net_driver_pins [get_nets [string map {[ \\[ ] \\]} $net_name]]]
+    if {[llength $drivers] != 1 || [$drivers is_top_level_port]} continue
+    set inst [get_cells -of_objects $drivers]
+    set master [get_property $inst ref_name]
+    if {![regexp {^(.+)x(\d+)f?_ASAP7_75t_(L|SL)$} $master -> family drive vt]} continue
+    set area [get_property [lindex [get_lib_cells */$master] 0] area]
+    set candidates {}
+    foreach cell [get_lib_cells */${family}x*_ASAP7_75t_$vt] {
+      set cell_name [get_name $cell]
+      if {![regexp "^[string map {. \\.} $family]x\\d+f?_ASAP7_75t_$vt\$" $cell_name]} continue
+      set usable 1
+      foreach pattern $::env(GAE_DONT_USE) {
+        if {[string match $pattern $cell_name]} { set usable 0 }
+      }
+      if {$usable && [get_property $cell area] > $area} { lappend candidates [list [get_property $cell area] $cell_name] }
+    }
+    set before [sta::max_slew_violation_count]
+    set chosen ""
+    foreach candidate [lsort -real -index 0 [lsort -index 1 $candidates]] {
+      replace_cell $inst [lindex [get_lib_cells */[lindex $candidate 1]] 0]
+      set clear [expr {[sta::max_slew_violation_count] <= $before - [llength $pins]}]
+      foreach entry $pins {
+        if {[get_property [lindex $entry 0] slew_max] > 0.9 * [lindex $entry 1]} { set clear 0 }
+      }
+      if {$clear} { set chosen [lindex $candidate 1]; break }
+    }
+    if {$chosen eq ""} {
+      replace_cell $inst [lindex [get_lib_cells */$master] 0]
+      continue
+    }
+    utl::info FLW 133 "[get_full_name $inst]: $master to $chosen for the slew on $net_name"
+    incr sized
+  }
+  utl::info FLW 134 "$sized drivers resized for slew, [sta::max_slew_violation_count] slew violations left"
+}
 if {$slew || $cap} { repair_design -slew_margin 10 -cap_margin 10 }
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 if {[sta::worst_slack -max] < $setup_margin} {

@@ -1,6 +1,7 @@
 set corners {ss ff}
 set ::clock_tree_built 1
 source $::env(GAE_ROOT)/flow/setup.tcl
+source $::env(GAE_ROOT)/flow/eco_faults.tcl
 set eco_dir $::env(GAE_ECO_DIR)
 set round $::env(ECO_ROUND)
 read_db $eco_dir/eco_routed.odb
@@ -12,11 +13,16 @@ set reports $eco_dir/reports
 
 # DRC AROUND THE CHANGE
 # The router's own check over the touched nets and a margin, as sign-off checks the whole layout. A fault after one
-# of the first three rounds asks for a repair round (exit status 3).
+# of the rounds in place asks for another round or, after the last, for the full route (exit status 3). After the
+# full route the router's own count over the whole layout stands, so the boxes are not checked.
 set touched {}
+set touched_plain {}
 set handle [open $reports/eco_changes.txt]
 foreach line [split [read $handle] \n] {
-  if {[regexp {^net (\S+)$} $line -> name]} { dict set touched $name 1 }
+  if {[regexp {^net (\S+)$} $line -> name]} {
+    dict set touched $name 1
+    dict set touched_plain [eco_plain_name $name] 1
+  }
 }
 close $handle
 # Each touched net's pins and wire shapes mark tiles of 20 um, and each run of up to three marked tiles along a
@@ -78,36 +84,30 @@ set all 0
 set faults 0
 set text ""
 set index 0
-foreach box $boxes {
+foreach box [expr {$round eq "full" ? {} : $boxes}] {
   set file $reports/eco_check_${round}_box_$index.rpt
   drt::check_drc -box $box -output_file $file -marker_name eco_check_$index
   set handle [open $file]
   set box_text [read $handle]
   close $handle
   append text $box_text
-  set count 0
-  foreach {-> names} [regexp -all -inline {srcs: ([^\n]*)} $box_text] {
-    incr count
-    foreach source $names {
-      if {[regexp {^net:(.+)$} $source -> name] && [dict exists $touched $name]} { incr faults; break }
-    }
+  set box_faults [eco_faults $box_text]
+  set count [llength $box_faults]
+  set markers [[$block findMarkerCategory eco_check_$index] getMarkerCount]
+  if {$count != $markers || $count != [regexp -all {srcs:} $box_text]} {
+    utl::error FLW 103 "read $count of $markers faults from $file"
   }
-  if {$count != [[$block findMarkerCategory eco_check_$index] getMarkerCount]} {
-    utl::error FLW 103 "read $count of [[$block findMarkerCategory eco_check_$index] getMarkerCount] faults from $file"
-  }
+  incr faults [llength [eco_touched_faults $box_faults $touched_plain]]
   incr all $count
   incr index
 }
-set handle [open $reports/eco_check_$round.rpt w]
-puts -nonewline $handle $text
-close $handle
-utl::info FLW 101 "round $round: $faults of $all faults in [llength $boxes] boxes around the change name a touched net"
-if {$faults} {
-  if {$round < 4} { exit 3 }
-  utl::error FLW 102 "$faults faults remain after the repair round, see $reports/eco_check_$round.rpt"
+if {$round ne "full"} {
+  set handle [open $reports/eco_check_$round.rpt w]
+  puts -nonewline $handle $text
+  close $handle
+  utl::info FLW 101 "round $round: $faults of $all faults in [llength $boxes] boxes around the change name a touched net"
+  if {$faults} { exit 3 }
 }
-
-check_antennas -report_file $reports/eco_antennas.rpt
 
 check_antennas -report_file $reports/eco_antennas.rpt
 

@@ -1,6 +1,7 @@
 set corners {ss ff}
 set ::clock_tree_built 1
 source $::env(GAE_ROOT)/flow/setup.tcl
+source $::env(GAE_ROOT)/flow/eco_faults.tcl
 set eco_dir $::env(GAE_ECO_DIR)
 set round $::env(ECO_ROUND)
 read_db [expr {$round == 1 ? "$eco_dir/eco_placed.odb" : "$eco_dir/eco_routed.odb"}]
@@ -14,8 +15,12 @@ set_routing_layers -signal $signal_layers -clock $::env(GAE_MIN_CLOCK_LAYER)-$::
 
 # The touched nets are the ones that the placement session left with guides.
 set touched {}
+set touched_plain {}
 foreach net [$block getNets] {
-  if {[llength [$net getGuides]]} { dict set touched [$net getName] 1 }
+  if {[llength [$net getGuides]]} {
+    dict set touched [$net getName] 1
+    dict set touched_plain [eco_plain_name [$net getName]] 1
+  }
 }
 if {[dict size $touched] == 0} { utl::error FLW 98 "the placed database holds no guides" }
 
@@ -33,12 +38,8 @@ for {set earlier 1} {$earlier < $round} {incr earlier} {
   set handle [open $reports/eco_check_$earlier.rpt]
   set text [read $handle]
   close $handle
-  foreach {-> names x1 y1 x2 y2 layer} [regexp -all -inline {srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $text] {
-    set faulty 0
-    foreach source $names {
-      if {[regexp {^net:(.+)$} $source -> name] && [dict exists $touched $name]} { set faulty 1 }
-    }
-    if {!$faulty} continue
+  foreach fault [eco_touched_faults [eco_faults $text] $touched_plain] {
+    lassign $fault -> x1 y1 x2 y2 layer
     lappend obstructions [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
       [expr {round(($x1 - $margin) * $units)}] [expr {round(($y1 - $margin) * $units)}] \
       [expr {round(($x2 + $margin) * $units)}] [expr {round(($y2 + $margin) * $units)}]]
@@ -91,18 +92,8 @@ foreach net [$block getNets] {
 }
 utl::info FLW 92 "[expr {[llength $held] / 2}] nets held as special wires"
 
-set route_log $eco_dir/logs/eco_route_$round.log
-utl::redirectFileBegin $route_log
-set failed [catch {
-  detailed_route -no_pin_access -output_drc $reports/eco_drc.rpt -output_maze $eco_dir/logs/eco_maze.log -droute_end_iter 64 \
-    -drc_report_iter_step 5 -verbose 1
-} message]
-utl::redirectFileEnd
-set handle [open $route_log]
-set route_text [read $handle]
-close $handle
-puts -nonewline $route_text
-if {$failed} { utl::error FLW 93 "detailed routing failed: $message" }
+set violations [eco_detailed_route $eco_dir/logs/eco_route_$round.log -no_pin_access -output_drc $reports/eco_drc.rpt \
+  -output_maze $eco_dir/logs/eco_maze.log -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1]
 
 foreach {net wire} $held {
   foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
@@ -110,9 +101,6 @@ foreach {net wire} $held {
   $wire attach $net
   if {[$net getWire] ne $wire} { utl::error FLW 95 "the wire of [$net getName] was not attached again" }
 }
-set counts [regexp -all -inline {Number of violations = (\d+)} $route_text]
-if {![llength $counts]} { utl::error FLW 94 "the router printed no violation count, see $route_log" }
-set violations [lindex $counts end]
 
 # A violation against one of this round's obstructions alone goes when the obstruction does, so it is left to the
 # check of the layout around the change. On a trial of 1.3 an obstruction over a corner fault at a pin left the
@@ -131,14 +119,11 @@ if {$violations} {
   }
 }
 # A violation that the router could not clear in its iterations goes to the check of the layout around the change,
-# which finds it there too and asks for another round with an obstruction over it, if it names a touched net. In
-# run signoff_rc11 the first round's router ended its 64 iterations on one M3 short between a new net and a held
-# one. The last round stops instead. A violation that names no touched net passes the check and is left to
+# which finds it there too and asks for another round with an obstruction over it, or for the full route after the
+# last round (flow/eco_reroute.tcl). A violation that names no touched net passes the check and is left to
 # sign-off's check of the whole layout.
-if {$real && $round < 4} {
+if {$real} {
   utl::warn FLW 108 "round $round: the router left $real violations, see $reports/eco_drc.rpt; the check decides"
-} elseif {$real} {
-  utl::error FLW 89 "the routed ECO has $real violations, see $reports/eco_drc.rpt"
 }
 if {$against} { utl::warn FLW 107 "$against violations against this round's obstructions only, left to the check" }
 foreach obstruction $obstructions { odb::dbObstruction_destroy $obstruction }

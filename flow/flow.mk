@@ -40,7 +40,8 @@ PLACE_SCRIPTS = $(addprefix $(GAE_ROOT)/flow/,setup.tcl place.tcl scan_common.tc
 CTS_SCRIPTS = $(addprefix $(GAE_ROOT)/flow/,setup.tcl cts.tcl cts_mirror.tcl scan_common.tcl scan_order.tcl)
 GRT_SCRIPTS = $(addprefix $(GAE_ROOT)/flow/,setup.tcl global_route.tcl)
 ROUTE_SCRIPTS = $(addprefix $(GAE_ROOT)/flow/,setup.tcl route.tcl)
-ECO_SCRIPTS = $(addprefix $(GAE_ROOT)/flow/,setup.tcl eco.tcl eco_apply.tcl eco_route.tcl eco_check.tcl)
+ECO_SCRIPTS = $(addprefix $(GAE_ROOT)/flow/,setup.tcl eco.tcl eco_apply.tcl eco_faults.tcl eco_route.tcl eco_check.tcl \
+	eco_reroute.tcl)
 FINAL_SCRIPTS = $(addprefix $(GAE_ROOT)/flow/,setup.tcl final.tcl)
 SDC_FILES = $(GAE_ROOT)/constraints/func.sdc
 LAYER_SETTINGS = $(GAE_DONT_USE) $(GAE_MIN_SIGNAL_LAYER) $(GAE_MIN_CLOCK_LAYER) $(GAE_MAX_SIGNAL_LAYER)
@@ -130,7 +131,9 @@ route: $(GAE_BUILD_DIR)/5_route.odb
 # is. Otherwise the repair is made in place on the routed database (flow/eco_apply.tcl), and only the touched nets are
 # routed again, around every other wire: each round routes in one session (flow/eco_route.tcl) and checks the layout
 # around the change in the next (flow/eco_check.tcl), which writes the stage's database when it finds no fault. A
-# fault asks for another round, four at most. A trial may set GAE_ECO_SETUP_MARGIN and GAE_ECO_HOLD_MARGIN (ps).
+# fault asks for a second round, and a fault after that for a full route of the repaired layout (flow/eco_reroute.tcl),
+# which the check then takes on the router's own count. A trial may set GAE_ECO_SETUP_MARGIN and GAE_ECO_HOLD_MARGIN
+# (ps).
 GAE_ECO_SETUP_MARGIN ?= 5
 GAE_ECO_HOLD_MARGIN ?= 8
 export GAE_ECO_SETUP_MARGIN GAE_ECO_HOLD_MARGIN
@@ -148,7 +151,7 @@ $(GAE_BUILD_DIR)/5_3_eco.odb: $(GAE_BUILD_DIR)/stamps/eco.inputs
 	  echo "ECO stage: nothing to repair"; exit 0; \
 	fi; \
 	set -o pipefail; $(RUN_OPENROAD) $(GAE_ROOT)/flow/eco_apply.tcl 2>&1 | tee $(GAE_BUILD_DIR)/logs/5_3_eco_apply.log || exit 1; \
-	for round in 1 2 3 4; do \
+	for round in 1 2; do \
 	  echo "ECO routing round $$round"; \
 	  ECO_ROUND=$$round $(ECO_ROUTE) $(GAE_ROOT)/flow/eco_route.tcl 2>&1 | tee $(GAE_BUILD_DIR)/logs/5_3_eco_route_$$round.log || exit 1; \
 	  ECO_ROUND=$$round $(ECO_ROUTE) $(GAE_ROOT)/flow/eco_check.tcl 2>&1 | tee $(GAE_BUILD_DIR)/logs/5_3_eco_check_$$round.log; \
@@ -156,7 +159,10 @@ $(GAE_BUILD_DIR)/5_3_eco.odb: $(GAE_BUILD_DIR)/stamps/eco.inputs
 	  if [ $$status -eq 0 ]; then test -f $@ || exit 1; exit 0; fi; \
 	  if [ $$status -ne 3 ]; then exit 1; fi; \
 	done; \
-	exit 1
+	echo "ECO full route"; \
+	$(ECO_ROUTE) $(GAE_ROOT)/flow/eco_reroute.tcl 2>&1 | tee $(GAE_BUILD_DIR)/logs/5_3_eco_route_full.log || exit 1; \
+	ECO_ROUND=full $(ECO_ROUTE) $(GAE_ROOT)/flow/eco_check.tcl 2>&1 | tee $(GAE_BUILD_DIR)/logs/5_3_eco_check_full.log || exit 1; \
+	test -f $@
 
 eco: $(GAE_BUILD_DIR)/5_3_eco.odb
 
