@@ -84,7 +84,8 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 # the same sinks, and in run signoff_rc11 such nets to crowded sinks did not route around the held wires. So each
 # net with a slew miss first tries the larger drivers of its cell's family in order of area, and keeps the first
 # that takes every pin of the net under its limit less 10% without adding a miss elsewhere. repair_design then
-# buffers only what sizing leaves.
+# buffers only what sizing leaves. A pin under its limit on the extracted layout already meets sign-off's check, and
+# repair_design is not run for the margin alone, since its buffers would be new nets to route among the held wires.
 if {$slew} {
   sta::redirect_string_begin
   report_check_types -max_slew -violators
@@ -119,11 +120,11 @@ if {$slew} {
       }
       if {$usable && [get_property $cell area] > $area} { lappend candidates [list [get_property $cell area] $cell_name] }
     }
-    set before [sta::max_slew_violation_count]
+    set misses [sta::max_slew_violation_count]
     set chosen ""
     foreach candidate [lsort -real -index 0 [lsort -index 1 $candidates]] {
       replace_cell $inst [lindex [get_lib_cells */[lindex $candidate 1]] 0]
-      set clear [expr {[sta::max_slew_violation_count] <= $before - [llength $pins]}]
+      set clear [expr {[sta::max_slew_violation_count] <= $misses - [llength $pins]}]
       foreach entry $pins {
         if {[get_property [lindex $entry 0] slew_max] > 0.9 * [lindex $entry 1]} { set clear 0 }
       }
@@ -138,7 +139,7 @@ if {$slew} {
   }
   utl::info FLW 134 "$sized drivers resized for slew, [sta::max_slew_violation_count] slew violations left"
 }
-if {$slew || $cap} { repair_design -slew_margin 10 -cap_margin 10 }
+if {[sta::max_slew_violation_count] || $cap} { repair_design -slew_margin 10 -cap_margin 10 }
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 if {[sta::worst_slack -max] < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap -verbose
