@@ -34,6 +34,9 @@ Release 1.4 is the layout of run ``signoff_rc9`` (``runs/signoff_rc9.rst``). ``m
    * - ``signoff_rc11``, at 0ffa3e6
      - ``make gds FLOW_THREADS=8`` on the same build
      - stopped in the ECO stage with FLW-0089 after four rounds; no sign-off run (``runs/signoff_rc11.rst``)
+   * - ``signoff_rc12``, the 1.4 RTL with the flow of f42702a
+     - ``make route FLOW_THREADS=8`` from an empty build folder, then ``make gds FLOW_THREADS=8``
+     - the ECO stage sized two drivers, its second round met the short of ``signoff_rc11`` again, and its full route had not ended; no sign-off run (``runs/signoff_rc12.rst``)
 
 Against 1.3 (``signoff_rc8``), the layout has +21.7 ps of setup at SS instead of +28.3 ps and +10.1 ps of hold at FF instead of +11.9 ps, 31.3 ps of port skew at SS instead of 26.4 ps, 70.4 ps of clock skew at SS in our own check instead of 66.5 ps, 3,904 hold buffers instead of 3,550 (468 on the SRAMs' inputs instead of 582), 83,859 placed cells with the spares and their ties aside instead of 83,391, and 75.6 mW at TT on the workload instead of 75.1 mW. The ECO stage added one buffer and resized one flop for five slew misses, and routed the 7 touched nets in place in two rounds, in 16 min 4 s. The stages that built the final database took 1 h 49 min on 8 threads.
 
@@ -42,7 +45,7 @@ These weaknesses stay with 1.4, besides those of 1.3 below that still apply:
 - the build was taken on after the ECO stage stopped, so ``signoff_rc9`` is not one uninterrupted ``make signoff``, and its flow time adds up its stages. The one-pass rebuild ``signoff_rc10`` was stopped out of memory, and ``signoff_rc11``, which used a later flow, stopped in the ECO stage. A third start of the same inputs matched ``signoff_rc9`` up to the mirroring at the end of the clock-tree stage, which the flow of 607492b runs in a session of its own, and that stage now repeats (``runs/determinism.rst``); whether the later stages repeat is not known;
 - 3,904 hold buffers, over the 3,700 that 1.3 aimed at. Half of them go in at global route, where their count moved by about 200 between builds from the same clock tree; what made it higher than in 1.3 is not traced;
 - 70.4 ps of clock skew in our own check, over 1.3's 70 ps. The nine latest pins sit behind a clock gate that the tree builder gave a leaf buffer of its own (``runs/clock_tree_14.rst``); a trial against it gained nothing at global route;
-- on the layout of ``signoff_rc11`` the ECO stage did not converge: four routing rounds around the held wires each left a new fault next to the same crowded sinks, in 81 minutes, and a trial that also routed the held nets named in a fault did not converge in three rounds. The stage's check also misses a fault that names only a touched net with brackets in its name;
+- on the layouts of ``signoff_rc11`` and ``signoff_rc12`` the ECO stage's rounds in place did not converge, because a touched net that runs to crowded sinks meets a held wire there. The stage now routes the whole repaired layout again after two rounds, which takes about two hours of detailed routing on the machine of ``signoff_rc12``, and that route had not ended when this note was written;
 - the flop that the ECO stage resized stands under M2 wires of untouched nets, where the stage found no clear place.
 
 Release 1.3

@@ -77,3 +77,8 @@ signoff_rc11,607492b,eco,20.6,,8.4,,1,,,11 slew misses; 5 buffers on long wires;
 signoff_rc11,0ffa3e6,eco,20.6,,8.4,,1,,,taken on: four rounds under 10 13 and 15 obstructions each left a fault next to the same sinks; stopped with FLW-0089 after round 4 in 81 min
 late_gate_trial,607492b,grt,6.81,0,14.93,0,,,,leaf buffers before a single late clock gate removed (1): spread at global route 73.4 against 73.8 ps; 2114 hold buffers against 1912; not taken
 eco_release_trial,0ffa3e6,eco,20.6,,8.4,,,,,ECO rounds that also route the held nets named in a fault (from their global routes) on signoff_rc11's routed database: round 2 router 0 violations but 6 check faults; round 3 11 check faults; not converged; not taken
+signoff_rc12,177a6d7,cts,20.92,,4.61,,,,,new machine; same figures as signoff_rc11
+signoff_rc12,177a6d7,grt,6.60,,14.45,0,,,,same figures as signoff_rc11
+signoff_rc12,177a6d7,route,,,,,0,,,38091 after the first iteration; 2 h 1 min 54 s; 32918 MB peak; about half the speed of signoff_rc11's machine
+signoff_rc12,e901077,eco,20.6,,8.4,,,,,sizing cleared the 11 slew misses with 2 resizes but clobbered the cells' record so every cell looked changed; stopped by hand after 40 min
+signoff_rc12,f42702a,eco,20.6,,8.4,,,,,2 drivers resized and no buffer; 7 nets; round 1 7 check faults; round 2 M3 short of _007072_ with held net7767 near the same sinks as signoff_rc11; stopped by hand; full route started by hand

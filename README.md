@@ -10,7 +10,7 @@ The picture shows the final layout of run `signoff_rc9`, release 1.4: the eight 
 
 **Release 1.4 passed sign-off on a build that was taken on after a stop. No uninterrupted `make signoff` of its commit has ended yet.** Run `signoff_rc9` was `make signoff FLOW_THREADS=8` from a clean clone of commit 7df8553. It stopped in the ECO stage (DPL-0033), and after the fix of commit 4a8d423 the same build folder was taken on from its routed database with `make gds FLOW_THREADS=8` and `make --keep-going signoff-steps FLOW_THREADS=8` at 4a8d423 (`runs/signoff_rc9.rst`). It ended in `SIGNOFF PASS gae: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, our own checks passed (clock tree, SLVT share, fanout, floorplan with the spare rules, scan shift through all nine chains, four-state), the read-back of the views ended with no error, and `make signoff-release` on its build ended in `SIGNOFF PASS gae: 29 passed` with the record compared. The figures in this README come from that run, at 4a8d423, unless a line names another run. Because `signoff_rc9` was taken on after a stop, it is not one uninterrupted `make signoff`, and the one-pass rebuilds `signoff_rc10` and `signoff_rc11` did not end (below).
 
-**The flow of the current commit has not been signed off.** Since 4a8d423 two flow changes came in. Commit 607492b mirrors the clock-tree stage's cells in a session of its own, after which that stage repeats byte for byte at 8 threads: three builds from the same placed database gave the same `4_cts.odb` (`runs/determinism.rst`). Commit 0ffa3e6 lets the ECO stage take a violation that the router leaves into a further round. Run `signoff_rc11`, `make signoff FLOW_THREADS=8` from a clean clone of 607492b, matched `signoff_rc9` byte for byte through the built tree and routed without violations, but its ECO stage stopped after the first routing round (FLW-0089), and again after the fourth round when the build was taken on at 0ffa3e6 (`runs/signoff_rc11.rst`). It has no sign-off verdict, and release 1.4 stays the layout of `signoff_rc9`.
+**The flow of the current commit has not been signed off.** Since 4a8d423 the clock-tree stage mirrors its cells in a session of its own, after which it repeats byte for byte at 8 threads (607492b, `runs/determinism.rst`), and the ECO stage changed. Run `signoff_rc11` at 607492b and 0ffa3e6 stopped in the ECO stage (FLW-0089): its repair put five buffers on long wires for 11 slew misses, and four routing rounds around the held wires each left a new fault next to the same crowded sinks (`runs/signoff_rc11.rst`). From commit f42702a the stage first sizes up the driver of each net with a slew miss and buffers only what sizing leaves, routes the touched nets in place for at most two rounds, and then routes the whole repaired layout again (`flow/eco_reroute.tcl`). Run `signoff_rc12` built the same routed layout on a new machine, with the same figures as `signoff_rc11` at each stage. There sizing two drivers cleared all 11 misses without a buffer, but the resized flop's output is the enable net that runs to the crowded sinks, and the second round met the short of `signoff_rc11` again, so the stage went to the full route, which had not ended when this README was written (`runs/signoff_rc12.rst`). No uninterrupted `make signoff` of the current flow has ended, and release 1.4 stays the layout of `signoff_rc9`.
 
 Release 1.4 mends the frame control and the core reset, and ID reads revision 0x03 (interface note, Clocks and resets, Frames and Drain). A frame that closes before its `pair_tlast`, by END or by the length limit, holds back a pending START until a drain has taken its remaining pairs, and a drain takes pairs only while the source may still hold pairs of an earlier frame. The stream outputs take the core reset one `clk` edge before the logic behind them, so no pair or map beat is accepted at the edge at which that logic is reset. The layout was built anew on the frozen outline with the spare-cell islands of 1.3.
 
@@ -43,9 +43,9 @@ Open and known weaknesses:
 - the router does not check corner spacing against the wires that the ECO stage holds, so the stage checks the layout around the change after each round and repairs what it finds there. Only sign-off's check of the whole layout covers the rest.
 - a second mutant draw (`--seed 2`), run as a probe on the 1.2 RTL, leaves two mutants of 1.1 logic alive. One is the Sn01 copies' clock gate held open again, which `make formal-sn01` proves harmless for the copies that the schedule reads (the read slots themselves taken from the schedule tables by hand). The other, the bit 19 term of the sticky bit of alignment lane 1 stuck at 1, is argued unobservable from a bound on the determinant, not proved (testbench note, Mutants).
 - the SRAMs' inputs keep 468 hold buffers, because their 50 ps hold time exceeds what a clock one tree level early can take off within the skew budget.
-- the ECO stage did not converge on the layout of `signoff_rc11`. Its repair put five buffers on long wires for 11 slew misses, and each of four routing rounds, around 84,691 held nets and under more obstructions each time, left a new fault next to the same crowded sinks; the stage took 81 minutes before it stopped. A trial that routed the held nets named in a fault along with the touched ones cleared the shorts, but each round found corner-spacing faults against further neighbours (6, then 11), so it did not converge in three rounds and is not in the flow (`runs/signoff_rc11.rst`). Sizing drivers up instead of buffering the long wires was not tried.
-- the ECO stage's check and its obstruction step read the net names of a fault report as Tcl lists, which drops the escapes of bracketed names, so a fault that names only a touched net with brackets in its name (such as `u_datapath.g_multiplier[3].u_multiplier.select_b[14]` in `signoff_rc11`) is not counted. Only sign-off's check of the whole layout would see it. Not mended.
+- the ECO stage's rounds in place did not converge on the layout of `signoff_rc11` (five buffers, four rounds) nor on that of `signoff_rc12` (two resized drivers, two rounds), because a touched net that runs to crowded sinks meets a held wire there. The stage then routes the whole layout again, which took about two hours of detailed routing on the machine of `signoff_rc12`, far over the 30-minute aim of a timing ECO. Whether that full route ends clean and meets timing on `signoff_rc12` was not known when this README was written. Keeping a resized driver in place, so that only its pins need new wires, was not tried.
 - the GDS fault that `flow/stream_def.py` removes was seen on a layout without patches. On the release layouts the copy drops nothing.
+- the saturation flags of the six Mn roundings and their detectors can never change an output of the netlist, because a pair that reads them cannot saturate Mn (testbench note, Mutants). A mutant on them is caught only as an undriven signal, by the run that starts from random values.
 - the SRAMs have typical-only timing models and empty layouts, so their paths are estimates and the SoC stream-out must supply their cells, and the macro was checked in R0 only.
 
 Run `signoff_rc10`, `make signoff FLOW_THREADS=8` from a clean clone of 4a8d423, was to repeat `signoff_rc9` in one pass. The kernel killed its detailed router for memory at 19:34, because an ECO trial on the routed database of `signoff_rc9` routed in a 17 GB session beside it (`runs/signoff_rc10.rst`). It was not started again, so no uninterrupted `make signoff` of 4a8d423 has ended. Its synthesized netlist and its floorplan and placement databases were byte for byte those of `signoff_rc9`, but its global route ended at +7.5 ps of setup against +6.7 ps. A third start of the same inputs, stopped once its cause was found, matched `signoff_rc9` up to the mirroring at the end of the clock-tree stage, which commit 607492b moves into a session of its own (`runs/determinism.rst`). Whether the stages after the clock tree repeat was not shown, because no two builds of the same flow have reached the end of them.
@@ -58,7 +58,7 @@ Release 1.2 is the layout of `signoff_rc6` (`make signoff FLOW_THREADS=8` from a
 
 | release | layout | rebuilt by | verdict |
 |---|---|---|---|
-| 1.4 | frame and drain rules and the core reset edge mended, ID revision 0x03, new layout on the 1.3 outline and islands | `make signoff FLOW_THREADS=8`, then `make signoff-release`, at 4a8d423 | SIGNOFF PASS (`signoff_rc9`, taken on from its routed database after the ECO stage's fix); the one-pass rebuild `signoff_rc10` was stopped out of memory, and `signoff_rc11`, the same RTL with the flow of 607492b and 0ffa3e6, stopped in the ECO stage |
+| 1.4 | frame and drain rules and the core reset edge mended, ID revision 0x03, new layout on the 1.3 outline and islands | `make signoff FLOW_THREADS=8`, then `make signoff-release`, at 4a8d423 | SIGNOFF PASS (`signoff_rc9`, taken on from its routed database after the ECO stage's fix); the one-pass rebuild `signoff_rc10` was stopped out of memory, `signoff_rc11`, the same RTL with the flow of 607492b and 0ffa3e6, stopped in the ECO stage, and `signoff_rc12` at f42702a had not ended its ECO stage's full route |
 | 1.3 | spare-cell islands and the in-place timing ECO stage, on the 1.2 RTL | `make signoff FLOW_THREADS=8`, then `make signoff-release`, at dc74833 | SIGNOFF PASS (`signoff_rc8`); `signoff_rc7` at 6377a55 had failed on the die area alone |
 | 1.2 | functional ECO of 1.1: PSLVERR for unmapped and read-only writes, ID revision 0x02 | `make signoff FLOW_THREADS=8`, then `make signoff-release`, at 2fe9273 | SIGNOFF PASS (`signoff_rc6`, `signoff_rc6b`) |
 | 1.1 | the 1.0 RTL with a new clock tree, scan order and timing models | `make signoff FLOW_THREADS=8` at 383d717 | SIGNOFF PASS (`signoff_rc4`) |
@@ -90,7 +90,7 @@ The test command, which CI runs, is
 
     make ci
 
-It runs two sides side by side, each one job at a time. The layout side runs the flow from synthesis through global placement with its checks, the floorplan check (with the spare-cell rules) on the placed database and on a copy of it with four spare faults put in, where the check must fail and name each fault, then `signoff run --early` on the placed database. The function side runs the model's unit tests, `signoff run signoff/gae.toml --only lock,design,bench,coverage,mutants`, the two proofs in `formal/` (`make formal-sn01` and `make request-proof`) and the latency check at 12 and 22 multipliers. Each side's log is printed when it ends. In a clean clone of 0ffa3e6 with an empty HOME it passed in 25 min 56 s, with an ECO trial on 8 threads beside it for all but its first 3 minutes. In a clean clone of 3fa24c8 with an empty HOME, alone on the machine, CI passed in 17 min 56 s, within its 20-minute aim. In a clean clone of ca46f6f it passed in 20 min 18 s at nice 10, beside the detailed routing of `signoff_rc9`. On the machine of `signoff_rc8`, in a clean clone of 5ce4dbc with an empty HOME and alone on the machine, it passed in 31 min 6 s. In a clean clone of 4513c16 it passed in 30 min 24 s at nice 10, with ECO trial sessions beside it for 13 minutes. In a clean clone of dc74833 it passed in 36 min 10 s at nice 10 while the flow of `signoff_rc8` placed the layout and built its clock tree on 8 threads beside it; at 43a81fc it had passed in 24 min 17 s on an earlier machine beside a sign-off run and a flow through global routing, and at 799fcde in about 16 minutes on an idle machine, before the spare-fault copy was added. CI at 6377a55 had failed on the flow check, which then took the spare flops' tied clocks for unclocked registers, and commit b678cf8 allows exactly those pins.
+It runs two sides side by side, each one job at a time. The layout side runs the flow from synthesis through global placement with its checks, the floorplan check (with the spare-cell rules) on the placed database and on a copy of it with four spare faults put in, where the check must fail and name each fault, then `signoff run --early` on the placed database. The function side runs the model's unit tests, the reading of the ECO stage's fault reports (`make eco-faults-test`), `signoff run signoff/gae.toml --only lock,design,bench,coverage,mutants`, the two proofs in `formal/` (`make formal-sn01` and `make request-proof`) and the latency check at 12 and 22 multipliers. Each side's log is printed when it ends. In a clean clone of f42702a with an empty HOME it passed in 40 min 0 s at nice 10, beside the ECO stage of `signoff_rc12` on 8 threads, on a machine about half as fast per core as the earlier one. In a clean clone of 0ffa3e6 with an empty HOME it passed in 25 min 56 s, with an ECO trial on 8 threads beside it for all but its first 3 minutes. In a clean clone of 3fa24c8 with an empty HOME, alone on the machine, CI passed in 17 min 56 s, within its 20-minute aim. In a clean clone of ca46f6f it passed in 20 min 18 s at nice 10, beside the detailed routing of `signoff_rc9`. On the machine of `signoff_rc8`, in a clean clone of 5ce4dbc with an empty HOME and alone on the machine, it passed in 31 min 6 s. In a clean clone of 4513c16 it passed in 30 min 24 s at nice 10, with ECO trial sessions beside it for 13 minutes. In a clean clone of dc74833 it passed in 36 min 10 s at nice 10 while the flow of `signoff_rc8` placed the layout and built its clock tree on 8 threads beside it; at 43a81fc it had passed in 24 min 17 s on an earlier machine beside a sign-off run and a flow through global routing, and at 799fcde in about 16 minutes on an idle machine, before the spare-fault copy was added. CI at 6377a55 had failed on the flow check, which then took the spare flops' tied clocks for unclocked registers, and commit b678cf8 allows exactly those pins.
 
 The sign-off of a layout is
 
@@ -101,4 +101,4 @@ The sign-off of a layout is
 
 Other targets: `make bench` (our own Verilator runs of the testbench), `make cases` (regenerates the test cases), `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final` (each restarts from the database of the stage before, and reruns when its inputs' content changes; the routing stages count the thread count `FLOW_THREADS` among their inputs, so later targets must be given the build's count, 8 by default), `make views` (GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC in `build/views/`), `make views-readback` (reads each view back with the tool that consumes it), `make run-record` (the per-stage table, the layout and IR-drop pictures and the hold-buffer classes of a finished run, into `build/record/`), `make own-checks` (our own checks on the final layout), `make spare-reach` (the reach of each spare kind on the final layout), `make check-floorplan-fault` (the floorplan check on a copy of the placed database with spare faults put in) and the two proofs, `make formal-sn01` and `make request-proof` (work folders in `build/formal/`).
 
-Detailed routing peaks at about 32 GB. In run `signoff_rc9`, the build of release 1.4, the stages that built the final database took 1 hour 49 minutes on 8 threads, of which detailed routing took 55 minutes and the ECO stage 16 minutes to repair and reroute in place, and the sign-off command took 16 minutes. In `signoff_rc8`, the build of release 1.3 on an earlier machine, the flow took 3 hours 13 minutes. In run `signoff_rc1` the ECO stage took an hour, because it then routed the whole layout again whenever it repaired anything.
+Detailed routing peaks at about 32 GB. In run `signoff_rc9`, the build of release 1.4, the stages that built the final database took 1 hour 49 minutes on 8 threads, of which detailed routing took 55 minutes and the ECO stage 16 minutes to repair and reroute in place, and the sign-off command took 16 minutes. In `signoff_rc8`, the build of release 1.3 on an earlier machine, the flow took 3 hours 13 minutes. In run `signoff_rc12` detailed routing took 2 hours 2 minutes on 8 threads with a peak of 32.9 GB, on a machine about half as fast per core. In run `signoff_rc1` the ECO stage took an hour, because it then routed the whole layout again whenever it repaired anything; the stage now does so only after two rounds in place.
