@@ -10,7 +10,7 @@ The picture shows the final layout of run `signoff_rc9`, release 1.4: the eight 
 
 **Release 1.4 passed sign-off on a build that was taken on after a stop. No uninterrupted `make signoff` of its commit has ended yet.** Run `signoff_rc9` was `make signoff FLOW_THREADS=8` from a clean clone of commit 7df8553. It stopped in the ECO stage (DPL-0033), and after the fix of commit 4a8d423 the same build folder was taken on from its routed database with `make gds FLOW_THREADS=8` and `make --keep-going signoff-steps FLOW_THREADS=8` at 4a8d423 (`runs/signoff_rc9.rst`). It ended in `SIGNOFF PASS gae: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, our own checks passed (clock tree, SLVT share, fanout, floorplan with the spare rules, scan shift through all nine chains, four-state), the read-back of the views ended with no error, and `make signoff-release` on its build ended in `SIGNOFF PASS gae: 29 passed` with the record compared. The figures in this README come from that run, at 4a8d423, unless a line names another run. Because `signoff_rc9` was taken on after a stop, it is not one uninterrupted `make signoff`, and the one-pass rebuilds `signoff_rc10` and `signoff_rc11` did not end (below).
 
-**The flow of the current commit has not been signed off.** Since 4a8d423 the clock-tree stage mirrors its cells in a session of its own, after which it repeats byte for byte at 8 threads (607492b, `runs/determinism.rst`), and the ECO stage changed. Run `signoff_rc11` at 607492b and 0ffa3e6 stopped in the ECO stage (FLW-0089): its repair put five buffers on long wires for 11 slew misses, and four routing rounds around the held wires each left a new fault next to the same crowded sinks (`runs/signoff_rc11.rst`). From commit f42702a the stage first sizes up the driver of each net with a slew miss and buffers only what sizing leaves, routes the touched nets in place for at most two rounds, and routes the whole repaired layout again if a fault remains after them (`flow/eco_reroute.tcl`). Run `signoff_rc12` built the same routed layout on a new machine, with the figures of `signoff_rc11` at the clock tree, the global route, the first routing iteration and the ECO stage's extraction. There sizing two drivers cleared all 11 misses without a buffer, but the resized flop's output is the enable net that runs to the crowded sinks, and the second round met the short of `signoff_rc11` again, so the stage went to the full route, which had not ended when this README was written (`runs/signoff_rc12.rst`). No uninterrupted `make signoff` of the current flow has ended, and release 1.4 stays the layout of `signoff_rc9`.
+**The flow of the current commit has not been signed off.** Since 4a8d423 the clock-tree stage mirrors its cells in a session of its own, after which it repeats byte for byte at 8 threads (607492b, `runs/determinism.rst`), and the ECO stage changed. Run `signoff_rc11` at 607492b and 0ffa3e6 stopped in the ECO stage (FLW-0089): its repair put five buffers on long wires for 11 slew misses, and four routing rounds around the held wires each left a new fault next to the same crowded sinks (`runs/signoff_rc11.rst`). From commit f42702a the stage first sizes up the driver of each net with a slew miss and buffers only what sizing leaves, routes the touched nets in place for at most two rounds, and routes the whole repaired layout again if a fault remains after them (`flow/eco_reroute.tcl`). Run `signoff_rc12` built the same routed layout on a new machine, with the figures of `signoff_rc11` at the clock tree, the global route, the first routing iteration and the ECO stage's extraction. There sizing two drivers cleared all 11 misses without a buffer, but the resized flop's output is the enable net that runs to the crowded sinks, and the second round met the short of `signoff_rc11` again, so the stage went to the full route, started by hand with the flow's scripts. Its detailed route read 37,208 and 7,410 violations after its first two iterations, close to the layout's own route (38,091 and 7,504), and had not ended when this README was written (`runs/signoff_rc12.rst`). No uninterrupted `make signoff` of the current flow has ended, and release 1.4 stays the layout of `signoff_rc9`.
 
 Release 1.4 mends the frame control and the core reset, and ID reads revision 0x03 (interface note, Clocks and resets, Frames and Drain). A frame that closes before its `pair_tlast`, by END or by the length limit, holds back a pending START until a drain has taken its remaining pairs, and a drain takes pairs only while the source may still hold pairs of an earlier frame. The stream outputs take the core reset one `clk` edge before the logic behind them, so no pair or map beat is accepted at the edge at which that logic is reset. The layout was built anew on the frozen outline with the spare-cell islands of 1.3.
 
