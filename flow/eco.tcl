@@ -17,8 +17,8 @@ set_routing_layers -signal $signal_layers -clock $::env(GAE_MIN_CLOCK_LAYER)-$::
 # there is repaired: slew and load, setup at SS and hold at FF, each to a small margin. With nothing to repair, the
 # stage copies the routed database unchanged. Otherwise this session writes the repair as a list of changes, which
 # the next sessions make on the routed database in place: flow/eco_apply.tcl adds, resizes and reconnects the cells
-# and reroutes the touched nets globally, and rounds of flow/eco_route.tcl and flow/eco_check.tcl route them in
-# detail around every other wire, which stays as it was.
+# and reroutes the touched nets globally, flow/eco_route.tcl routes them in detail among the wires of the other nets,
+# and flow/eco_check.tcl checks the result.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/5_3_eco_before.spef
@@ -81,11 +81,11 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 
 # SLEW MISSES BY DRIVER SIZE
 # A resized driver keeps its net's wire and extracted parasitics, while a buffer on a long wire makes new nets to
-# the same sinks, and in run signoff_rc11 such nets to crowded sinks did not route around the held wires. So each
+# the same sinks, and in run signoff_rc11 such nets to crowded sinks did not route around the wires there. So each
 # net with a slew miss first tries the larger drivers of its cell's family in order of area, and keeps the first
 # that takes every pin of the net under its limit less 10% without adding a miss elsewhere. repair_design then
 # buffers only what sizing leaves. A pin under its limit on the extracted layout already meets sign-off's check, and
-# repair_design is not run for the margin alone, since its buffers would be new nets to route among the held wires.
+# repair_design is not run for the margin alone, since its buffers would be new nets to route among the old wires.
 if {$slew} {
   sta::redirect_string_begin
   report_check_types -max_slew -violators
@@ -166,10 +166,14 @@ foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
 # M2 CLEARANCE
-# Under another net's M2 wire the router finds no pin access that keeps clear of the held wire: the functional ECO of
+# Under another net's M2 wire the router may find no pin access that keeps clear of that wire: the functional ECO of
 # release 1.2 ended with end-of-line faults at an AO21, and a trial of this stage on the 1.1 layout with a short
-# between a hold buffer's output and a held M2 wire. Each added, resized or moved cell is therefore moved to the
-# nearest free place, four sites clear of other cells, that no M2 wire or M2 via of an untouched net crosses.
+# between a hold buffer's output and an M2 wire that it kept. Each added cell is therefore moved to the nearest free place,
+# four sites clear of other cells, that no M2 wire or M2 via of an untouched net crosses. A resized cell stays where
+# legalization put it, and each untouched net whose M2 wire or via crosses it, or lies within four sites of its
+# sides, is released: it loses its wire and is routed again with the touched nets. On the layout of run
+# signoff_rc12, moving a resized flop clear of M2 took its clock, scan and data nets to a new place, and two routing
+# rounds then left faults against the kept wires near the sinks of its output net.
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set new_insts {}
@@ -221,7 +225,7 @@ foreach net [$block getNets] {
       }
       if {[$shape xMax] < $region_x0 || [$shape xMin] > $region_x1 || [$shape yMax] < $region_y0 || [$shape yMin] > $region_y1} continue
       for {set row [row_of [$shape yMin] $row_height]} {$row <= [row_of [$shape yMax] $row_height]} {incr row} {
-        dict lappend m2_shapes $row [list [$shape xMin] [$shape xMax]]
+        dict lappend m2_shapes $row [list [$shape xMin] [$shape xMax] [$net getName]]
       }
     }
   }
@@ -232,14 +236,6 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   if {[$box xMax] < $region_x0 || [$box xMin] > $region_x1 || [$box yMax] < $region_y0 || [$box yMin] > $region_y1} continue
   dict lappend occupied [row_of [$box yMin] $row_height] [list [$box xMin] [$box xMax] [$inst getName]]
-}
-proc overlaps {intervals low high {skip ""}} {
-  foreach interval $intervals {
-    if {[lindex $interval 0] < $high && [lindex $interval 1] > $low && ($skip eq "" || [lindex $interval 2] ne $skip)} {
-      return 1
-    }
-  }
-  return 0
 }
 set core [$block getCoreArea]
 
@@ -259,14 +255,22 @@ dict for {row spans} $row_spans {
   dict lappend row_gaps $row [list $reach 1000000000]
 }
 
-# A resized or moved cell with no M2 shape of an untouched net over it stays where legalization put it.
+# A resized cell stays where legalization put it, and the untouched nets of the M2 shapes over it are released.
 set moved_new 0
+set released {}
 foreach inst $new_insts {
   lassign [$inst getLocation] x y
   set width [[$inst getMaster] getWidth]
   if {[dict exists $before [$inst getName]]} {
     set row [row_of $y $row_height]
-    if {![dict exists $m2_shapes $row] || ![overlaps [dict get $m2_shapes $row] $x [expr {$x + $width}]]} continue
+    if {[dict exists $m2_shapes $row]} {
+      set low [expr {$x - 4 * $site_width}]
+      set high [expr {$x + $width + 4 * $site_width}]
+      foreach interval [dict get $m2_shapes $row] {
+        if {[lindex $interval 0] < $high && [lindex $interval 1] > $low} { dict set released [lindex $interval 2] 1 }
+      }
+    }
+    continue
   }
   set pad [expr {4 * $site_width}]
   set best ""
@@ -323,7 +327,7 @@ foreach inst $new_insts {
   dict lappend occupied [row_of $new_y $row_height] [list $new_x [expr {$new_x + $width}] [$inst getName]]
   incr moved_new
 }
-utl::info FLW 97 "$moved_new of [llength $new_insts] changed cells moved clear of M2 wires"
+utl::info FLW 97 "$moved_new of [llength $new_insts] changed cells moved clear of M2 wires, [dict size $released] nets released"
 check_placement -verbose
 
 # CHANGE LIST
@@ -376,6 +380,7 @@ puts $changes [list set eco_moved $moved]
 puts $changes [list set eco_removed $removed]
 puts $changes [list set eco_pins $pins]
 puts $changes [list set eco_removed_nets $removed_nets]
+puts $changes [list set eco_released_nets [lsort [dict keys $released]]]
 close $changes
 utl::info FLW 72 [format "%d cells added, %d resized, %d moved, %d removed, %d pins reconnected" \
   [llength $added] [llength $resized] [llength $moved] [llength $removed] [llength $pins]]

@@ -1,7 +1,7 @@
-# FAULT REPORTS OF THE ECO ROUNDS
+# FAULT REPORTS OF THE ECO STAGE
 # The router's reports and the database give a bracketed net name with escapes (select_b\[14\]). A fault's sources
 # are therefore taken as the words of its line, not as a Tcl list, which would drop the escapes, and names are
-# compared without them.
+# given without them.
 proc eco_plain_name {name} {
   return [string map [list \\ ""] $name]
 }
@@ -20,19 +20,9 @@ proc eco_faults {text} {
   return $faults
 }
 
-# The faults that name at least one net of the dict touched, whose keys are plain names
-proc eco_touched_faults {faults touched} {
-  set found {}
-  foreach fault $faults {
-    foreach name [lindex $fault 0] {
-      if {[dict exists $touched $name]} { lappend found $fault; break }
-    }
-  }
-  return $found
-}
-
 # ROUTER SESSIONS
-# The router's messages go to a log of the round, which is printed after it, and its last violation count is returned.
+# The router's messages go to a log of the session, which is printed after it, and its last violation count is
+# returned.
 proc eco_detailed_route {route_log args} {
   utl::redirectFileBegin $route_log
   set failed [catch { detailed_route {*}$args } message]

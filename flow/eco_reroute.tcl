@@ -14,10 +14,9 @@ set_routing_layers -signal $signal_layers -clock $::env(GAE_MIN_CLOCK_LAYER)-$::
 set_global_routing_layer_adjustment $signal_layers 0.25
 
 # FULL ROUTE OF THE REPAIRED LAYOUT
-# Used when the rounds in place still leave faults on touched nets. Held wires cannot move, and in run signoff_rc11
-# each of four rounds left a new fault where a new net reached crowded sinks. Here every signal and clock wire is
-# removed from the repaired placement, and the layout is routed globally and in detail again with the settings of
-# the global and detailed route stages. An earlier form of the stage routed every net again on the incremental
+# Used when the incremental route of the touched nets leaves violations (flow/eco_route.tcl). Here every signal and
+# clock wire is removed from the repaired placement, and the layout is routed globally and in detail again with the
+# settings of the global and detailed route stages. An earlier form of the stage routed every net again on the incremental
 # global route, and on the repaired layouts of runs signoff_rc1 and eco_clean it ended with 0 violations in about
 # 54 minutes on 8 threads, with a peak of 34 GB.
 set removed 0

@@ -128,12 +128,11 @@ route: $(GAE_BUILD_DIR)/5_route.odb
 
 # ECO ON THE ROUTED LAYOUT
 # Extraction and repair of what misses there (flow/eco.tcl). With nothing to repair the routed database goes on as it
-# is. Otherwise the repair is made in place on the routed database (flow/eco_apply.tcl), and only the touched nets are
-# routed again, around every other wire: each round routes in one session (flow/eco_route.tcl) and checks the layout
-# around the change in the next (flow/eco_check.tcl), which writes the stage's database when it finds no fault. A
-# fault asks for a second round, and a fault after that for a full route of the repaired layout (flow/eco_reroute.tcl),
-# which the check then takes on the router's own count. A trial may set GAE_ECO_SETUP_MARGIN and GAE_ECO_HOLD_MARGIN
-# (ps).
+# is. Otherwise the repair is made in place on the routed database (flow/eco_apply.tcl), and the touched nets lose
+# their wires. The router then routes them among the wires of all other nets, which it may route again where a
+# violation names them (flow/eco_route.tcl), and the last session checks antennas and timing and writes the stage's
+# database (flow/eco_check.tcl). A violation that the router leaves asks for a full route of the repaired layout
+# (flow/eco_reroute.tcl) before that check. A trial may set GAE_ECO_SETUP_MARGIN and GAE_ECO_HOLD_MARGIN (ps).
 GAE_ECO_SETUP_MARGIN ?= 5
 GAE_ECO_HOLD_MARGIN ?= 8
 export GAE_ECO_SETUP_MARGIN GAE_ECO_HOLD_MARGIN
@@ -151,17 +150,13 @@ $(GAE_BUILD_DIR)/5_3_eco.odb: $(GAE_BUILD_DIR)/stamps/eco.inputs
 	  echo "ECO stage: nothing to repair"; exit 0; \
 	fi; \
 	set -o pipefail; $(RUN_OPENROAD) $(GAE_ROOT)/flow/eco_apply.tcl 2>&1 | tee $(GAE_BUILD_DIR)/logs/5_3_eco_apply.log || exit 1; \
-	for round in 1 2; do \
-	  echo "ECO routing round $$round"; \
-	  ECO_ROUND=$$round $(ECO_ROUTE) $(GAE_ROOT)/flow/eco_route.tcl 2>&1 | tee $(GAE_BUILD_DIR)/logs/5_3_eco_route_$$round.log || exit 1; \
-	  ECO_ROUND=$$round $(ECO_ROUTE) $(GAE_ROOT)/flow/eco_check.tcl 2>&1 | tee $(GAE_BUILD_DIR)/logs/5_3_eco_check_$$round.log; \
-	  status=$${PIPESTATUS[0]}; \
-	  if [ $$status -eq 0 ]; then test -f $@ || exit 1; exit 0; fi; \
-	  if [ $$status -ne 3 ]; then exit 1; fi; \
-	done; \
-	echo "ECO full route"; \
-	$(ECO_ROUTE) $(GAE_ROOT)/flow/eco_reroute.tcl 2>&1 | tee $(GAE_BUILD_DIR)/logs/5_3_eco_route_full.log || exit 1; \
-	ECO_ROUND=full $(ECO_ROUTE) $(GAE_ROOT)/flow/eco_check.tcl 2>&1 | tee $(GAE_BUILD_DIR)/logs/5_3_eco_check_full.log || exit 1; \
+	set -o pipefail; $(ECO_ROUTE) $(GAE_ROOT)/flow/eco_route.tcl 2>&1 | tee $(GAE_BUILD_DIR)/logs/5_3_eco_route.log; \
+	status=$${PIPESTATUS[0]}; \
+	if [ $$status -eq 3 ]; then \
+	  echo "ECO full route"; \
+	  $(ECO_ROUTE) $(GAE_ROOT)/flow/eco_reroute.tcl 2>&1 | tee $(GAE_BUILD_DIR)/logs/5_3_eco_route_full.log || exit 1; \
+	elif [ $$status -ne 0 ]; then exit 1; fi; \
+	$(ECO_ROUTE) $(GAE_ROOT)/flow/eco_check.tcl 2>&1 | tee $(GAE_BUILD_DIR)/logs/5_3_eco_check.log || exit 1; \
 	test -f $@
 
 eco: $(GAE_BUILD_DIR)/5_3_eco.odb
