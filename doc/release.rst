@@ -37,6 +37,9 @@ Release 1.4 is the layout of run ``signoff_rc9`` (``runs/signoff_rc9.rst``). ``m
    * - ``signoff_rc12``, the 1.4 RTL with the flow of f42702a
      - ``make route FLOW_THREADS=8`` from an empty build folder, then ``make gds FLOW_THREADS=8``
      - the ECO stage sized two drivers, its second round met the short of ``signoff_rc11`` again, and its full route had not ended; no sign-off run (``runs/signoff_rc12.rst``)
+   * - ``signoff_rc13``, the routed database of ``signoff_rc12`` with the flow of 77f6431
+     - ``make eco``, ``make gds`` and ``make --keep-going signoff-steps``, each with ``FLOW_THREADS=8``, on the same build
+     - the incremental ECO route ended with 0 violations; SIGNOFF PASS, 28 checks passed; our own checks passed and the read-back of the views ended with no error (``runs/signoff_rc13.rst``)
 
 Against 1.3 (``signoff_rc8``), the layout has +21.7 ps of setup at SS instead of +28.3 ps and +10.1 ps of hold at FF instead of +11.9 ps, 31.3 ps of port skew at SS instead of 26.4 ps, 70.4 ps of clock skew at SS in our own check instead of 66.5 ps, 3,904 hold buffers instead of 3,550 (468 on the SRAMs' inputs instead of 582), 83,859 placed cells with the spares and their ties aside instead of 83,391, and 75.6 mW at TT on the workload instead of 75.1 mW. The ECO stage added one buffer and resized one flop for five slew misses, and routed the 7 touched nets in place in two rounds, in 16 min 4 s. The stages that built the final database took 1 h 49 min on 8 threads.
 
@@ -45,7 +48,7 @@ These weaknesses stay with 1.4, besides those of 1.3 below that still apply:
 - the build was taken on after the ECO stage stopped, so ``signoff_rc9`` is not one uninterrupted ``make signoff``, and its flow time adds up its stages. The one-pass rebuild ``signoff_rc10`` was stopped out of memory, and ``signoff_rc11``, which used a later flow, stopped in the ECO stage. A third start of the same inputs matched ``signoff_rc9`` up to the mirroring at the end of the clock-tree stage, which the flow of 607492b runs in a session of its own, and that stage now repeats (``runs/determinism.rst``); whether the later stages repeat is not known;
 - 3,904 hold buffers, over the 3,700 that 1.3 aimed at. Half of them go in at global route, where their count moved by about 200 between builds from the same clock tree; what made it higher than in 1.3 is not traced;
 - 70.4 ps of clock skew in our own check, over 1.3's 70 ps. The nine latest pins sit behind a clock gate that the tree builder gave a leaf buffer of its own (``runs/clock_tree_14.rst``); a trial against it gained nothing at global route;
-- on the layouts of ``signoff_rc11`` and ``signoff_rc12`` the ECO stage's rounds in place did not converge, because a touched net that runs to crowded sinks meets a held wire there. The stage now routes the whole repaired layout again after two rounds, which takes about two hours of detailed routing on the machine of ``signoff_rc12``, and that route had not ended when this note was written;
+- on the layouts of ``signoff_rc11`` and ``signoff_rc12`` the ECO stage's rounds in place did not converge, because the router does not check corner spacing or end-of-line keep-out against the wires that they held as special wires. From 77f6431 the stage routes the touched nets incrementally among the kept wires; on the routed layout of ``signoff_rc12`` that ended with 0 violations and passed sign-off (``signoff_rc13``), but it took 72 minutes, over the 30-minute aim, it routed 19 untouched nets again, the roots of both clock trees among them, and no uninterrupted ``make signoff`` of that flow has ended;
 - the flop that the ECO stage resized stands under M2 wires of untouched nets, where the stage found no clear place.
 
 Release 1.3

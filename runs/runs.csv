@@ -82,3 +82,5 @@ signoff_rc12,177a6d7,grt,6.60,,14.45,0,,,,same figures as signoff_rc11
 signoff_rc12,177a6d7,route,,,,,0,,,38091 after the first iteration; 2 h 1 min 54 s; 32918 MB peak; about half the speed of signoff_rc11's machine
 signoff_rc12,e901077,eco,20.6,,8.4,,,,,sizing cleared the 11 slew misses with 2 resizes but clobbered the cells' record so every cell looked changed; stopped by hand after 40 min
 signoff_rc12,f42702a,eco,20.6,,8.4,,,,,2 drivers resized and no buffer; 7 nets; round 1 7 check faults; round 2 M3 short of _007072_ with held net7767 near the same sinks as signoff_rc11; stopped by hand; full route started by hand
+signoff_rc13,77f6431,eco,20.4,,8.3,,0,,,on the routed database of signoff_rc12; 2 resizes in place and 8 released nets (15 touched); incremental detailed route 144 -> 0 violations in 52 min 13 s; 31592 MB peak; stage 72 min 27 s
+signoff_rc13,77f6431,signoff,20.4,,10.2,,0,85592,12581.4,SIGNOFF PASS gae 28 passed; own checks passed; clock skew 64.6 ps (own check 72.6 ps); port skew 30.9 ps; 75.63 mW

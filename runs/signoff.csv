@@ -4,21 +4,21 @@ gae,bench_frame_overhead_cycles,90
 gae,bench_latency_cycles,83
 gae,bench_multipliers,14
 gae,bench_pair_interval_cycles,9
-gae,cell_area_um2,12583.6
+gae,cell_area_um2,12581.4
 gae,core_area_um2,35033.1
 gae,die_area_um2,36901.2
 gae,excepted_endpoints,272
 gae,exceptions,12
-gae,hold_slack_ns,0.010079
+gae,hold_slack_ns,0.010169
 gae,max_delays_ns,10.889
 gae,multiplier_slots_per_pair,126
 gae,pair_rate_mps,124.984
 gae,period_ns,0.889
-gae,power_mw,75.6298
-gae,setup_slack_ns,0.021676
+gae,power_mw,75.6285
+gae,setup_slack_ns,0.020364
 gae,synth_cells,77833
 gae,timed_endpoints,55214
-gae,wire_length_um,658718
+gae,wire_length_um,658744
 gae_eco,bench_cycles,27750
 gae_eco,bench_frame_overhead_cycles,90
 gae_eco,bench_latency_cycles,83

@@ -65,6 +65,6 @@ Sizing removed the buffers, but the resized flop's output ``_007072_`` is the en
 Not run and open
 ----------------
 
-- The full route had not ended when this record was written. Its global route had no overflow, and its detailed route read 37,208 violations after the first iteration 7,410 after the second and 6,152 after the third, against 38,091, 7,504 and 5,784 in the layout's own detailed route, which then read 310, 15, 1, 1 and 0. It was still in its fourth iteration at 21:52, so whether it converges is not known. On this machine a detailed route of the whole layout takes about two hours, so the ECO stage took longer than its 30-minute aim whenever it falls back to the full route.
+- The full route had not ended when this record was written. Its global route had no overflow, and its detailed route read 37,208 violations after the first iteration 7,410 after the second and 6,152 after the third, against 38,091, 7,504 and 5,784 in the layout's own detailed route, which then read 310, 15, 1, 1 and 0. It was still in its fourth iteration at 21:52, so whether it converges is not known. It ended with the session, unfinished. Run ``signoff_rc13`` took the same routed database through the ECO stage of 77f6431 instead. On this machine a detailed route of the whole layout takes about two hours, so the ECO stage took longer than its 30-minute aim whenever it falls back to the full route.
 - No final database, GDS, sign-off run, own check, view or release run was made on this build.
 - CI at f42702a passed in a clean clone with an empty HOME in 2,400 s at nice 10, beside the ECO stage.

@@ -10,7 +10,7 @@ The picture shows the final layout of run `signoff_rc9`, release 1.4: the eight 
 
 **Release 1.4 passed sign-off on a build that was taken on after a stop. No uninterrupted `make signoff` of its commit has ended yet.** Run `signoff_rc9` was `make signoff FLOW_THREADS=8` from a clean clone of commit 7df8553. It stopped in the ECO stage (DPL-0033), and after the fix of commit 4a8d423 the same build folder was taken on from its routed database with `make gds FLOW_THREADS=8` and `make --keep-going signoff-steps FLOW_THREADS=8` at 4a8d423 (`runs/signoff_rc9.rst`). It ended in `SIGNOFF PASS gae: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, our own checks passed (clock tree, SLVT share, fanout, floorplan with the spare rules, scan shift through all nine chains, four-state), the read-back of the views ended with no error, and `make signoff-release` on its build ended in `SIGNOFF PASS gae: 29 passed` with the record compared. The figures in this README come from that run, at 4a8d423, unless a line names another run. Because `signoff_rc9` was taken on after a stop, it is not one uninterrupted `make signoff`, and the one-pass rebuilds `signoff_rc10` and `signoff_rc11` did not end (below).
 
-**The flow of the current commit has not been signed off.** Since 4a8d423 the clock-tree stage mirrors its cells in a session of its own, after which it repeats byte for byte at 8 threads (607492b, `runs/determinism.rst`), and the ECO stage changed. Run `signoff_rc11` at 607492b and 0ffa3e6 stopped in the ECO stage (FLW-0089): its repair put five buffers on long wires for 11 slew misses, and four routing rounds around the held wires each left a new fault next to the same crowded sinks (`runs/signoff_rc11.rst`). From commit f42702a the stage first sizes up the driver of each net with a slew miss and buffers only what sizing leaves, routes the touched nets in place for at most two rounds, and routes the whole repaired layout again if a fault remains after them (`flow/eco_reroute.tcl`). Run `signoff_rc12` built the same routed layout on a new machine, with the figures of `signoff_rc11` at the clock tree, the global route, the first routing iteration and the ECO stage's extraction. There sizing two drivers cleared all 11 misses without a buffer, but the resized flop's output is the enable net that runs to the crowded sinks, and the second round met the short of `signoff_rc11` again, so the stage went to the full route, started by hand with the flow's scripts. Its detailed route read 37,208 and 7,410 violations after its first two iterations, close to the layout's own route (38,091 and 7,504), and had not ended when this README was written (`runs/signoff_rc12.rst`). No uninterrupted `make signoff` of the current flow has ended, and release 1.4 stays the layout of `signoff_rc9`.
+**The flow of 77f6431 passed sign-off on the routed layout of `signoff_rc12`, but no uninterrupted `make signoff` of it has ended.** Runs `signoff_rc11` and `signoff_rc12` stopped in the ECO stage: it held every untouched wire as a special wire while it routed the touched nets, the router does not check corner spacing or end-of-line keep-out against special wires, and each routing round ended with new faults of those kinds next to the crowded sinks of the resized flop's output net (`runs/signoff_rc11.rst`, `runs/signoff_rc12.rst`). From 77f6431 the stage keeps every untouched wire as ordinary routing and runs one incremental detailed route of the touched nets among them; the router's later iterations may route any net again that a violation names, so it checks every rule between new and old wires. A resized cell stays where legalization put it, and the nets whose M2 wires cross it are routed again with it. Run `signoff_rc13` took the build folder of `signoff_rc12`, whose stamps match 77f6431 up to the routed database, through the steps of `make signoff` after it: the ECO stage ended with 0 violations and +20.4 ps setup, +8.3 ps hold and no slew miss in 72 minutes, over its 30-minute aim, and the sign-off command ended in `SIGNOFF PASS gae: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, with our own checks passed (`runs/signoff_rc13.rst`). A `make signoff` in a clean clone was started and stopped in its global route, to leave memory for the ECO trials, so that a whole `make signoff` completes from a clean checkout has not been shown. Release 1.4 stays the layout of `signoff_rc9`.
 
 Release 1.4 mends the frame control and the core reset, and ID reads revision 0x03 (interface note, Clocks and resets, Frames and Drain). A frame that closes before its `pair_tlast`, by END or by the length limit, holds back a pending START until a drain has taken its remaining pairs, and a drain takes pairs only while the source may still hold pairs of an earlier frame. The stream outputs take the core reset one `clk` edge before the logic behind them, so no pair or map beat is accepted at the edge at which that logic is reset. The layout was built anew on the frozen outline with the spare-cell islands of 1.3.
 
@@ -40,10 +40,10 @@ Open and known weaknesses:
 - the ECO stage's setup repair stopped on the 1.3 layout. Run again on the routed database of `signoff_rc8` with a 50 ps setup margin, as a trial, the repair stopped with RSZ-0074: the global route of net `_001459_` reached 2 of its 4 pins. Neither a repair without an incremental global route (it crashed in the router's callback) nor a fresh global route of every net (the same error) mended it (`runs/eco_stage.rst`). On the routed database of `signoff_rc9` the same trial did not stop: the setup repair resized 8 cells and ended short of its margin. That trial was stopped in its second routing round, so its time and end state were not measured.
 - the floorplan check carries its own copy of the island mix, so a change of the mix must be made in `flow/spares.tcl` and in `scripts/check_floorplan.tcl`. Once an ECO takes a spare into use, the check's tie-off and mix rules will fail on that layout until it is told which spares are used.
 - an ECO that resizes or moves a flop touches its clock net, and the stage routes that net again after the clock tree was built, so the tree's skew is checked only by sign-off and our own check on the result.
-- the router does not check corner spacing against the wires that the ECO stage holds, so the stage checks the layout around the change after each round and repairs what it finds there. Only sign-off's check of the whole layout covers the rest.
+- the ECO stage's incremental route may route untouched nets again, the clock trees' roots among them. In `signoff_rc13` it routed 19 untouched nets again, 10 of them the roots and first levels of both clock trees (`clk` from 158 to 174 um). Our own check then read 72.6 ps of clock skew at SS against its limit of 80 ps (70.4 ps in `signoff_rc9`), and sign-off's clock checks passed, but nothing holds the trunks in place.
 - a second mutant draw (`--seed 2`), run as a probe on the 1.2 RTL, leaves two mutants of 1.1 logic alive. One is the Sn01 copies' clock gate held open again, which `make formal-sn01` proves harmless for the copies that the schedule reads (the read slots themselves taken from the schedule tables by hand). The other, the bit 19 term of the sticky bit of alignment lane 1 stuck at 1, is argued unobservable from a bound on the determinant, not proved (testbench note, Mutants).
 - the SRAMs' inputs keep 468 hold buffers, because their 50 ps hold time exceeds what a clock one tree level early can take off within the skew budget.
-- the ECO stage's rounds in place did not converge on the layout of `signoff_rc11` (five buffers, four rounds) nor on that of `signoff_rc12` (two resized drivers, two rounds), because a touched net that runs to crowded sinks meets a held wire there. The stage then routes the whole layout again, which took about two hours of detailed routing on the machine of `signoff_rc12`, far over the 30-minute aim of a timing ECO. Whether that full route ends clean and meets timing on `signoff_rc12` was not known when this README was written. Keeping a resized driver in place, so that only its pins need new wires, was not tried.
+- the ECO stage took 72 minutes in `signoff_rc13` on 8 threads, over the 30-minute aim of a timing ECO, for two resized cells: the incremental route's first three iterations visit the whole die, about 22 minutes each on this machine, with a peak of 31.6 GB, so no other large run fits beside it. The earlier rounds that routed only the touched nets around held wires were faster but did not converge on the layouts of `signoff_rc11` and `signoff_rc12`. A violation that the incremental route leaves still sends the stage to a full route, about two hours here, whose convergence on this layout was not shown.
 - the GDS fault that `flow/stream_def.py` removes was seen on a layout without patches. On the release layouts the copy drops nothing.
 - the saturation flags of the six Mn roundings and their detectors can never change an output of the netlist, because a pair that reads them cannot saturate Mn (testbench note, Mutants). A mutant on them is caught only as an undriven signal, by the run that starts from random values.
 - the SRAMs have typical-only timing models and empty layouts, so their paths are estimates and the SoC stream-out must supply their cells, and the macro was checked in R0 only.
@@ -58,7 +58,7 @@ Release 1.2 is the layout of `signoff_rc6` (`make signoff FLOW_THREADS=8` from a
 
 | release | layout | rebuilt by | verdict |
 |---|---|---|---|
-| 1.4 | frame and drain rules and the core reset edge mended, ID revision 0x03, new layout on the 1.3 outline and islands | `make signoff FLOW_THREADS=8`, then `make signoff-release`, at 4a8d423 | SIGNOFF PASS (`signoff_rc9`, taken on from its routed database after the ECO stage's fix); the one-pass rebuild `signoff_rc10` was stopped out of memory, `signoff_rc11`, the same RTL with the flow of 607492b and 0ffa3e6, stopped in the ECO stage, and `signoff_rc12` at f42702a had not ended its ECO stage's full route |
+| 1.4 | frame and drain rules and the core reset edge mended, ID revision 0x03, new layout on the 1.3 outline and islands | `make signoff FLOW_THREADS=8`, then `make signoff-release`, at 4a8d423 | SIGNOFF PASS (`signoff_rc9`, taken on from its routed database after the ECO stage's fix); the one-pass rebuild `signoff_rc10` was stopped out of memory, `signoff_rc11`, the same RTL with the flow of 607492b and 0ffa3e6, stopped in the ECO stage, `signoff_rc12` at f42702a had not ended its ECO stage's full route, and `signoff_rc13`, the flow of 77f6431 on the routed layout of `signoff_rc12`, passed sign-off but is not one uninterrupted `make signoff` |
 | 1.3 | spare-cell islands and the in-place timing ECO stage, on the 1.2 RTL | `make signoff FLOW_THREADS=8`, then `make signoff-release`, at dc74833 | SIGNOFF PASS (`signoff_rc8`); `signoff_rc7` at 6377a55 had failed on the die area alone |
 | 1.2 | functional ECO of 1.1: PSLVERR for unmapped and read-only writes, ID revision 0x02 | `make signoff FLOW_THREADS=8`, then `make signoff-release`, at 2fe9273 | SIGNOFF PASS (`signoff_rc6`, `signoff_rc6b`) |
 | 1.1 | the 1.0 RTL with a new clock tree, scan order and timing models | `make signoff FLOW_THREADS=8` at 383d717 | SIGNOFF PASS (`signoff_rc4`) |
@@ -90,7 +90,7 @@ The test command, which CI runs, is
 
     make ci
 
-It runs two sides side by side, each one job at a time. The layout side runs the flow from synthesis through global placement with its checks, the floorplan check (with the spare-cell rules) on the placed database and on a copy of it with four spare faults put in, where the check must fail and name each fault, then `signoff run --early` on the placed database. The function side runs the model's unit tests, the reading of the ECO stage's fault reports (`make eco-faults-test`), `signoff run signoff/gae.toml --only lock,design,bench,coverage,mutants`, the two proofs in `formal/` (`make formal-sn01` and `make request-proof`) and the latency check at 12 and 22 multipliers. Each side's log is printed when it ends. In a clean clone of f42702a with an empty HOME it passed in 40 min 0 s at nice 10, beside the ECO stage of `signoff_rc12` on 8 threads, on a machine about half as fast per core as the earlier one. In a clean clone of 0ffa3e6 with an empty HOME it passed in 25 min 56 s, with an ECO trial on 8 threads beside it for all but its first 3 minutes. In a clean clone of 3fa24c8 with an empty HOME, alone on the machine, CI passed in 17 min 56 s, within its 20-minute aim. In a clean clone of ca46f6f it passed in 20 min 18 s at nice 10, beside the detailed routing of `signoff_rc9`. On the machine of `signoff_rc8`, in a clean clone of 5ce4dbc with an empty HOME and alone on the machine, it passed in 31 min 6 s. In a clean clone of 4513c16 it passed in 30 min 24 s at nice 10, with ECO trial sessions beside it for 13 minutes. In a clean clone of dc74833 it passed in 36 min 10 s at nice 10 while the flow of `signoff_rc8` placed the layout and built its clock tree on 8 threads beside it; at 43a81fc it had passed in 24 min 17 s on an earlier machine beside a sign-off run and a flow through global routing, and at 799fcde in about 16 minutes on an idle machine, before the spare-fault copy was added. CI at 6377a55 had failed on the flow check, which then took the spare flops' tied clocks for unclocked registers, and commit b678cf8 allows exactly those pins.
+It runs two sides side by side, each one job at a time. The layout side runs the flow from synthesis through global placement with its checks, the floorplan check (with the spare-cell rules) on the placed database and on a copy of it with four spare faults put in, where the check must fail and name each fault, then `signoff run --early` on the placed database. The function side runs the model's unit tests, the reading of the ECO stage's fault reports (`make eco-faults-test`), `signoff run signoff/gae.toml --only lock,design,bench,coverage,mutants`, the two proofs in `formal/` (`make formal-sn01` and `make request-proof`) and the latency check at 12 and 22 multipliers. Each side's log is printed when it ends. In a clean clone of 77f6431 with an empty HOME it passed in 41 min 29 s at nice 10, beside the final stage and sign-off of `signoff_rc13` on 8 threads. In a clean clone of f42702a with an empty HOME it passed in 40 min 0 s at nice 10, beside the ECO stage of `signoff_rc12` on 8 threads, on a machine about half as fast per core as the earlier one. In a clean clone of 0ffa3e6 with an empty HOME it passed in 25 min 56 s, with an ECO trial on 8 threads beside it for all but its first 3 minutes. In a clean clone of 3fa24c8 with an empty HOME, alone on the machine, CI passed in 17 min 56 s, within its 20-minute aim. In a clean clone of ca46f6f it passed in 20 min 18 s at nice 10, beside the detailed routing of `signoff_rc9`. On the machine of `signoff_rc8`, in a clean clone of 5ce4dbc with an empty HOME and alone on the machine, it passed in 31 min 6 s. In a clean clone of 4513c16 it passed in 30 min 24 s at nice 10, with ECO trial sessions beside it for 13 minutes. In a clean clone of dc74833 it passed in 36 min 10 s at nice 10 while the flow of `signoff_rc8` placed the layout and built its clock tree on 8 threads beside it; at 43a81fc it had passed in 24 min 17 s on an earlier machine beside a sign-off run and a flow through global routing, and at 799fcde in about 16 minutes on an idle machine, before the spare-fault copy was added. CI at 6377a55 had failed on the flow check, which then took the spare flops' tied clocks for unclocked registers, and commit b678cf8 allows exactly those pins.
 
 The sign-off of a layout is
 
@@ -101,4 +101,4 @@ The sign-off of a layout is
 
 Other targets: `make bench` (our own Verilator runs of the testbench), `make cases` (regenerates the test cases), `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final` (each restarts from the database of the stage before, and reruns when its inputs' content changes; the routing stages count the thread count `FLOW_THREADS` among their inputs, so later targets must be given the build's count, 8 by default), `make views` (GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC in `build/views/`), `make views-readback` (reads each view back with the tool that consumes it), `make run-record` (the per-stage table, the layout and IR-drop pictures and the hold-buffer classes of a finished run, into `build/record/`), `make own-checks` (our own checks on the final layout), `make spare-reach` (the reach of each spare kind on the final layout), `make check-floorplan-fault` (the floorplan check on a copy of the placed database with spare faults put in) and the two proofs, `make formal-sn01` and `make request-proof` (work folders in `build/formal/`).
 
-Detailed routing peaks at about 32 GB. In run `signoff_rc9`, the build of release 1.4, the stages that built the final database took 1 hour 49 minutes on 8 threads, of which detailed routing took 55 minutes and the ECO stage 16 minutes to repair and reroute in place, and the sign-off command took 16 minutes. In `signoff_rc8`, the build of release 1.3 on an earlier machine, the flow took 3 hours 13 minutes. In run `signoff_rc12` detailed routing took 2 hours 2 minutes on 8 threads with a peak of 32.9 GB, on a machine about half as fast per core. In run `signoff_rc1` the ECO stage took an hour, because it then routed the whole layout again whenever it repaired anything; the stage now does so only after two rounds in place.
+Detailed routing peaks at about 32 GB. In run `signoff_rc9`, the build of release 1.4, the stages that built the final database took 1 hour 49 minutes on 8 threads, of which detailed routing took 55 minutes and the ECO stage 16 minutes to repair and reroute in place, and the sign-off command took 16 minutes. In `signoff_rc8`, the build of release 1.3 on an earlier machine, the flow took 3 hours 13 minutes. In run `signoff_rc12` detailed routing took 2 hours 2 minutes on 8 threads with a peak of 32.9 GB, on a machine about half as fast per core. In run `signoff_rc13`, on that machine, the ECO stage took 72 minutes, of which the incremental route took 54, and the sign-off command 34 minutes. In run `signoff_rc1` the ECO stage took an hour, because it then routed the whole layout again whenever it repaired anything; the stage now does so only when its incremental route leaves a violation.
